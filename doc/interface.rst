@@ -1,0 +1,184 @@
+PCS monitor interface
+=====================
+
+This document gives what you see at the ports and registers of ``pcs_monitor``. The line format, the decoding rules and
+the reset behaviour are in the PCS monitor specification.
+
+Ports
+-----
+
+================== ===== ========== ============ =========================================================================
+Port               Dir   Width      Clock        Use
+================== ===== ========== ============ =========================================================================
+clk_core           in    1                       core clock, 1.125 GHz
+clk_half           in    1                       half-rate clock, 562.5 MHz, edge-aligned with clk_core at the pins
+core_rst_n         in    1          async        core domain reset, active low
+half_rst_n         in    1          async        half domain reset, active low
+rx_clkN            in    1                       tap N recovered clock, 162.5 MHz (N = 0 to 3)
+tapN_rst_n         in    1          async        tap N reset, active low
+tapN_valid         in    1          rx_clkN      the two symbols of this cycle are present
+tapN_sym0          in    8          rx_clkN      first symbol of the pair, two's complement
+tapN_sym1          in    8          rx_clkN      second symbol of the pair
+out_valid          out   1          clk_half     a decoded block is offered
+out_block          out   65         clk_half     bit 64 is the 64B/65B header bit, bits 63 to 0 the descrambled payload
+out_tap            out   2          clk_half     tap number of the block
+out_flags          out   4          clk_half     flags, as in the specification (section "Output")
+out_ready          in    1          clk_half     the consumer takes the block
+reg_req            in    1          clk_half     register request, held until reg_ack
+reg_write          in    1          clk_half     1 for a write, 0 for a read
+reg_addr           in    12         clk_half     word address
+reg_wdata          in    32         clk_half     write data
+reg_ack            out   1          clk_half     one-cycle acknowledge
+reg_rdata          out   32         clk_half     read data, valid with reg_ack
+trig_out           out   2          clk_core     one-cycle pulse per matching block of an armed trigger
+scan_en            in    1          test         scan shift enable, 0 in mission mode
+test_mode          in    1          test         1 in scan test, 0 in mission mode
+scan_in            in    8          test         scan chain inputs
+scan_out           out   8          test         scan chain outputs
+================== ===== ========== ============ =========================================================================
+
+Port timing
+~~~~~~~~~~~
+
+The budgets below are at the pins and count from the mean clock arrival at the block's registers, except for the tap
+inputs, which count from the ``rx_clkN`` pin.
+
+==================================================== ======== ============================ ========================
+Ports                                                Clock    Input delay (min to max)     Output delay (max, hold)
+==================================================== ======== ============================ ========================
+tapN_valid, tapN_sym0, tapN_sym1                     rx_clkN  0.4 to 2.8 ns
+reg_req, reg_write, reg_addr, reg_wdata, out_ready   clk_half 0 to 0.890 ns
+out_valid, out_block, out_tap, out_flags             clk_half                              0.710 ns, 40 ps
+reg_ack, reg_rdata                                   clk_half                              0.890 ns, 40 ps
+trig_out                                             clk_core                              0.355 ns, 0 ps
+==================================================== ======== ============================ ========================
+
+Every output is driven from a register. Every input is taken into a register of its clock, except ``out_ready``, which
+selects whether the output register loads.
+
+Block output
+------------
+
+A block moves on a rising edge of ``clk_half`` at which ``out_valid`` and ``out_ready`` are both high. Once
+``out_valid`` is high, it stays high and ``out_block``, ``out_tap`` and ``out_flags`` stay unchanged until the block
+moves. ``out_ready`` may be high or low at any time and may depend on nothing.
+
+Blocks of one tap leave in line order. Blocks of different taps leave frame by frame, in the order in which the frames
+were complete at the decoder. A frame is never interleaved with another.
+
+The port moves at most one block per ``clk_half`` cycle. The decoder produces one block per 2.03 core cycles during a
+level-2 pass, so the port keeps up with four taps at line rate only while ``out_ready`` stays high. A consumer that
+holds ``out_ready`` low stalls the decoder, and once the store ring and the tap buffer are full, the receivers drop
+frames (counted, followed by the gap flag).
+
+Register port
+-------------
+
+A request starts when ``reg_req`` is high. The requester holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata``
+until it sees ``reg_ack``. The block raises ``reg_ack`` for exactly one ``clk_half`` cycle. For a read, ``reg_rdata``
+holds the data in that cycle. For a write, ``reg_rdata`` is zero. An access takes at least two ``clk_half`` cycles.
+
+The round trip of 0.890 ns out and 0.890 ns in fills a whole ``clk_half`` period, so the requester can lower
+``reg_req`` only in the cycle after it has seen ``reg_ack``. The block therefore ignores ``reg_req`` in the cycle after
+``reg_ack``. A new request may follow from the cycle after that.
+
+No acknowledge is given while the core or the half domain is in reset. A request that is held across a core reset is
+performed once the core is out of reset and answered once. A request held across a half reset is taken again when the
+half domain is out of reset, so it may be performed twice. No register has a side effect that a repeated access would
+change.
+
+Addresses that are not listed read as zero and ignore writes. They are still acknowledged.
+
+Registers
+---------
+
+Addresses are word addresses. RW registers read back what was written, in the fields shown. Bits outside the fields
+read as zero.
+
+======== ================= ==== =================================================================== ==============
+Address  Name              Type Fields                                                              Reset
+======== ================= ==== =================================================================== ==============
+0x000    ID                RO   identifier                                                          0x50435301
+0x001    CONTROL           RW   [3:0] tap enable                                                    0x0000000F
+0x002    LOCK_COUNTS       RW   [3:0] lock count, [7:4] unlock count                                0x00000044
+0x003    STATUS            RO   [3:0] locked, [7:4] tap in reset, [11:8] configuration loaded,      see below
+                                [16] decoder busy
+0x004    COUNTER_CLEAR     WO   [3:0] write 1 to clear all counters of tap N; reads zero            0x00000000
+0x010    TRIGGER0_CONTROL  RW   [0] arm, [7:4] tap select, [8] fired (read only)                    0x000000F0
+0x011    TRIGGER0_PATTERN0 RW   block bits 31 to 0                                                  0
+0x012    TRIGGER0_PATTERN1 RW   block bits 63 to 32                                                 0
+0x013    TRIGGER0_PATTERN2 RW   [0] block bit 64, [4:1] flags                                       0
+0x014    TRIGGER0_MASK0    RW   block bits 31 to 0                                                  0
+0x015    TRIGGER0_MASK1    RW   block bits 63 to 32                                                 0
+0x016    TRIGGER0_MASK2    RW   [0] block bit 64, [4:1] flags                                       0
+0x018    TRIGGER1_...      RW   as trigger 0, at 0x018 to 0x01E                                     as trigger 0
+0x020    CAPTURE_CONTROL   RW   [0] run, [1] source, [15:8] post-trigger depth                      0x00008000
+0x021    CAPTURE_STATUS    RO   [0] running, [1] triggered, [2] wrapped, [15:8] trigger entry,      0
+                                [23:16] write pointer
+0x100    COUNTERS          RO   counter K of tap N at 0x100 + 8N + K (N = 0 to 3, K = 0 to 7)       0
+0x800    CAPTURE           RO   word W of capture entry E at 0x800 + 4E + W (E = 0 to 255)          not reset
+======== ================= ==== =================================================================== ==============
+
+Tap configuration
+~~~~~~~~~~~~~~~~~
+
+A tap N with its enable bit clear writes no frames. The lock and unlock counts apply to all four taps. A count of 0 acts
+as 1. A write to CONTROL or LOCK_COUNTS starts a reload of every tap's configuration copy, and STATUS bit 8 + N is low
+until tap N's copy holds the current value. The end of a tap reset or a core reset also reloads that tap's copy. The copy
+takes effect at the tap's next frame header. When several writes come during one reload, the last value reaches the
+copy. STATUS reads 0x00000F00 after a core reset once every copy has been loaded.
+
+Counters
+~~~~~~~~
+
+Each tap has eight 32-bit counters, which wrap.
+
+=== ======================== ===============================================================================
+K   Counter                  Counts
+=== ======================== ===============================================================================
+0   frames decoded           frames whose 68th block was delivered
+1   blocks delivered         blocks that left the block decoder
+2   frames lost              frames dropped or truncated by the receiver, and open frames discarded by a tap reset
+3   level-1 corrections      level-1 roots applied, in codewords that were not uncorrectable
+4   level-2 corrections      level-2 roots applied, in codewords that were not uncorrectable
+5   uncorrectable codewords  level-1 and level-2 codewords found uncorrectable (up to two per frame)
+6   block errors             delivered blocks with the 64B/65B error flag
+7   pilot errors             pilot symbols with the wrong sign, in frames that reached the core
+=== ======================== ===============================================================================
+
+A block counts as delivered when it leaves the block decoder towards the output boundary. A read gives the counter's
+value either just before or just after an increment in the same cycle (the order is free), never a mix. A clear and an
+increment in the same cycle leave zero.
+
+Triggers
+~~~~~~~~
+
+Trigger N matches a delivered block when its arm bit is set, the block's tap is selected in the tap select field, and
+every bit of {flags, block} under a set mask bit equals the pattern bit. A match drives ``trig_out[N]`` high for one
+``clk_core`` cycle, three core cycles after the block left the block decoder, and sets the fired bit. The trigger stays
+armed, so every matching block gives a pulse.
+
+A write to any pattern or mask register of a trigger clears its arm bit, so a half-written pattern never fires. Set the
+arm bit last. A write of the arm bit clears the fired bit. A block that matches in the same cycle as a pattern write may
+or may not fire (the order is free).
+
+Capture ring
+~~~~~~~~~~~~
+
+The capture ring keeps the last 256 delivered blocks. A write of 1 to CAPTURE_CONTROL bit 0 starts a run. The write
+pointer returns to 0 and the triggered and wrapped bits clear. While the run lasts, every delivered block is written at
+the write pointer, which then advances. When the trigger selected by the source bit fires, the ring records the entry
+of the block that fired, writes the post-trigger depth of further blocks and stops. The ring then holds up to
+255 - depth blocks from before the trigger.
+
+========= ====================================================================
+Word      Contents
+========= ====================================================================
+0         block bits 31 to 0
+1         block bits 63 to 32
+2         [0] block bit 64, [2:1] tap, [6:3] flags
+3         core cycle count since the core reset, low 32 bits
+========= ====================================================================
+
+Read the entries once the run has stopped. A read during a run returns a consistent word, but whether it is from before
+or after a write in the same cycle is free. A start in the same cycle as a trigger restarts the run.

@@ -1,0 +1,321 @@
+PCS monitor specification
+=========================
+
+The PCS monitor is a receive-only physical coding sublayer for gigabit Ethernet over plastic optical fiber. It taps two
+full-duplex links, so it decodes four line-side symbol streams. For each stream it finds the frame header, de-interleaves
+and decodes the two-level BCH coding, descrambles the payload and classifies the 64B/65B blocks. Decoded blocks leave on a
+valid/ready port towards the capture and host block. The monitor also drives two trigger outputs, keeps eight
+statistics counters per tap and records decoded blocks in a capture ring that you read over the register port.
+
+The block is one flat level, ``pcs_monitor``, in ASAP7. It holds about 50,000 placed cells and eight SRAM macros. The
+ports and registers are specified in the interface document (PCS monitor interface). This document gives the line
+format, the data flow, the sizing and the clocking that the RTL, the reference model and the testbench follow.
+
+Line format
+-----------
+
+Symbols and labels
+~~~~~~~~~~~~~~~~~~
+
+Each tap delivers two symbols per ``rx_clk`` cycle at 162.5 MHz, 325 MBd in all. A symbol is an 8-bit two's complement
+value. The line uses PAM16 with the levels 16m - 120 for the label m = 0 to 15. The label bits are split between the code
+levels as follows.
+
+========== =========================================
+Label bit  Use
+========== =========================================
+m[0]       level 1 (coded, bit b0)
+m[1]       level 2 (coded, bit b1)
+m[3:2]     uncoded bits u0 = m[2] and u1 = m[3]
+========== =========================================
+
+Frame
+~~~~~
+
+A frame has 1216 symbols, which are 19 blocks of 64 symbols, and lasts 3.742 us at 325 MBd.
+
+========== ===========================================================================
+Block      Contents
+========== ===========================================================================
+0          32-symbol physical header, then a 32-symbol pilot, both PAM2 (+120 or -120)
+1 to 18    1152 data symbols, interleaved within each block
+========== ===========================================================================
+
+The header is the 32-bit word ``0xECC78A4A`` and the pilot is ``0x2BD1C66A``. Both are sent most significant bit first,
+a one as +120 and a zero as -120. A received symbol counts as a one when its sign bit is clear.
+
+Interleaving
+~~~~~~~~~~~~
+
+The interleaver works on symbol pairs, one ``rx_clk`` cycle each. Within a data block, transmitted pair p (0 to 31) belongs
+to row ``p mod 8`` and to pair slot ``p div 8`` of that row. A row therefore holds eight symbols. Record i (0 to 7) of row
+r is lane ``i mod 2`` of pair slot ``i div 2``, which is transmitted symbol ``16 * (i div 2) + 2 * r + (i mod 2)`` of the
+block.
+
+The codeword position of record i of row r in data block b (1 to 18) is
+
+    j = 64 * (b - 1) + 8 * r + i
+
+so positions run from 0 to 1151 in row order.
+
+Code
+~~~~
+
+Both levels use one binary BCH code over GF(2^11) with the field polynomial p(x) = x^11 + x^2 + 1 and a primitive
+element alpha that is a root of p(x). The code corrects t = 8 errors. Its generator polynomial g(x) is the least common
+multiple of the minimal polynomials of alpha, alpha^3, ..., alpha^15 and has degree 88. The code is shortened to n = 1152
+and k = 1064.
+
+The codeword bit at position j is the coefficient of x^(1151 - j), so position 0 is sent first. The code is systematic.
+Positions 0 to 1063 carry the message bits and positions 1064 to 1151 carry the parity, where the parity bit at position
+1064 + i is the coefficient of x^(87 - i) in the remainder of m(x) x^88 divided by g(x). An error at position j has the
+locator alpha^(1151 - j).
+
+The level-1 codeword is b0 of the 1152 data symbols, and the level-2 codeword is b1 of the same symbols.
+
+Payload
+~~~~~~~
+
+A frame carries 2 x 1064 + 2 x 1152 = 4432 payload bits. They form one bit stream in position order. Each position j
+below 1064 contributes four bits, in the order b0, b1, u0, u1, and each parity position contributes two bits, u0 then u1.
+The stream is cut into 68 blocks of 65 bits. Bit 65k of the stream is the header bit of block k and bits 65k + 1 to
+65k + 64 are its payload bits 0 to 63. The last 12 bits of the stream are fill. They are sent as zeros and the receiver
+discards them.
+
+Scrambler
+~~~~~~~~~
+
+The 64 payload bits of every block are scrambled by an additive scrambler with the polynomial x^58 + x^39 + 1. The header
+bit is sent in clear. The scrambler state s[57:0] is loaded with all ones at the first payload bit of every frame, so no
+state crosses frames or taps. For each payload bit, in stream order, the scrambler computes o = s[57] ^ s[38], shifts
+s = {s[56:0], o} and sends the data bit XOR o. The descrambler is the same circuit.
+
+64B/65B blocks
+~~~~~~~~~~~~~~
+
+A block with the header bit 0 is a data block of eight octets. A block with the header bit 1 is a control block whose
+payload bits 7 to 0 are the block type. Octet n of a block is payload bits 8n + 7 to 8n. The valid block types are
+``0x1E``, ``0x2D``, ``0x33``, ``0x4B``, ``0x55``, ``0x66``, ``0x78``, ``0x87``, ``0x99``, ``0xAA``, ``0xB4``, ``0xCC``,
+``0xD2``, ``0xE1`` and ``0xFF``. A control block of any other type is flagged as a 64B/65B error. It is still delivered.
+
+Receive processing
+------------------
+
+Symbol records
+~~~~~~~~~~~~~~
+
+Each receiver slices every symbol to a 5-bit record (stage 1 of the demapper). With x the received value, the label is
+m = (x + 128) >> 4, which is ``{~x[7], x[6:4]}``. The residual x - (16m - 120) lies between -8 and +7, and the record
+keeps its sign, which is negative exactly when x[3] is 0. A record is {neg, m[3:0]} with neg in bit 4. A residual of
+zero counts as non-negative.
+
+Header search and lock
+~~~~~~~~~~~~~~~~~~~~~~
+
+A receiver compares the signs of the last 32 symbols with the header after every symbol, so both pair alignments are
+searched. A header is found when at most two of the 32 signs differ. While it hunts, the receiver takes the first header
+that it finds. When that header ends on the first symbol of a pair, the receiver slips by one symbol, so that from then on
+every pair starts on an even symbol of the frame.
+
+After a header is found, the receiver checks for the next header exactly 1216 symbols later, on the pair alignment only.
+It declares lock when the number of headers found in a row, the first one included, reaches the lock count. A missing
+header before lock sends the receiver back to hunting. Once locked, it counts missing headers in a row and drops lock
+when that count reaches the unlock count. A found header clears the count. Both counts are registers, with 4 as their
+reset value. A count of 0 acts as 1.
+
+A receiver writes the data blocks of a frame to its buffer only if it is locked and enabled at that frame's header.
+The first frame written after lock is the frame of the header that completed the lock count. The pilot error count is
+the number of pilot symbols whose sign differs from the pilot (0 to 32).
+
+Symbols are taken only in cycles where ``tapN_valid`` is high. A cycle with valid low is skipped, and the frame timing
+waits for it.
+
+Tap buffer
+~~~~~~~~~~
+
+Each receiver writes its records into its own 64 x 64 two-clock buffer, which holds eight blocks of eight rows. Block
+slot k uses rows 8k to 8k + 7 and the slots are used in turn. Each pair of records is written straight into its row
+with a write mask, so a row is complete only when its block is. Records occupy bits 39 to 0 of a row (record i in bits
+5i + 4 to 5i).
+
+Bits 63 to 40 of row 0 of every block hold the block tag. Rows 1 to 7 leave those bits unwritten, and the core ignores
+them.
+
+========= =================== ===========================================================================
+Bits      Field               Meaning
+========= =================== ===========================================================================
+40        frame start         the block is data block 1 of a frame
+48:41     lost frames         running count, modulo 256, of frames that this receiver dropped or truncated
+54:49     pilot errors        pilot error count of this frame (0 to 32)
+59:55     block number        data block number, 1 to 18
+60        break               set on every block of the first frame written after a reset, a lock, an enable or a lost frame
+63:61     (zero)
+========= =================== ===========================================================================
+
+The receiver decides at the start of every data block whether the buffer has room for the whole block. If it has not,
+the frame is truncated. The receiver writes no more blocks of that frame, and every later frame that finds no room for
+its block 1 is dropped whole. Each truncated or dropped frame adds one to the lost frames count. The buffer therefore
+holds whole blocks only. The receiver passes its count of written blocks to the core as a 4-bit Gray code, and the core
+returns its count of read blocks in the same way.
+
+Decoder
+-------
+
+Arrival
+~~~~~~~
+
+The tap reader takes one complete block at a time, round robin over the taps, and reads one row per core cycle. It
+feeds b0 of the eight records to the level-1 syndrome bank of that tap and writes the records to the store. A frame
+opens on a block with the frame start tag and closes on its block 18. A block with the frame start tag that arrives
+while a frame is open discards the open frame. Its syndrome bank is cleared and its store words are released.
+
+Each tap has two level-1 syndrome banks. When a frame closes, its bank closes and the frame becomes a job in the job
+queue. The tap's other bank opens for the next frame. A closed bank belongs to its job until the job starts. The tap
+reader does not start a frame of a tap whose other bank is still closed, and does not write a store word into a full
+ring. In both cases that tap waits, and its buffer fills.
+
+Store
+~~~~~
+
+Two single-port 256 x 64 memories hold the symbol records. Memory 0 serves taps 0 and 1 and memory 1 serves taps 2 and 3,
+each tap with a ring of 128 words. Twelve records fill bits 59 to 0 of a word (record i in bits 5i + 4 to 5i), so three
+rows make two words and a codeword takes 96 words. The ring's other 32 words let the next frame arrive while a job
+waits. A job releases its 96 words once, after its last pass.
+
+Passes
+~~~~~~
+
+Jobs are decoded in the order in which their frames closed. One shared engine runs each job in five steps.
+
+1. Level-1 key equation on the closed bank.
+2. Level-1 pass. The records are read back, the level-1 roots are found and counted, each symbol is re-sliced to its
+   corrected coset (stage 2) and the level-2 syndromes are accumulated. The level-1 error list (at most eight
+   positions) is kept.
+3. Level-2 key equation.
+4. Level-2 count pass. The Chien search runs over all 1152 positions without reading the store and only counts roots.
+5. Level-2 pass. The records are read again, the level-1 list is re-applied, b1 is corrected, the uncoded bits are
+   sliced (stage 3) and the payload streams to the packer.
+
+The key equation is solved by the reformulated inversionless Berlekamp-Massey algorithm, one iteration per cycle. Its
+locator equals that of the Berlekamp-Massey algorithm up to a non-zero factor, so roots and degree do not depend on the
+form used. The degree of a locator is the index of its highest non-zero coefficient.
+
+A codeword is uncorrectable when its number of roots among positions 0 to 1151 differs from the degree of its locator.
+
+- A level-1 failure still applies the roots that step 2 found, in both passes, so that the level-2 syndromes and the
+  symbols agree. Every block of the frame carries the level-1 flag.
+- A level-2 failure is known before step 5. That pass then leaves b1 uncorrected, and every block of the frame carries
+  the level-2 flag.
+
+The core never emits part of a frame, so every frame that is decoded leaves as 68 blocks. The exceptions are a core reset,
+which ends the job in progress, and a half reset, which loses the block held at the output.
+
+Demapper stages 2 and 3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage 2 runs in the level-1 pass on the record {neg, m}. When b0 is flipped, the symbol moves to the neighbouring level on
+the side of its residual, m2 = m + 1 when neg is 0 and m2 = m - 1 when neg is 1. At the ends of the range it moves
+inwards instead (m = 15 gives 14, m = 0 gives 1). Otherwise m2 = m. The level-2 codeword bit is m2[1].
+
+Stage 3 runs in the level-2 pass. When b1 is flipped, the symbol moves by two levels, m3 = m2 - 2 when m2 > m,
+m3 = m2 + 2 when m2 < m, and when m2 = m, m3 = m + 2 if neg is 0 and m - 2 if neg is 1. A move that leaves the range 0 to
+15 goes the other way instead. Otherwise m3 = m2. The payload bits of a position are b0 = m3[0], b1 = m3[1], u0 = m3[2]
+and u1 = m3[3].
+
+These rules pick the nearest level of the corrected coset to the received value, given only the record.
+
+Output
+~~~~~~
+
+The payload packer cuts the stream into 65-bit blocks. The descrambler restores the payload bits, and the block decoder
+checks the 64B/65B block type. Each block leaves with its tap number and four flags.
+
+===== ===================================================================================================
+Flag  Meaning
+===== ===================================================================================================
+0     level-1 uncorrectable, on every block of the frame
+1     level-2 uncorrectable, on every block of the frame
+2     64B/65B error, on this block only
+3     gap: the first block of this tap after a discontinuity (a lost or discarded frame, a lock or enable,
+      a reset of the tap, or a core or half reset), on one block only
+===== ===================================================================================================
+
+After a core or a half reset, the next block delivered for every tap carries the gap flag, even in the middle of a frame.
+
+Throughput and buffering
+------------------------
+
+The sizing parameter P is the number of positions that the pass engine handles per cycle. It must divide 1152, and the
+buffering below holds only for P of 6 or more, so the RTL accepts 6, 8, 12 and 16. The chosen value and the cell counts
+that set it are given in the implementation notes (PCS monitor integration notes, section "Sizing").
+
+Each tap delivers 1152 data symbols per 3.742 us, which is 307.9 Msym/s. The four taps fill 154 M rows/s against the
+reader's 1,125 M rows/s. A job needs 3 x 1152 / P cycles for its three passes, 2 x 12 for the key equations and about 20
+for the hand-overs, so 476 cycles at P = 8 and 620 at P = 6. Four jobs per frame period (4,209 core cycles) keep the
+engine 45% busy at P = 8.
+
+The worst case is four taps closing frames at the same time, which lasts for hundreds of frames because the rx clocks
+drift by at most 200 ppm against each other. The last job then ends 4 x 476 = 1,904 cycles (1.69 us) later at P = 8 and
+2,480 cycles (2.20 us) at P = 6. During that wait the tap keeps delivering. It has the ring's 32 spare words (384
+symbols) and its own buffer (512 symbols), 896 symbols or 2.91 us, before it must drop a frame.
+
+The level-2 pass emits up to 4P payload bits a cycle, one block per 2.03 core cycles at P = 8. The output port moves one
+block per ``clk_half`` cycle, two core cycles, so it keeps up only while ``out_ready`` stays high. With ``out_ready`` low
+the engine stalls, and frames are dropped once the buffering above is used.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+============== ================== ============================================= ==================================
+Clock          Frequency          Source                                        Logic
+============== ================== ============================================= ==================================
+clk_core       1.125 GHz          chip PLL                                      everything not listed below
+clk_half       562.5 MHz          chip clock generator, clk_core / 2            register port and output boundary
+rx_clk0 to 3   162.5 MHz +-100 ppm tap N's clock and data recovery              tap receiver N, buffer N write port
+============== ================== ============================================= ==================================
+
+``clk_core`` and ``clk_half`` are edge-aligned at the pins and timed as one synchronous pair in both directions. The core
+learns the phase of ``clk_half`` from a toggle register in the half domain. The rx clocks are asynchronous to each other
+and to the core. Each one crosses into the core only through its buffer, whose block counts cross in Gray code through
+two-stage synchronizers, and through the synchronized lock and reset status.
+
+The tap configuration (enable, lock count and unlock count) is kept as a copy in each rx domain, loaded by a four-phase
+request and acknowledge handshake, so a write never reaches a receiver half-changed. The core holds the value steady
+from its request to the end of the acknowledge.
+
+Resets
+~~~~~~
+
+Every domain has its own active-low reset input. A reset is asserted asynchronously into a reset synchronizer, and both
+its assertion and its release reach the domain's flops synchronously, four clock cycles later. The logic uses
+synchronous resets because ASAP7 scan flops have no asynchronous reset.
+
+============== ===========================================================================================================
+Reset          Effect
+============== ===========================================================================================================
+tapN_rst_n     Clears tap N's receiver, its write count, its lost frames count and its configuration copy. The core
+               discards only the tap's open frame, then reloads the tap's configuration once the reset has ended. Frames
+               of that tap that are already jobs are decoded and delivered, and release their ring words once.
+core_rst_n     Clears the decoder, store pointers, counters, capture ring and configuration, and empties every buffer.
+               The core then reloads every tap's configuration with the reset values. A register access held in the
+               half domain is passed to the core again once it is out of reset, and is answered once.
+half_rst_n     Clears the register port and output boundary registers. The core drops any register request or answer
+               in flight and holds its output until the half domain is out of reset. The host's held request is then
+               taken again, so a write may be performed twice (no register has a side effect on read or on a repeated
+               write). The block held at the output is lost, and every tap's next block carries the gap flag.
+============== ===========================================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The receivers ignore their inputs in reset, the
+register port gives no acknowledge while either the core or the half domain is in reset, and ``out_valid`` stays low
+while the half domain is in reset.
+
+Modes
+~~~~~
+
+``func`` is the mission mode. ``shift`` is scan shift at 200 MHz, in which every clock input carries the tester's shift
+clock and ``scan_en`` and ``test_mode`` are 1. Scan is full, with eight chains stitched by placement. A chain that changes
+clock domain has a lockup latch (DLLx1) at the change, and no chain ends on a synchronizer's first stage. Clock gates take
+``scan_en`` on their test enable, and ``test_mode`` holds the reset synchronizers released.

@@ -1,0 +1,24 @@
+// Single-port memory model
+
+module fakeram_256x64 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input      [7:0]  addr_in,
+  input      [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] mem [0:255];
+
+  // Replace the word on a write, and read the old word in the same cycle
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
