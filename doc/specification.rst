@@ -201,6 +201,11 @@ locator equals that of the Berlekamp-Massey algorithm up to a non-zero factor, s
 form used. The degree of a locator is the index of its highest non-zero coefficient.
 
 A codeword is uncorrectable when its number of roots among positions 0 to 1151 differs from the degree of its locator.
+It is also uncorrectable when the length of its Berlekamp-Massey register exceeds 8, which can only happen with more
+than eight errors. The reformulated algorithm keeps only nine coefficients, so its locator is then not the
+Berlekamp-Massey locator. Such a locator is not used, and none of its roots is counted or applied. The length is known
+from the algorithm's own step counter (a negative final value of k in the reformulated form), so no further logic is
+needed to detect it.
 
 - A level-1 failure still applies the roots that step 2 found, in both passes, so that the level-2 syndromes and the
   symbols agree. Every block of the frame carries the level-1 flag.

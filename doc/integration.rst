@@ -1,0 +1,52 @@
+PCS monitor integration notes
+=============================
+
+These notes are for you if you place ``pcs_monitor`` in a chip. The ports and registers are in the PCS monitor
+interface, and the behaviour is in the PCS monitor specification.
+
+Block outline and pins
+----------------------
+
+The block is a strip with a 5:1 aspect ratio and its long axis east-west, because its neighbours sit on both long
+sides. The outline is fixed at the first synthesis for a starting utilization of 54% of standard cells and macros over
+the core. Its size is given in the README and in the floorplan script.
+
+=================================================== ===================== ===========================================
+Pins                                                Edge                  Neighbour
+=================================================== ===================== ===========================================
+clk_core, clk_half                                  north, middle         chip PLL and clock generator
+rx_clkN, tapN_rst_n, tapN_valid, tapN_sym0/1        south, east half      line-side receive DSP (tap 0 westmost)
+out_valid, out_block, out_tap, out_flags, out_ready north, centre-west    capture and host block
+trig_out                                            north, centre-west    capture and host block
+reg_req, reg_write, reg_addr, reg_wdata, reg_ack,   west                  host register bus
+reg_rdata
+core_rst_n, half_rst_n, scan_en, test_mode,         west                  chip reset and test controller
+scan_in
+scan_out                                            east                  test controller
+=================================================== ===================== ===========================================
+
+Signals use M1 to M7. The power grid uses M1 and M2 followpin rails and straps on M8 and M9, and the block's VDD and VSS
+pins are its M9 straps. Chip-level routing over the block must stay above M7.
+
+Clocks
+------
+
+``clk_core`` comes from the chip PLL. ``clk_half`` must be divided from it by the chip clock generator and arrive
+edge-aligned with it at the pins, because every path between the two is timed as synchronous in both directions. The
+block's clock trees are balanced so that the insertion delays of ``clk_core`` and ``clk_half`` match within 30 ps.
+The four ``rx_clkN`` come from the taps' clock and data recovery and may be up to 100 ppm fast. They are asynchronous to
+everything else.
+
+Electrical assumptions
+----------------------
+
+The block was timed with every input driven by a BUFx4_ASAP7_75t_L (LVT) and every output loaded with 4 fF. A stronger
+load needs a buffer outside the block.
+
+Resets and test
+---------------
+
+Each reset input may be asserted at any time, with its clock running or stopped, and is released through the block's own
+synchronizer. Hold a reset for at least four cycles of its clock. In mission mode, tie ``scan_en`` and ``test_mode`` low.
+In scan shift, drive every clock input with the tester's shift clock at up to 200 MHz and hold ``scan_en`` and
+``test_mode`` high.
