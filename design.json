@@ -11,6 +11,8 @@
     "rtl/tap_receiver.sv",
     "rtl/tap_reader.sv",
     "rtl/syndrome_unit.sv",
+    "rtl/gf_constant_multiplier.sv",
+    "rtl/gf_multiplier.sv",
     "rtl/decoder_control.sv",
     "rtl/key_equation.sv",
     "rtl/chien_search.sv",
@@ -26,34 +28,104 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "clk_half", "period_ns": 1.777778, "target_ns": 1.777778},
-    {"port": "rx_clk0", "period_ns": 6.153846, "target_ns": 6.153846},
-    {"port": "rx_clk1", "period_ns": 6.153846, "target_ns": 6.153846},
-    {"port": "rx_clk2", "period_ns": 6.153846, "target_ns": 6.153846},
-    {"port": "rx_clk3", "period_ns": 6.153846, "target_ns": 6.153846}
+    {
+      "port": "clk_core",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "clk_half",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 6.153846,
+      "target_ns": 6.153846
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 6.153846,
+      "target_ns": 6.153846
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 6.153846,
+      "target_ns": 6.153846
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 6.153846,
+      "target_ns": 6.153846
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "half_rst_n", "active": "low", "sync": false},
-    {"port": "tap0_rst_n", "active": "low", "sync": false},
-    {"port": "tap1_rst_n", "active": "low", "sync": false},
-    {"port": "tap2_rst_n", "active": "low", "sync": false},
-    {"port": "tap3_rst_n", "active": "low", "sync": false}
+    {
+      "port": "half_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap3_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pcs_monitor_tb",
-    "files": ["tb/pcs_monitor_tb.sv"],
+    "files": [
+      "tb/pcs_monitor_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tests/model/pcs_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/pcs_monitor_func.sdc"]},
-  "goal": {"figure": "bench_line_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["FPGA based High Speed Data Acquisition System for High Energy Physics Application"]}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/pcs_monitor_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FPGA based High Speed Data Acquisition System for High Energy Physics Application"
+    ]
+  }
 }
