@@ -94,15 +94,44 @@
   "bench": {
     "top": "pcs_monitor_tb",
     "files": [
+      "tb/pcs_line_pkg.sv",
       "tb/pcs_monitor_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/clean_symbols.hex",
+      "tests/cases/clean_blocks.hex",
+      "tests/cases/clean_stats.hex",
+      "tests/cases/both_8_errors_symbols.hex",
+      "tests/cases/both_8_errors_blocks.hex",
+      "tests/cases/both_8_errors_stats.hex",
+      "tests/cases/level1_9_errors_symbols.hex",
+      "tests/cases/level1_9_errors_blocks.hex",
+      "tests/cases/level1_9_errors_stats.hex",
+      "tests/cases/level1_10_errors_symbols.hex",
+      "tests/cases/level1_10_errors_blocks.hex",
+      "tests/cases/level1_10_errors_stats.hex",
+      "tests/cases/level2_9_errors_symbols.hex",
+      "tests/cases/level2_9_errors_blocks.hex",
+      "tests/cases/level2_9_errors_stats.hex",
+      "tests/cases/level2_10_errors_symbols.hex",
+      "tests/cases/level2_10_errors_blocks.hex",
+      "tests/cases/level2_10_errors_stats.hex"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=aligned",
+      "+test=stall",
+      "+test=uncorrectable",
+      "+test=registers",
+      "+test=tap_reset",
+      "+test=core_reset",
+      "+test=half_reset",
+      "+test=lock",
+      "+test=random",
+      "+test=multi_reset",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,181 @@
+PCS monitor verification
+========================
+
+The top-level testbench ``pcs_monitor_tb`` drives the four taps of ``pcs_monitor`` from its own line transmitter and
+checks every block that leaves the output port against the frames that it sent. It reads and writes the registers over
+the register port, follows the trigger outputs and the capture ring, and compares the statistics counters with its own
+count at the end of each run. The expected results come from the PCS monitor specification and the PCS monitor
+interface. The testbench never looks inside the design and overrides no parameter.
+
+Testbench
+---------
+
+========================= ==========================================================================================
+File                      Contents
+========================= ==========================================================================================
+tb/pcs_line_pkg.sv        line transmitter: GF(2^11) tables, generator polynomial, scrambler, BCH encoder,
+                          interleaver, PAM16 levels with bounded noise, error injection, header and pilot sign errors
+tb/pcs_monitor_tb.sv      clocks, resets, tap drivers, consumer, register driver, scoreboard, trigger and capture
+                          checks, and the runs
+tests/cases/\*.hex        reference model cases: the clean and 8+8 frames that check the transmitter, and the frames
+                          with 9 and 10 errors whose decoded blocks and flags the decoder must reproduce
+========================= ==========================================================================================
+
+The transmitter computes g(x) itself from the minimal polynomials of alpha, alpha^3, ..., alpha^15. At the start of
+every run it encodes the blocks of the model's clean case and must produce the model's symbols exactly, and it must
+find the 14 moved labels of the model's 8+8 case. A difference fails the run, so the bench and the reference model
+cannot drift apart unnoticed.
+
+An error in b0 moves a symbol by one level with its residual pointing back to the sent level. An error in b1 alone
+moves it by two levels. An error in both bits moves it by one level with the residual pointing away. Up to 8 errors
+per codeword, the expected output is the transmitted blocks. For 9 and 10 errors the expected blocks, flags, roots
+and uncorrectable count are read from the reference model's case files.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk_core`` and ``clk_half`` come from one process, so their edges coincide. The period of ``clk_core`` is taken from
+``+period_ns`` (0.888889 ns by default) and ``clk_half`` runs at half its rate. Each ``rx_clkN`` has its own period and
+start phase. Edge times are computed from the start of the clock, so the 1 ps time step adds no drift. The rx clocks
+run at 6.153846 ns in most runs, at 6.153231 ns (100 ppm fast, the period that the constraints time) in the workload
+run, and in the stall, random and multiple-reset runs between 6.153846 ns and 6.154461 ns (up to 100 ppm slow).
+
+Inputs are driven 0.1 ns after the ``clk_half`` edge and 1 ns after the ``rx_clkN`` edge, and outputs are sampled at
+the falling edge, so the bench works unchanged on a netlist with zero-delay cells. Every run starts with all resets
+low and releases them in an order of its own. The lock and unlock counts are then written to 1 over the register port
+before any traffic, except in the lock run, which locks with the reset value of 4. The register run checks the reset
+values first.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard keeps, per tap, the frames in the order in which they were sent, with an outcome for each frame.
+
+=========== ===========================================================================================
+Outcome     Meaning
+=========== ===========================================================================================
+must        delivered whole, all 68 blocks
+may lose    may be missing, and a loss adds one to counter 2 (a stall or a tap reset)
+optional    may be missing without a count (a frame cut by a core reset, a frame whose header came
+            during a tap reset)
+none        never written (before lock, a disabled tap, a frame whose header ends the lock)
+=========== ===========================================================================================
+
+Each delivered block must equal the next block of the current frame, with the same flags 0 to 2. A block with the gap
+flag may instead be the first block of a later frame, and every frame that it skips must allow a loss. After a half
+reset one block of one tap may be missing (the block held at the output). After a core reset the current frame may be
+abandoned, and blocks that were already in the output path during the first 60 ns continue without the gap flag.
+
+The gap flag is required on the first block after a loss, on the first frame after a lock, an enable or a tap reset,
+and on the next block of every tap after a core or half reset. Anywhere else it is an error. A block for a tap with no
+pending frame, a block of another tap inside a frame, and a change of ``out_block``, ``out_tap`` or ``out_flags``
+while ``out_valid`` waits for ``out_ready`` are errors. In the workload, aligned and random runs a frame must also
+not leave after a frame of another tap that was complete 300 ns later.
+
+The port checks are always on: no ``reg_ack`` without a pending request or in the first cycle of an access, a write
+answers with zero read data, no ``reg_ack`` while the core or the half domain is in reset, ``out_valid`` low while the
+half domain is in reset, and no ``trig_out`` pulse unless the run arms a trigger. The register driver lowers
+``reg_req`` in the cycle after it sees ``reg_ack`` and starts the next access one cycle later, so every back-to-back
+access also checks that the block ignores ``reg_req`` in the cycle after ``reg_ack``.
+
+Running the testbench
+---------------------
+
+Build the bench with Verilator from the project root. The clock gate cell needs a simulation model, which the
+sign-off supplies from the kit.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 -Wno-fatal --top-module pcs_monitor_tb -Irtl \
+       rtl/pcs_pkg.sv rtl/*.sv models/*.v tb/pcs_line_pkg.sv tb/pcs_monitor_tb.sv
+   ./obj_dir/Vpcs_monitor_tb +test=workload +period_ns=0.888889
+
+Run it from the project root, because the case files are read from ``tests/cases``. A run passes when its last line is
+``BENCH PASS``. Each failure prints ``BENCH FAIL`` with the simulation time, and a run stops after 12 failures. Every
+run has a watchdog on simulated time. With ``+dump``, the first mismatching frame is printed with its symbols and its
+moved labels, so that you can decode it with the reference model.
+
+Runs
+----
+
+The twelve runs take about 7 s together. Each run reads all 32 counters after the traffic has drained and compares
+them with the bench's count, and checks that STATUS shows an idle decoder, no tap in reset and every configuration
+copy loaded. The findings are those of the design review.
+
+==================== ================================================================================================
+Run                  What it does and checks
+==================== ================================================================================================
+test=workload        Four taps at 6.153846 ns with start phases and frame offsets spread over the frame period,
+                     ``out_ready`` high, random payloads with noise, up to 4 corrected errors per codeword, pilot
+                     and header sign errors. Frames 1 to 4 of each tap are the measurement window. Every frame
+                     must be delivered correctly. The run prints the throughput figure and is the power activity run.
+                     It also samples STATUS during traffic and requires the decoder to be seen busy (finding 17).
+test=aligned         Four taps on the same clock and phase, so frames close in the same cycle, with 8 errors in both
+                     codewords of frame 2 on every tap. Every frame is checked (finding 1).
+test=stall           ``out_ready`` low for 18 us. Each tap must lose at least two frames in a row, counter 2 must
+                     equal the bench's count of lost frames, the next good frame carries the gap flag and no frame
+                     is mixed (findings 2 and 15). Tap 0 is then reset in the middle of a frame, after its receiver
+                     has counted losses, and its open frame must be counted once.
+test=uncorrectable   Level-1 and level-2 codewords with 9 and 10 errors from the reference model, each followed by
+                     a clean frame on the same tap, the model's 8+8 frame, 8+8 errors with 3 shared positions,
+                     8 errors in one level, a frame with 60% invalid control types and a frame with all 32 pilot
+                     signs wrong (findings 3 and 8).
+test=registers       Reset value, field mask and access type of every register, unlisted addresses, STATUS loaded
+                     bits right after a LOCK_COUNTS write, triggers on marker blocks (tap select, fired bit,
+                     arm bit cleared by a pattern write in traffic), lock counts changed in traffic, a counter
+                     clear between frames, a capture run on trigger 1 with a post-trigger depth of 40 that wraps
+                     the ring, and one on trigger 0 with no post-trigger blocks. Trigger pulses must come at one
+                     fixed delay from the matching block on ``out_valid`` (findings 5 and 7).
+test=tap_reset       Each tap reset alone in traffic: tap 0 in mid-frame (discarded and counted), tap 1 while its
+                     frame waits as a job behind a stalled output (delivered whole), tap 3 while disabled (the
+                     reloaded copy keeps it disabled, then it is enabled again), tap 2 during a pilot. STATUS shows
+                     the tap in reset and its copy not loaded (findings 6 and 13).
+test=core_reset      Three core resets in traffic: a read raised during the reset (answered once after it, with
+                     the reset value), a read raised in the cycle of the assertion (answered once with its own
+                     data), and a write in the first cycle after the release. Registers and counters read their
+                     reset values, and the gap flag is on every tap's next block (findings 12, 13 and 16).
+test=half_reset      Four half resets in traffic: a block held at the output with ``out_ready`` low (it must be
+                     lost) and a write held across the reset, a read in the first cycle after the release, a read
+                     raised during the reset, and a read in flight followed by reads of other registers
+                     (findings 12, 14 and 16).
+test=lock            Reset lock counts of 4: tap 0 locks at its fourth header, tap 1 receives headers on the odd
+                     symbol alignment, tap 2 is disabled until frame 6, tap 3 misses a header while it verifies.
+                     Lock counts 0 and 2 are then written in traffic: tap 0 loses lock at its second missing header
+                     (the first has exactly 3 wrong signs) and locks again on the next one. Both counts are 0 at the
+                     end, so no frame may follow the last one. Taps 1 and 3 see 3% of cycles with ``tapN_valid``
+                     low. STATUS shows the locked taps.
+test=random          Rx clocks up to 100 ppm slow, random phases and offsets, 1% of cycles with valid low, noise of
+                     +-7, 0 to 8 errors per codeword with shared positions, pilot and header sign errors, and
+                     ``out_ready`` toggling at random, high 80% of the time. Every frame must be delivered.
+test=multi_reset     Taps 0 to 2 reset together in mid-frame during a configuration load and released in the order
+                     2, 0, 1, then a core reset with a half reset and a tap 3 reset inside it, during another load,
+                     released half, tap, core, with a read held across all of them.
+test=random +seed=2  The random run with other clocks, errors and consumer pattern.
+==================== ================================================================================================
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+The workload run prints ``FIGURE line_gbps X``. For each tap it counts 2 x 1216 bits for every frame of its window
+whose 68 blocks were all delivered correctly, and divides by the length of the window, which is the number of rx clock
+cycles from the start of frame 1 to the start of frame 5 times the clock period. The window therefore holds exactly
+four whole frame periods on every tap and has no edge bias. The four taps are summed. With every frame delivered at
+6.153231 ns the figure is 2.60026 Gb/s, which is the line rate at that period. A dropped or wrong frame fails the run
+as well as lowering the figure.
+
+What is not covered
+-------------------
+
+- Scan shift and ``test_mode``. The bench holds ``scan_en`` and ``test_mode`` low.
+- The value of ``out_block``, ``out_tap`` and ``out_flags`` while ``out_valid`` is low, and of ``reg_rdata`` outside
+  an acknowledge. The interface does not define them.
+- Counter wrap at 2^32 and the lost-frame count wrapping at 256 in the block tag.
+- A trigger match in the same cycle as a pattern write, and a capture start in the same cycle as a trigger. Blocks
+  within 60 core cycles of a trigger write may or may not pulse.
+- The capture ring is read around the trigger entry, at the end of the post-trigger blocks and at the oldest entry,
+  not all 256 entries.
+- Rx clocks faster than 6.153846 ns. The +100 ppm end of the line tolerance is faster than the constrained period,
+  so it is not simulated.
+- A tap reset that lands exactly on the last block of a frame, where the open frame may or may not have closed.
+- Long runs of cycles with ``tapN_valid`` low, and noise large enough to move a symbol into another slice without
+  a counted error.
