@@ -1,0 +1,243 @@
+# Floorplan
+
+source flow/common.tcl
+
+# Read the netlist
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_views
+read_verilog $build/1_synth.v
+link_design $::env(DESIGN)
+read_sdc $::env(SDC_FUNC)
+set block [ord::get_db_block]
+
+# Swap every plain flop for its scan twin. SE goes to scan_en now, SI is stitched after placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach pair $::env(SCAN_FLOPS) {
+  lassign [split $pair :] plain scan
+  set scan_master [[ord::get_db] findMaster $scan]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $plain} continue
+    set name [$inst getName]
+    $inst rename "${name}__plain"
+    set flop [odb::dbInst_create $block $scan_master $name]
+    foreach pin {D CLK QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$flop findITerm $pin] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $scan_enable
+    odb::dbInst_destroy $inst
+    incr swapped
+  }
+}
+puts "Scan flops: $swapped swapped"
+
+# Give every tie load its own tie cell
+foreach tie [list $::env(SYNTH_TIE_LOW) $::env(SYNTH_TIE_HIGH)] {
+  lassign $tie cell pin
+  set lib_cell [lindex [get_lib_cells $cell] 0]
+  repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$pin
+}
+
+# Sum cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the core at the utilization and aspect ratio, on whole sites. place_macro puts macro pins on
+# the M4 tracks (0.048 um pitch), so the core height is a multiple of 2.16 um (8 rows, 45 tracks)
+# and so is the margin, since rows start on the site grid: macros then sit on track and flush with
+# both core edges.
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / 1000.0}]
+set row_height [expr {[$site getHeight] / 1000.0}]
+set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+set core_height [expr {$core_width / $::env(CORE_ASPECT)}]
+set row_group [expr {8 * $row_height}]
+set core_height [expr {$row_group * round($core_height / $row_group)}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set margin $::env(CORE_MARGIN)
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+set core_lx $margin
+set core_ly $margin
+set core_ux [expr {$margin + $core_width}]
+set core_uy [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Region widths follow the synthesized area of their units, so that density is even along the strip.
+# Units not listed (synchronizers, clock gates, top-level glue) spread over every region alike.
+# The first full synthesis gave, in um2 of cells and macros and um of a 312.3 um core:
+#   west     4434   103.5   host_interface, register_file, tap_counters, capture_ring and its RAMs
+#   output    235     5.5   descrambler, block_decoder, trigger_unit
+#   decoder  5052   117.9   key_equation, chien_search, decoder_control, payload_packer, store RAMs
+#   taps     3667    85.5   tap_reader, syndrome_unit, tap_receiver x4, tap buffers
+set region_units {
+  west    {host_interface register_file tap_counters capture_ring capture_ram}
+  output  {descrambler block_decoder trigger_unit}
+  decoder {key_equation chien_search decoder_control payload_packer store_ram}
+  taps    {tap_reader syndrome_unit tap_receiver tap_buffer}
+}
+set unit_region {}
+dict for {region types} $region_units {
+  dict set region_area $region 0.0
+  foreach type $types {
+    dict set unit_region $type $region
+  }
+}
+set units [open $build/reports/synth_units.txt]
+gets $units
+while {[gets $units line] >= 0} {
+  lassign $line instance type cells area
+  dict set instance_type $instance $type
+  if {[dict exists $unit_region $type]} {
+    dict set region_area [dict get $unit_region $type] \
+      [expr {[dict get $region_area [dict get $unit_region $type]] + $area}]
+  }
+}
+close $units
+foreach inst [macro_instances] {
+  set name [string map {\\ {}} [$inst getName]]
+  set type ""
+  dict for {instance unit} $instance_type {
+    if {[string first "$instance." $name] == 0 && [dict exists $unit_region $unit]} {
+      set type $unit
+    }
+  }
+  if {$type eq ""} {
+    error "macro $name belongs to no region"
+  }
+  set region [dict get $unit_region $type]
+  set master [$inst getMaster]
+  dict set region_area $region [expr {[dict get $region_area $region] + [$master getWidth] * [$master getHeight] / 1e6}]
+  dict lappend region_macros $region $inst
+}
+set placed_area [tcl::mathop::+ {*}[dict values $region_area]]
+set x $core_lx
+set report [open $build/reports/floorplan_regions.txt w]
+puts $report [format "%-8s %10s %8s %8s" region area_um2 x_um width_um]
+dict for {region area} $region_area {
+  set width [expr {$core_width * $area / $placed_area}]
+  dict set region_x $region $x
+  dict set region_width $region $width
+  puts $report [format "%-8s %10.1f %8.2f %8.2f" $region $area $x $width]
+  set x [expr {$x + $width}]
+}
+close $report
+puts [read [open $build/reports/floorplan_regions.txt]]
+
+# Place macros flush with the core edge. Each pin edge faces its logic across a channel.
+set channel $::env(MACRO_CHANNEL)
+proc place_at {inst x y orientation} {
+  set pitch 0.054
+  set x [expr {$pitch * round($x / $pitch)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+proc by_name {insts} {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+}
+
+# Capture RAMs: north edge at the east end of the west region, pins facing east (mirrored)
+set east [dict get $region_x output]
+foreach inst [lreverse [by_name [dict get $region_macros west]]] {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / 1000.0}]
+  set x [expr {$east - $channel - $width}]
+  place_at $inst $x [expr {$core_uy - [$master getHeight] / 1000.0}] MY
+  set east $x
+}
+
+# Tap buffers: south edge of the taps region, tap 0 westmost. The tap reader, which reads all four,
+# sits over the middle of the group, so the westmost buffer faces east (mirrored) and the others face
+# west, each into its own 8 um channel. Taps 0 and 1 share a 16 um channel.
+set buffers [by_name [dict get $region_macros taps]]
+set pitch [expr {$channel + [[[lindex $buffers 0] getMaster] getWidth] / 1000.0}]
+set x [expr {min([dict get $region_x taps], $core_ux - [llength $buffers] * $pitch)}]
+set tap_span {}
+foreach inst $buffers {
+  if {$inst eq [lindex $buffers 0]} {
+    place_at $inst $x $core_ly MY
+  } else {
+    place_at $inst [expr {$x + $channel}] $core_ly R0
+  }
+  lappend tap_span [list $x [expr {$x + $pitch}]]
+  set x [expr {$x + $pitch}]
+}
+
+# Store RAMs: north edge at the east end of the decoder region, pins facing east (mirrored) to the
+# tap reader, which owns both store ports. Their channels end where tap 0 begins, since the RAMs and
+# the tap buffers both reach the middle rows.
+set east [expr {min([dict get $region_x taps], [lindex $tap_span 0 0])}]
+foreach inst [lreverse [by_name [dict get $region_macros decoder]]] {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / 1000.0}]
+  set x [expr {$east - $channel - $width}]
+  place_at $inst $x [expr {$core_uy - [$master getHeight] / 1000.0}] MY
+  set east $x
+}
+
+# Port names of a group, for pin constraints
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+# Clocks enter at the middle of the north edge
+set middle [expr {($core_lx + $core_ux) / 2}]
+set_io_pin_constraint -pin_names [port_names {clk_core clk_half}] \
+  -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
+
+# Block output, out_ready and trigger on the north edge over the output region
+# The 75 pins need at least 30 um of edge at a 0.4 um spacing.
+set output_middle [expr {[dict get $region_x output] + [dict get $region_width output] / 2}]
+set output_width [expr {max([dict get $region_width output], 30.0)}]
+set_io_pin_constraint -pin_names [port_names {out_valid out_block[*] out_tap[*] out_flags[*] out_ready trig_out[*]}] \
+  -region top:[expr {$output_middle - $output_width / 2}]-[expr {$output_middle + $output_width / 2}]
+
+# Each tap on the south edge under its own buffer, tap 0 westmost
+foreach span $tap_span tap {0 1 2 3} {
+  lassign $span west east
+  set_io_pin_constraint -pin_names [port_names "rx_clk$tap tap${tap}_rst_n tap${tap}_valid tap${tap}_sym0[*] tap${tap}_sym1[*]"] \
+    -region bottom:$west-$east
+}
+
+# Register port, resets and scan inputs on the west edge, scan outputs on the east edge
+set_io_pin_constraint -pin_names [port_names {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]
+  core_rst_n half_rst_n scan_en test_mode scan_in[*]}] -region left:*
+set_io_pin_constraint -pin_names [port_names {scan_out[*]}] -region right:*
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Insert well taps. Rows beside a macro keep their own taps, and short rows are not dropped.
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 0
+
+# Report and save
+puts [format "Utilization: %.1f%% of the core" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+report_design_area
+write_db $build/2_floorplan.odb

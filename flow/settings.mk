@@ -1,0 +1,77 @@
+# Flow settings by stage
+
+# Design and kit
+DESIGN_JSON  ?= design.json
+BUILD_DIR    ?= build/pcs_monitor
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+THREADS      := 8
+PYTHON       ?= python3
+
+# Slow corner Liberty, in Vt order: the first gives the flops and clock buffers
+VT_TAGS      := L R SL
+VT_NAMES     := LVT RVT SLVT
+CELL_LIBS    := $(foreach vt,$(VT_NAMES),\
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FLOP_LIB     := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+MACROS       := fakeram_256x64 fakeregfile_64x64
+MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS   := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SET_RC_TCL   := $(PLATFORM_DIR)/setRC.tcl
+SDC_FUNC     := constraints/pcs_monitor_func.sdc
+SDC_SHIFT    := constraints/pcs_monitor_shift.sdc
+
+# Synthesis
+# The weak xp/x1p cells route poorly, DFFHQx4 has no scan twin, scan flops come in by odb,
+# and the HB delay cells stay free for hold repair only.
+SYNTH_CLOCK_PS  := 888
+SYNTH_ABC       := abc_speed
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICG* DLL* DHL* HB*
+SYNTH_TIE_HIGH  := TIEHIx1_ASAP7_75t_L H
+SYNTH_TIE_LOW   := TIELOx1_ASAP7_75t_L L
+SYNTH_BUFFER    := BUFx2_ASAP7_75t_L A Y
+SYNTH_VARS      := SYNTH_CLOCK_PS SYNTH_ABC SYNTH_DONT_USE SYNTH_TIE_HIGH SYNTH_TIE_LOW SYNTH_BUFFER \
+                   CELL_LIBS FLOP_LIB MACROS
+
+# Floorplan
+# The outline is sized from the synthesized area: 54% of cells and macros over the core,
+# five times as wide as high. Macros keep 8 um in front of their pin edge.
+CORE_UTILIZATION := 54
+CORE_ASPECT      := 5
+CORE_MARGIN      := 2.16
+MACRO_CHANNEL    := 8
+MACRO_HALO       := 1.0
+TAP_CELL         := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE     := 25
+PIN_LAYER_HORIZONTAL := M4
+PIN_LAYER_VERTICAL   := M5
+SCAN_FLOPS       := DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
+                    DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
+FLOORPLAN_VARS   := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE \
+                    PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_FLOPS
+
+# Power grid
+# M9 straps run north-south, joined to the M2 rails by via stacks
+PDN_M9_WIDTH   := 1.6
+PDN_M9_PITCH   := 6.0
+PDN_VARS       := PDN_M9_WIDTH PDN_M9_PITCH
+
+# Placement
+PLACE_DENSITY     := 0.62
+SIGNAL_LAYERS     := M1-M7
+CLOCK_LAYERS      := M4-M7
+ROUTE_ADJUSTMENT  := 0.25
+REPAIR_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN*
+SCAN_CHAINS       := 8
+LOCKUP_LATCH      := DLLx1_ASAP7_75t_L
+PLACE_VARS        := PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT REPAIR_DONT_USE SCAN_CHAINS LOCKUP_LATCH
+
+# Repair and detailed placement
+SLVT_MAX_PERCENT  := 28
+REPAIR_VARS       := SLVT_MAX_PERCENT
