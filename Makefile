@@ -109,3 +109,6 @@ place-image: $(BUILD_DIR)/4_place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Tests, own checks and sign-off
+include flow/checks.mk

@@ -146,17 +146,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $flop
   }
 
-  # Drive scan_out from the tail, and drop the tie cell that held it
+  # Drive scan_out from the tail
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$port getNet]
   $port disconnect
   $port connect $source_net
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set tie [net_driver $old_net]
-    if {$tie ne "NULL" && [string match TIE* [[$tie getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $old_net
+
+  # Drop the tie cell that held scan_out low, and the port buffer behind it. A buffer left
+  # on the old net, which keeps the port's name, would write a second driver of the port.
+  set net $old_net
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} break
+    set input_net "NULL"
+    if {[string match BUF* $master]} {
+      set input_net [[$driver findITerm A] getNet]
     }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
   }
 
   set names [lsort -unique [lmap flop $flops {dict get $flop_domain $flop}]]

@@ -6,10 +6,14 @@ patience = 4
 # The chip clock generator divides clk_half from clk_core and aligns their edges at the pins
 related_clocks = [["clk_core", "clk_half"]]
 
+# The database to judge: 6_final by default, another checkpoint with -D stage=NAME
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/pcs_monitor/1_synth.v"
-odb = "build/pcs_monitor/6_final.odb"
-gds = "build/pcs_monitor/6_final.gds"
+odb = "build/pcs_monitor/$stage.odb"
+gds = "build/pcs_monitor/$stage.gds"
 
 # Modes
 [[mode]]
@@ -47,9 +51,47 @@ model = ["models/fakeram_256x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, and scan_out is tied low in the RTL until then"
+reason = "scan chains are stitched after placement; scan_in is unread and scan_out tied low in the RTL until then"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain changes clock domain"
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["tap*_sym0*", "tap*_sym1*"]
+reason = "the stage-1 slicer keeps bits 7 to 3 of each symbol (the label and the residual sign); bits 2 to 0 of the residual are below what the demapper uses"
+
+# Crossings between the rx domains and the core, and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_tap[*].u_receiver.config_acknowledge", "g_tap[*].u_receiver.locked", "g_tap[*].u_receiver.written_blocks_gray", "u_register_file.config_request", "u_tap_reader.read_blocks_gray"]
+reason = "Gray block counts, lock status and the four-phase configuration handshake, each bit through its own sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.config_value"]
+reason = "the core holds the configuration word from raising the request until the acknowledge has fallen, and the receiver loads it only while the synchronized request is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_tap[*].u_reset.retime_stages"]
+modes = ["func"]
+reason = "each tap's synchronized reset reaches the core only through a sync_cell, as the tap's reset status"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "half_rst_n", "tap*_rst_n"]
+modes = ["func"]
+reason = "reset inputs, asserted asynchronously into reset_sync and released through it"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is held low in mission mode and changes only when the tester switches between test and mission"
