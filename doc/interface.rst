@@ -111,7 +111,7 @@ Address  Name              Type Fields                                          
 0x014    TRIGGER0_MASK0    RW   block bits 31 to 0                                                  0
 0x015    TRIGGER0_MASK1    RW   block bits 63 to 32                                                 0
 0x016    TRIGGER0_MASK2    RW   [0] block bit 64, [4:1] flags                                       0
-0x018    TRIGGER1_...      RW   as trigger 0, at 0x018 to 0x01E                                     as trigger 0
+0x018    TRIGGER1\_...     RW   as trigger 0, at 0x018 to 0x01E                                     as trigger 0
 0x020    CAPTURE_CONTROL   RW   [0] run, [1] source, [15:8] post-trigger depth                      0x00008000
 0x021    CAPTURE_STATUS    RO   [0] running, [1] triggered, [2] wrapped, [15:8] trigger entry,      0
                                 [23:16] write pointer

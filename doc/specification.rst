@@ -247,6 +247,56 @@ Flag  Meaning
 
 After a core or a half reset, the next block delivered for every tap carries the gap flag, even in the middle of a frame.
 
+Units
+-----
+
+Data flows from the taps at the east end of the block to the host port at the west end.
+
+==================== ========== ==================================================================================
+Unit                 Clock      Function
+==================== ========== ==================================================================================
+tap_receiver x4      rx_clkN    header search, symbol slip, lock, pilot check, stage-1 slicer on two lanes,
+                                de-interleaver writes, block tags, configuration copy
+tap_reader           clk_core   block counts and status through synchronizers, round robin over complete blocks,
+                                tag handling, frame open, close and discard, store writes and store port
+syndrome_unit        clk_core   level-1 odd syndromes S1 to S15, two banks per tap
+decoder_control      clk_core   job queue of four, the five steps of a job, counter events per job
+key_equation         clk_core   reformulated inversionless Berlekamp-Massey, eight one-cycle iterations
+chien_search         clk_core   P lanes of Chien evaluation, root count and list, stages 2 and 3, level-2 syndromes
+payload_packer       clk_core   65-bit blocks from the payload stream
+descrambler          clk_core   additive descrambler, 64 bits a cycle, loaded at each frame
+block_decoder        clk_core   64B/65B block type check
+trigger_unit         clk_core   two pattern and mask comparators, trig_out
+tap_counters         clk_core   eight 32-bit counters per tap, each tap's bank on its own gated clock
+capture_ring         clk_core   256-entry ring in two RAMs on a gated clock, trigger entry, timestamps
+register_file        clk_core   registers, counter and capture windows, configuration handshakes
+host_interface       clk_half   register port and output boundary, core-to-half handshake
+==================== ========== ==================================================================================
+
+The wrappers ``tap_buffer``, ``store_ram`` and ``capture_ram`` hold the SRAM macros, ``clock_gate`` holds the
+integrated clock gate cell, ``sync_cell`` is the two-stage synchronizer and ``reset_sync`` the reset synchronizer.
+
+The header search with symbol slip, the BCH decoding with a Chien search and the de-interleaving through a two-clock RAM
+follow the FPGA design described in "FPGA based High Speed Data Acquisition System for High Energy Physics
+Application" (sections "Frame Aligner and Pattern Search", "BCH Encoder/Decoder", "Interleaver/De-interleaver" and
+"MUX/DEMUX and Clock Domain Crossing"). The code, the frame and the rates here are this block's own.
+
+Memories
+--------
+
+===================== ==================== ============== ============================ ==============================================
+Instance              Macro                Size (um)      Clocks                       Contents
+===================== ==================== ============== ============================ ==============================================
+g_tap[N].u_tap_buffer fakeregfile_64x64    8.36 x 28      write rx_clkN, read clk_core eight blocks of eight rows, records and tags
+g_store[0..1]         fakeram_256x64       16.72 x 42     clk_core                     records, a 128-word ring per tap
+u_capture_ring        fakeram_256x64 x 2   16.72 x 42     clk_core, gated              256 entries of 128 bits, low and high halves
+===================== ==================== ============== ============================ ==============================================
+
+A record is 5 bits, the least that lets stages 2 and 3 find the nearest point of a corrected coset. The macros have one
+Liberty view (typical), so their timing takes a 10% derate and every figure that rests on them is an estimate. The
+platform's behavioural models of both macros are wrong for this use (the register file model has other ports, and the
+RAM model ORs a write into the old word), so models/ holds the project's own.
+
 Throughput and buffering
 ------------------------
 
@@ -274,13 +324,13 @@ Clocks, resets and modes
 Clocks
 ~~~~~~
 
-============== ================== ============================================= ==================================
-Clock          Frequency          Source                                        Logic
-============== ================== ============================================= ==================================
-clk_core       1.125 GHz          chip PLL                                      everything not listed below
-clk_half       562.5 MHz          chip clock generator, clk_core / 2            register port and output boundary
-rx_clk0 to 3   162.5 MHz +-100 ppm tap N's clock and data recovery              tap receiver N, buffer N write port
-============== ================== ============================================= ==================================
+============== ==================== ============================================= ==================================
+Clock          Frequency            Source                                        Logic
+============== ==================== ============================================= ==================================
+clk_core       1.125 GHz            chip PLL                                      everything not listed below
+clk_half       562.5 MHz            chip clock generator, clk_core / 2            register port and output boundary
+rx_clk0 to 3   162.5 MHz +-100 ppm  tap N's clock and data recovery               tap receiver N, buffer N write port
+============== ==================== ============================================= ==================================
 
 ``clk_core`` and ``clk_half`` are edge-aligned at the pins and timed as one synchronous pair in both directions. The core
 learns the phase of ``clk_half`` from a toggle register in the half domain. The rx clocks are asynchronous to each other
@@ -324,3 +374,63 @@ Modes
 clock and ``scan_en`` and ``test_mode`` are 1. Scan is full, with eight chains stitched by placement. A chain that changes
 clock domain has a lockup latch (DLLx1) at the change, and no chain ends on a synchronizer's first stage. Clock gates take
 ``scan_en`` on their test enable, and ``test_mode`` holds the reset synchronizers released.
+
+Floorplan
+---------
+
+The outline is a strip with a 5:1 aspect ratio and the long axis east-west, because neighbours sit on both long sides.
+It was sized at the first synthesis for a starting utilization of 54% of standard cells and macros over the core.
+The synthesized netlist holds 5,992 um2 of standard cells, 6,456 um2 after the scan flops are swapped in, and the macros
+take 3,745 um2, so the core needs 18,891 um2. The core height is a multiple of the 2.16 um that puts every macro on
+the M4 tracks and flush with a core edge.
+
+=============== ===================
+Item            Size
+=============== ===================
+Core            312.34 x 60.48 um
+Die             316.66 x 64.80 um
+Core area       18,890 um2
+Utilization     54.0% at the floorplan
+=============== ===================
+
+The regions are sized so that the cells of each region fill it to the same density. From west to east:
+
+========== ========= ==================================================================================
+Region     Width     Contents
+========== ========= ==================================================================================
+west       103.5 um  register port pins, register_file, tap_counters, capture_ring with both capture RAMs
+                     on the north edge
+output     5.5 um    descrambler, block_decoder, trigger_unit, under the output and trigger pins
+decoder    117.9 um  key_equation as one cluster, chien_search, decoder_control, payload_packer, both store
+                     RAMs on the north edge
+taps       85.5 um   tap_reader, syndrome_unit, the four tap_receivers over their buffers on the south edge
+========== ========= ==================================================================================
+
+Macros sit flush with the core edge, because rows under 14 um beside a macro get no taps, and keep 8 um channels in
+front of their pin edges. Every macro's pins face the logic that drives them. Signals use M1 to M7. The power grid uses
+the M1 and M2 followpin rails and straps on M8 and M9, joined to the rails by via stacks, and the block's supply pins
+are the M9 straps.
+
+Scan chains
+~~~~~~~~~~~
+
+Placement stitches the 6,314 scan flops into eight chains of 789 or 790 flops, from scan_in[N] on the west edge to
+scan_out[N] on the east edge. Chain 0 crosses from clk_core to clk_half once and chain 7 crosses from clk_core into
+the four rx domains, with a DLLx1 lockup latch at each of these five changes. The other chains stay in clk_core. The
+twelve asynchronous flops of the reset synchronizers are not scanned.
+
+Timing plan
+-----------
+
+The key-equation loop is one GF(2^11) multiply, an XOR and a select per cycle, and the trigger path is a compare stage,
+a qualify stage and the output register. Neither may be pipelined further. The key equation must be placed as one
+compact cluster, because its discrepancy and scale factor fan out to every processing element.
+
+The clocks enter at the middle of the north edge. Flops and clock buffers are LVT, and clock wires are estimated on M5,
+because a tree of the platform's default RVT buffers reaches about 380 ps of insertion at the far corner against a
+limit of 350 ps. ``clk_half`` is padded to match ``clk_core`` within 30 ps.
+
+Hold is the main risk. The 50 ps hold time of the macro inputs at every corner, the core-to-half crossings, the tap
+inputs and the domain changes on the scan chains all need hold repair, while hold buffers must stay under 8% of the
+standard-cell area. Each macro clock pin therefore arrives a little ahead of the flops that drive it, inside the 80 ps
+skew limit, and the HB delay cells, which the platform bars by default, are left free for hold repair.
