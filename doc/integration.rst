@@ -50,3 +50,26 @@ Each reset input may be asserted at any time, with its clock running or stopped,
 synchronizer. Hold a reset for at least four cycles of its clock. In mission mode, tie ``scan_en`` and ``test_mode`` low.
 In scan shift, drive every clock input with the tester's shift clock at up to 200 MHz and hold ``scan_en`` and
 ``test_mode`` high.
+
+Sizing
+------
+
+The pass engine's parallelism P sets most of the decoder's size. The RTL accepts 6, 8, 12 and 16, and P = 8 is built.
+Each value was synthesized with the flow's own synthesis script (the top's ``LANES`` parameter overridden in a scratch
+copy of the script). The placed count at P = 8 is from the first placement, before the clock tree and hold repair,
+which are expected to add a few thousand cells.
+
+=== ================== ====================== ============= ============== ============================
+P   Synthesized cells  Standard-cell area um2 chien_search  payload_packer Placed cells
+=== ================== ====================== ============= ============== ============================
+6   45,389             5,840                  4,285         1,452          not placed
+8   46,521             5,985                  5,219         1,656          44,242 before the clock tree
+12  48,322             6,220                  6,478         2,136          not placed
+16  50,645             6,512                  8,532         2,417          not placed
+=== ================== ====================== ============= ============== ============================
+
+P = 8 is kept. With the clock tree and hold repair it is expected to land between 46,000 and 49,000 placed cells, near
+the planned 50,000. P = 12 would come out about 1,800 cells larger and gains no output throughput, because the output
+port binds at one block per two core cycles, and P = 16 adds 4,100 cells for nothing at the output. P = 6 leaves the
+least margin in the worst-case buffering (2.20 us of waiting against 2.91 us of storage).
+
