@@ -124,16 +124,23 @@ test=registers       Reset value, field mask and access type of every register, 
                      bits right after a LOCK_COUNTS write, triggers on marker blocks (tap select, fired bit,
                      arm bit cleared by a pattern write in traffic), lock counts changed in traffic, a counter
                      clear between frames, a capture run on trigger 1 with a post-trigger depth of 40 that wraps
-                     the ring, and one on trigger 0 with no post-trigger blocks. Trigger pulses must come at one
-                     fixed delay from the matching block on ``out_valid`` (findings 5 and 7).
+                     the ring, and one on trigger 0 with no post-trigger blocks. While each run is writing, the
+                     entry of the block delivered 12 blocks earlier is read back whenever ``out_valid`` is high,
+                     so reads meet ring writes in the next cycles, and it must hold that block. Trigger pulses must
+                     come at one fixed delay from the matching block on ``out_valid`` (findings 5 and 7).
 test=tap_reset       Each tap reset alone in traffic: tap 0 in mid-frame (discarded and counted), tap 1 while its
                      frame waits as a job behind a stalled output (delivered whole), tap 3 while disabled (the
                      reloaded copy keeps it disabled, then it is enabled again), tap 2 during a pilot. STATUS shows
                      the tap in reset and its copy not loaded (findings 6 and 13).
-test=core_reset      Three core resets in traffic: a read raised during the reset (answered once after it, with
+test=core_reset      Four core resets in traffic: a read raised during the reset (answered once after it, with
                      the reset value), a read raised in the cycle of the assertion (answered once with its own
-                     data), and a write in the first cycle after the release. Registers and counters read their
-                     reset values, and the gap flag is on every tap's next block (findings 12, 13 and 16).
+                     data), a write in the first cycle after the release, and a reset in data block 2 of tap 0
+                     frame 8. Registers and counters read their reset values, and the gap flag is on every tap's
+                     next block (findings 12, 13 and 16). After the last reset, blocks 2 to 18 of the cut frame
+                     reach the core outside any frame. ``out_ready`` then goes low while frame 9 leaves and
+                     rises at symbol 820 of frame 10, in its data block 12. The ring's 32 spare words and the
+                     buffer hold 14 blocks, so frame 10 must be delivered. If the dropped blocks took ring words,
+                     fewer blocks would fit and frame 10 would be lost. The other taps may lose frames here.
 test=half_reset      Four half resets in traffic: a block held at the output with ``out_ready`` low (it must be
                      lost) and a write held across the reset, a read in the first cycle after the release, a read
                      raised during the reset, and a read in flight followed by reads of other registers

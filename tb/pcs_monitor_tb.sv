@@ -1117,14 +1117,24 @@ module pcs_monitor_tb;
     int          entry;
     longint      stamp;
     longint      stamps[$];
+    int          early_reads = 0;
     while ($realtime < last_delivery + 150.0 || out_valid) half_cycles(4);
     reg_write_word(ADDRESS_CAPTURE_CONTROL, {16'd0, 8'(depth), 6'd0, 1'(source), 1'b1});
     start_index = block_log.size();
     for (int i = 0; i < 500; i++) begin
       reg_read(ADDRESS_CAPTURE_STATUS, value);
       if (!value[0]) break;
+
+      // Read back an entry of this run while blocks are being written. It was written 12 blocks ago and is not
+      // written again for another 244, so it must hold its block whatever the ring writes around the read.
+      if (out_valid && block_log.size() - start_index >= 16) begin
+        int index = block_log.size() - 12;
+        check_capture_entry((index - start_index) % 256, index, release_cycle, stamp);
+        early_reads++;
+      end
       half_cycles(20);
     end
+    note($sformatf("capture on trigger %0d: %0d entries read back while the run was writing", source, early_reads));
     for (int i = start_index; i < block_log.size(); i++) begin
       if (trigger_match(trigger_now[source], block_log[i])) begin
         trigger_index = i;
@@ -1402,7 +1412,7 @@ module pcs_monitor_tb;
     go(70000.0);
     start_up(1, seed + 6);
     for (int t = 0; t < 4; t++) begin
-      for (int i = 0; i < 8; i++) frames[t].push_back(busy_frame(t, 0));
+      for (int i = 0; i < 12; i++) frames[t].push_back(busy_frame(t, 0));
       frames[t][0].gap = 1;
       send_all(t, offsets[t], frames[t]);
     end
@@ -1476,7 +1486,31 @@ module pcs_monitor_tb;
     fork
       core_reset_losses();
     join_none
+
+    // Fourth reset: early in tap 0 frame 8, so that the rest of that frame reaches the core outside any frame
+    wait_at(0, 8, 140);
+    note("core reset: early in a frame, then a job held while the next frame arrives");
+    assert_core_reset();
+    half_cycles(8);
+    #0.1;
+    release_core_reset();
+    fork
+      core_reset_losses();
+    join_none
+    write_lock_counts(8'h11);
+
+    // Hold tap 0 frame 9 in the decoder until frame 10 is in its data block 12. The ring's 32 spare words and the
+    // buffer hold 14 blocks, and the words of the cut frame must not count against them, so frame 10 must be
+    // delivered. The other taps may lose frames in the meantime.
+    while (!(sb_queue[0].size() > 0 && sb_queue[0][0].number == 9 && sb_next[0] > 0)) @(negedge clk_half);
+    for (int t = 1; t < 4; t++) for (int i = 9; i < 12; i++) frames[t][i].outcome = EXPECT_LOSE;
+    ready_mode = READY_LOW;
+    note("core reset: out_ready low while tap 0 frame 9 leaves");
+    wait_at(0, 10, 820);
+    ready_mode = READY_HIGH;
+    note("core reset: out_ready high at symbol 820 of tap 0 frame 10");
     drain();
+    if (!frames[0][10].delivered) fail("core reset: tap 0 frame 10 was lost after 11.8 data blocks, within the 14 that fit");
     check_counters("core reset");
     check_idle_status(4'h0);
   endtask
