@@ -6,8 +6,7 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 work="${RESET_X_DIR:-$root/build/reset_x}"
 mkdir -p "$work"
 lib="$FLOW_HOME/platforms/asap7/lib/NLDM"
-kit_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-for file in "$kit_models" "$lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" "$lib/fakeram_256x64.lib" "$lib/fakeregfile_64x64.lib"; do
+for file in "$lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" "$lib/fakeram_256x64.lib" "$lib/fakeregfile_64x64.lib"; do
   test -f "$file" || { echo "reset_x: FAIL missing $file"; exit 1; }
 done
 
@@ -24,13 +23,11 @@ write_verilog -noattr $work/rtl_elaborated.v
 SCRIPT
 yosys -q "$work/elaborate.ys" > "$work/elaborate.log" 2>&1 || { tail -20 "$work/elaborate.log"; echo "reset_x: FAIL elaboration"; exit 1; }
 
-# Take the LVT clock gate's model from the kit's RVT one, without its timing checks
-python3 - "$kit_models" "$work/seq_lvt_models.v" <<'SCRIPT'
-import re, sys
-text = open(sys.argv[1]).read()
-text = re.sub(r"specify.*?endspecify", "", text, flags=re.S)
-open(sys.argv[2], "w").write(text.replace("_ASAP7_75t_R", "_ASAP7_75t_L"))
-SCRIPT
+# Take the clock gate's model from the kit's RVT one, with its delayed inputs joined to the pins
+: > "$work/masters.txt"
+python3 "$root/tests/scan/make_models.py" "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$work/masters.txt" \
+  "$work/seq_lvt_models.v" --cell ICGx2_ASAP7_75t_L > "$work/models.log" 2>&1 \
+  || { cat "$work/models.log"; echo "reset_x: FAIL cell models"; exit 1; }
 
 echo "reset_x: compiling"
 iverilog -g2012 -o "$work/reset_x.vvp" -s reset_x_tb "$work/rtl_elaborated.v" "$root"/models/*.v \
