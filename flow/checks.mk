@@ -27,3 +27,27 @@ reset-x:
 # Constraints and taps on the globally placed database
 early-place: $(BUILD_DIR)/4_1_global.odb
 	$(SIGNOFF_RUN) --early $(BUILD_DIR)/4_1_global.odb --out build/signoff/ci_early
+
+# The project's own checks on the final layout
+FINAL_DB     ?= $(BUILD_DIR)/7_eco.odb
+FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
+own-checks: $(FINAL_DB) $(FLOORPLAN_DB)
+	scripts/own_checks.sh $(FINAL_DB) $(FLOORPLAN_DB)
+
+# Each own check must fail on a bad input
+own-checks-fail: $(FLOORPLAN_DB) $(BUILD_DIR)/4_place.odb
+	@mkdir -p $(OWN_CHECKS)
+	! DATABASE=$(FLOORPLAN_DB) MIN_PERCENT=55 MAX_PERCENT=60 $(OPENROAD) -exit -no_init -no_splash scripts/utilization.tcl
+	! DATABASE=$(BUILD_DIR)/4_place.odb MAX_PERCENT=1 HOLD_PATTERN='^place[0-9]+$$' $(OPENROAD) -exit -no_init -no_splash scripts/hold_share.tcl
+	! DATABASE=$(BUILD_DIR)/4_place.odb MAX_PERCENT=0.1 $(OPENROAD) -exit -no_init -no_splash scripts/vt_share.tcl
+	! scripts/scan_shift.sh --break-chain 3 $(BUILD_DIR)/4_place.odb
+	! scripts/reset_x.sh +check_from_start
+	$(MAKE) check-clock-tree-fails
+	@echo "own-checks-fail: every own check failed on its bad input, as it must"
+
+# Whole sign-off of the final layout, then the own checks. Both always run; the verdicts are kept.
+signoff: eco views
+	-$(SIGNOFF_RUN) -D stage=7_eco 2>&1 | tee $(BUILD_DIR)/signoff.log
+	-scripts/own_checks.sh $(FINAL_DB) $(FLOORPLAN_DB) 2>&1 | tee $(BUILD_DIR)/own_checks.log
+	@tail -1 $(BUILD_DIR)/signoff.log
+	@cat $(OWN_CHECKS)/summary.txt

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Project checks beside the sign-off
+# Usage: scripts/own_checks.sh FINAL_DATABASE FLOORPLAN_DATABASE
+set -uo pipefail
+root="$(cd "$(dirname "$0")/.." && pwd)"
+final="${1:?final database}"
+floorplan="${2:?floorplan database}"
+out="${OWN_CHECKS_DIR:-$root/build/own_checks}"
+mkdir -p "$out"
+summary="$out/summary.txt"
+: > "$summary"
+failed=0
+
+# Run one check, keep its log and note its verdict
+run_check() {
+  local name="$1"
+  shift
+  echo "own_checks: $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "$name PASS" >> "$summary"
+  else
+    echo "$name FAIL" >> "$summary"
+    failed=1
+  fi
+  grep -E "^(utilization|vt_share|hold_share|clock_tree|scan_shift|reset_x):" "$out/$name.log" | tail -4
+}
+
+for file in "$final" "$floorplan"; do
+  test -f "$file" || { echo "own_checks: FAIL missing $file"; exit 1; }
+done
+openroad_run="openroad -exit -no_init -no_splash"
+
+run_check utilization env DATABASE="$floorplan" MIN_PERCENT=53.5 MAX_PERCENT=54.5 $openroad_run "$root/scripts/utilization.tcl"
+run_check hold_share env DATABASE="$final" MAX_PERCENT=8 $openroad_run "$root/scripts/hold_share.tcl"
+run_check vt_share env DATABASE="$final" MAX_PERCENT=28 $openroad_run "$root/scripts/vt_share.tcl"
+run_check clock_tree make -C "$root" clock-tree CLOCK_TREE_DB="$final" CLOCK_TREE_SPEF="${final%.odb}.spef"
+run_check scan_shift "$root/scripts/scan_shift.sh" "$final"
+run_check reset_x "$root/scripts/reset_x.sh"
+
+echo "own_checks: summary"
+cat "$summary"
+exit $failed
