@@ -61,17 +61,17 @@ First review
      - Region widths of 20/25/25/30% leave the decoder region 109% full and unable to hold the key-equation cluster.
      - serious
      - Regions sized at even density, derived again from the first synthesis.
-     - floorplan check, runs/
+     - scripts/check_floorplan.py in CI, runs/place_first.rst
    * - 10
      - A clock from the middle of the north edge to the far corner with RVT buffers has about 380 ps of insertion against 350.
      - serious
      - LVT flops and clock buffers, clock wires estimated on M5, a trunk through rows that no macro covers, clk_half padded to match.
-     - clock tree script, runs/
+     - scripts/clock_tree.tcl, at every routed run
    * - 11
      - 864 macro inputs with 50 ps hold at every corner need about five buffers each, near the 8% hold-buffer limit.
      - minor
      - Macro clock pins 20 to 40 ps ahead of their driving flops, HB delay cells freed for hold repair.
-     - hold-buffer share script, runs/
+     - scripts/hold_share.tcl, at every routed run
 
 Second review
 -------------
@@ -99,7 +99,7 @@ Second review
      - An asynchronously asserted reset reaches the D inputs of a domain in the middle of a transfer to the neighbouring domain, which then takes a half-changed request or block.
      - serious
      - Each reset synchronizer retimes the assertion through two more flops, so the domain enters and leaves reset on one clock edge.
-     - timing (reset_sync), test=half_reset
+     - static timing of the retimed reset flops, test=half_reset
    * - 15
      - A one-bit "previous frame truncated" tag counts one lost frame where ten were lost in a long stall.
      - serious
