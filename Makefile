@@ -21,16 +21,23 @@ TOOL_VERSIONS := $(shell $(YOSYS) -V 2>&1; $(OPENROAD) -version 2>&1)
 
 export DESIGN BUILD_DIR THREADS FLOW_HOME PLATFORM_DIR RTL_FILES RTL_INCLUDES RTL_DEFINES MACROS \
        TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS SET_RC_TCL SDC_FUNC SDC_SHIFT \
-       $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(PLACE_VARS) $(REPAIR_VARS)
+       $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PDN_VARS) $(PLACE_VARS) $(REPAIR_VARS) $(CTS_VARS) $(ROUTE_VARS) \
+       $(FINISH_VARS) $(ECO_VARS)
 export FLOP_LIB_PLAIN := $(BUILD_DIR)/libs/$(notdir $(FLOP_LIB))
 
-.PHONY: synth floorplan pdn place ci-place check-floorplan-fails place-image clean-flow FORCE
+.PHONY: synth floorplan pdn place ci-place check-floorplan-fails place-image clean-flow FORCE \
+        cts route finish gds final-timing eco views routed-image clock-tree check-clock-tree-fails
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/5_2_route.odb
+finish gds: $(BUILD_DIR)/6_final.gds
+eco: $(BUILD_DIR)/7_eco.gds
+views: $(BUILD_DIR)/views/$(DESIGN).lef
 
 # Content stamps
 # A stage reruns when the hash of its input files, settings and tool versions changes. The stamp
@@ -57,6 +64,21 @@ $(STAMPS)/global_place.sha: $(BUILD_DIR)/3_pdn.odb FORCE
 $(STAMPS)/detail_place.sha: $(BUILD_DIR)/4_1_global.odb FORCE
 	$(call write_stamp,flow/detail_place.tcl flow/common.tcl $(SDC_FUNC) $<,$(PLACE_VARS) $(REPAIR_VARS))
 
+$(STAMPS)/cts.sha: $(BUILD_DIR)/4_place.odb FORCE
+	$(call write_stamp,flow/cts.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC) $<,$(PLACE_VARS) $(CTS_VARS))
+
+$(STAMPS)/global_route.sha: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call write_stamp,flow/global_route.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC) $<,$(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS))
+
+$(STAMPS)/detail_route.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
+	$(call write_stamp,flow/detail_route.tcl flow/common.tcl $<,$(ROUTE_VARS))
+
+$(STAMPS)/finish.sha: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call write_stamp,flow/finish.tcl flow/common.tcl $<,$(FINISH_VARS))
+
+$(STAMPS)/eco.sha: $(BUILD_DIR)/6_final.odb FORCE
+	$(call write_stamp,flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $< $(wildcard $(ECO_SPEF_DIR)/*.spef),$(CTS_VARS) $(ROUTE_VARS) $(FINISH_VARS) $(ECO_VARS))
+
 # Synthesis
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(REPORTS) $(BUILD_DIR)/libs
@@ -79,6 +101,86 @@ $(BUILD_DIR)/4_1_global.odb: $(STAMPS)/global_place.sha
 # Repair, detailed placement and the first timing report
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/detail_place.sha
 	$(OPENROAD_RUN) flow/detail_place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+# Clock tree, setup repair and hold repair at the fast corner
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
+	$(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+
+# Global routing with repair on its parasitics
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	$(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+# Detailed routing
+$(BUILD_DIR)/5_2_route.odb: $(STAMPS)/detail_route.sha
+	$(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# Fill, final checks, netlist, DEF and parasitics
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha
+	$(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# Stream a DEF to GDS with the platform's layer map, cells kept as instances. The technology file
+# names its LEFs relative to the DEF's folder, so it is written for the build folder.
+define stream_gds
+	@mkdir -p $(BUILD_DIR)/objects
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD_DIR)/objects/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(BUILD_DIR) > /dev/null
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1) \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$(2) -rd tech_file=$(BUILD_DIR)/objects/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/$(notdir $(2)).log
+endef
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(call stream_gds,$(BUILD_DIR)/6_final.def,$@)
+
+# Timing of the final layout, one session for each mode and corner
+TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+final-timing: $(foreach view,$(TIMING_VIEWS),$(REPORTS)/6_final_$(view).summary)
+	@cat $^
+
+$(REPORTS)/6_final_%.summary: $(BUILD_DIR)/6_final.odb
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DATABASE_NAME=6_final.odb \
+	  SPEF_NAME=6_final.spef $(OPENROAD_RUN) flow/report_corner.tcl > $(LOGS)/6_final_$*.log 2>&1
+
+# ECO on the routed layout, with the sign-off's parasitics where they exist
+$(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
+	$(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
+$(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.odb
+	$(call stream_gds,$(BUILD_DIR)/7_eco.def,$@)
+
+# Hand-off views from the ECO layout: abstract, netlist, parasitics and constraints once, and a
+# timing model for each corner in a session of its own
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl
+	@mkdir -p $(BUILD_DIR)/views
+	sed '/set_driving_cell/d' $(SDC_FUNC) > $(BUILD_DIR)/views/$(DESIGN).sdc
+	for corner in ss tt ff; do \
+	  CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; done
+
+# Clock tree check at each corner, on the ECO layout with its parasitics
+CLOCK_TREE_DB   ?= $(BUILD_DIR)/7_eco.odb
+CLOCK_TREE_SPEF ?= $(BUILD_DIR)/7_eco.spef
+clock-tree: $(CLOCK_TREE_DB)
+	for corner in ss tt ff; do \
+	  DATABASE=$(CLOCK_TREE_DB) SPEF=$(CLOCK_TREE_SPEF) CORNER=$$corner $(OPENROAD) -exit -no_init -no_splash \
+	    scripts/clock_tree.tcl 2>&1 | tee $(LOGS)/clock_tree_$$corner.log || exit 1; done
+
+# The clock tree check must fail on the placed layout, whose clocks are ideal, and on a limit
+# tightened below the tree's skew
+check-clock-tree-fails: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_cts.odb
+	if DATABASE=$(BUILD_DIR)/4_place.odb CORNER=ss $(OPENROAD) -exit -no_init -no_splash scripts/clock_tree.tcl \
+	  2>&1 | tee $(LOGS)/clock_tree_fails_ideal.log; then echo "clock_tree.tcl passed ideal clocks"; exit 1; fi
+	grep -q "FAIL clk_core has no propagated tree" $(LOGS)/clock_tree_fails_ideal.log
+	if DATABASE=$(BUILD_DIR)/5_cts.odb CORNER=ss MAX_SKEW_PS=5 $(OPENROAD) -exit -no_init -no_splash \
+	  scripts/clock_tree.tcl 2>&1 | tee $(LOGS)/clock_tree_fails_skew.log; then \
+	  echo "clock_tree.tcl passed a 5 ps skew limit"; exit 1; fi
+	grep -q "FAIL clk_core skew .* over 5 ps" $(LOGS)/clock_tree_fails_skew.log
+	@echo "clock_tree.tcl failed on ideal clocks and on a tightened limit, as it must"
+
+# Routed layout picture
+routed-image: $(BUILD_DIR)/6_final.gds
+	klayout -b -r flow/route_image.py -rd gds=$< \
+	  -rd out=runs/route_first.png
 
 # CI: through global placement, then the checks that must hold there
 ci-place: $(BUILD_DIR)/4_1_global.odb

@@ -57,10 +57,15 @@ FLOORPLAN_VARS   := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO
                     PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_FLOPS
 
 # Power grid
-# M9 straps run north-south, joined to the M2 rails by via stacks
+# M9 straps run north-south, joined to the M2 rails by via stacks. M8 straps run east-west, each
+# centered on a rail of its own net: the offset (to the center line, from the core's lower edge) is
+# five rows, on a VDD rail, and the pitch is 22 rows.
 PDN_M9_WIDTH   := 1.6
 PDN_M9_PITCH   := 6.0
-PDN_VARS       := PDN_M9_WIDTH PDN_M9_PITCH
+PDN_M8_WIDTH   := 0.288
+PDN_M8_PITCH   := 5.94
+PDN_M8_OFFSET  := 1.35
+PDN_VARS       := PDN_M9_WIDTH PDN_M9_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M8_OFFSET
 
 # Placement
 PLACE_DENSITY     := 0.62
@@ -75,3 +80,39 @@ PLACE_VARS        := PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT R
 # Repair and detailed placement
 SLVT_MAX_PERCENT  := 28
 REPAIR_VARS       := SLVT_MAX_PERCENT
+
+# Clock tree and timing repair
+# Hold is repaired at the fast corner and setup at the slow one, in one session. A leaf net whose
+# clock-pin slew at the slow corner exceeds CTS_SPLIT_SLEW (ps) is split, to keep the typical corner
+# under the specification's 60 ps.
+CELL_LIBS_TT      := $(subst _SS_,_TT_,$(CELL_LIBS))
+CELL_LIBS_FF      := $(subst _SS_,_FF_,$(CELL_LIBS))
+CTS_ROOT_BUFFER   := BUFx12_ASAP7_75t_L
+CTS_BUFFERS       := BUFx12_ASAP7_75t_L
+CTS_PAD_BUFFER    := BUFx4_ASAP7_75t_L
+CTS_SPLIT_SLEW    := 60
+HOLD_MARGIN       := 10
+CTS_VARS          := CELL_LIBS_TT CELL_LIBS_FF CTS_ROOT_BUFFER CTS_BUFFERS CTS_PAD_BUFFER CTS_SPLIT_SLEW HOLD_MARGIN
+
+# Routing
+# Signals route on M2 to M7; M1 carries the cells' pins and rails.
+ROUTE_LAYERS      := M2-M7
+DETAILED_ROUTE_ITERATIONS := 64
+ROUTE_VARS        := ROUTE_LAYERS ROUTE_ADJUSTMENT DETAILED_ROUTE_ITERATIONS
+
+# Finish and GDS
+# The fakeram and fakeregfile views have no layout, so their cells stream empty.
+FILL_CELLS        := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH      := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES         := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY   := fake.*
+FINISH_VARS       := FILL_CELLS RCX_RULES GDS_FILES GDS_ALLOW_EMPTY
+
+# ECO
+# Parasitics from a sign-off run, one SPEF per corner; the flow's own extraction stands in without one.
+ECO_SPEF_DIR      ?= build/signoff/backend_timing/parasitics
+ECO_MODE          := shift
+ECO_HOLD_MARGIN   := 5
+ECO_PORT_BUFFER   := BUFx2_ASAP7_75t_L
+ECO_VARS          := ECO_SPEF_DIR ECO_MODE ECO_HOLD_MARGIN ECO_PORT_BUFFER

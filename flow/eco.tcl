@@ -1,0 +1,130 @@
+# ECO on the routed layout
+
+source flow/common.tcl
+source flow/corners.tcl
+set corners {ss ff}
+read_corners $corners
+read_db $build/6_final.odb
+source $::env(SET_RC_TCL)
+set block [ord::get_db_block]
+
+# Read the sign-off's parasitics for each corner, or the flow's own extraction where there are none
+foreach corner $corners {
+  set found [lsearch -all -inline -nocase [glob -nocomplain -tails -directory $::env(ECO_SPEF_DIR) *.spef] "$corner.spef"]
+  set spef [expr {[llength $found] == 1 ? [file join $::env(ECO_SPEF_DIR) [lindex $found 0]] : "$build/6_final.spef"}]
+  puts "ECO: $corner parasitics from $spef"
+  read_spef -corner $corner $spef
+}
+
+# Read the mode that the ECO repairs. The flow's stages close the functional mode; in shift mode
+# the tester's one clock on every clock input times the paths between domains, which it does not.
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+report_corners "Before the ECO ($mode mode)" $corners
+
+# Find ports whose net reaches anything but a buffer
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_property [get_property $clock sources] full_name]
+}
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_ports [$bterm getName]
+      break
+    }
+  }
+}
+puts "ECO: [llength $bare_ports] ports without a buffer"
+
+# Repair only what fails
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+if {$setup >= 0 && $hold >= 0 && [llength $bare_ports] == 0} {
+  puts "ECO: nothing to fix (setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps)"
+} else {
+  set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+  set_repair_cells
+
+  # Lock the placed cells, so that only new and resized cells move
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+
+  # Buffer the bare ports. buffer_ports leaves out inputs held by case analysis, which get a
+  # buffer of their own.
+  global_route -start_incremental
+  if {[llength $bare_ports] > 0} {
+    buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
+    foreach name $bare_ports {
+      set bterm [$block findBTerm $name]
+      if {[$bterm getIoType] ne "INPUT"} continue
+      set net [$bterm getNet]
+      set buffered 1
+      foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+      }
+      if {$buffered} continue
+      set box [$bterm getBBox]
+      insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) -buffer_name eco_port_$name \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    }
+  }
+
+  # Size and buffer on the extracted parasitics
+  if {$setup < 0} { repair_timing -setup -skip_last_gasp -max_utilization 85 }
+  if {$hold < $::env(ECO_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -max_utilization 85
+  }
+
+  # Name the ECO's hold buffers apart from the flow's
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [regexp {^hold[0-9]+$} [$inst getName]]} {
+      $inst rename eco_[$inst getName]
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  # Destroy the wires of every net on a new, resized or moved cell, then route them again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# Write the layout, then extract it
+check_placement -verbose
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+write_verilog $build/7_eco.v
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/7_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/7_eco.spef
+}
+report_corners "After the ECO ($mode mode)" $corners

@@ -1,0 +1,7 @@
+run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
+route_first,place,64.5,0.0,,,,6291.5,44239,ideal clocks; placement repeated on the grid with M8 straps
+route_first,cts,37.7,0.0,7.9,,,6570.3,46255,placement parasitics; hold at FF; 979 hold buffers; clk_half split and padded
+route_first,global_route,26.4,0.0,5.5,0,,6576.9,46316,global-route parasitics; 57 more hold buffers
+route_first,detail_route,,,,,0,6576.9,46316,router converged in five iterations; 56 min
+route_first,final,67.1,0.0,0.9,0,0,6576.9,46316,sign-off parasitics; func setup SS and hold FF; shift hold -146.8 at SS; 60 ports unbuffered; KLayout deck 1344 V8.S.1-2
+route_first,eco,,,5.8,,,,,shift mode; 169 port buffers and 78 eco_hold buffers placed; routing stopped at 247 markers, no 7_eco.odb
