@@ -11,6 +11,10 @@ The block is one flat level, ``pcs_monitor``, in ASAP7. It holds about 50,000 pl
 ports and registers are specified in the interface document (PCS monitor interface). This document gives the line
 format, the data flow, the sizing and the clocking that the RTL, the reference model and the testbench follow.
 
+The RTL is frozen, with P = 8, since the first routed layout, which met functional timing without an RTL change. A
+later RTL change needs a reason from a report, a review or a failing test. The outline that the 54% starting
+utilization gives is 316.66 x 64.80 um (20,519 um2), as derived in section "Floorplan".
+
 Line format
 -----------
 
@@ -388,8 +392,9 @@ the M4 tracks and flush with a core edge.
 Item            Size
 =============== ===================
 Core            312.34 x 60.48 um
-Die             316.66 x 64.80 um
 Core area       18,890 um2
+Die             316.66 x 64.80 um
+Die area        20,519 um2
 Utilization     54.0% at the floorplan
 =============== ===================
 

@@ -16,9 +16,9 @@ model-test:
 	$(PYTHON) tests/model/pcs_model.py --self-test
 	$(PYTHON) tests/cases/generate.py --check
 
-# Bench, coverage and mutants on the RTL
+# Bench, coverage and mutants on the RTL, which is frozen
 bench-signoff:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Four-state reset simulation
 reset-x:
