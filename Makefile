@@ -65,7 +65,7 @@ $(STAMPS)/detail_place.sha: $(BUILD_DIR)/4_1_global.odb FORCE
 	$(call write_stamp,flow/detail_place.tcl flow/common.tcl $(SDC_FUNC) $<,$(PLACE_VARS) $(REPAIR_VARS))
 
 $(STAMPS)/cts.sha: $(BUILD_DIR)/4_place.odb FORCE
-	$(call write_stamp,flow/cts.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC) $<,$(PLACE_VARS) $(CTS_VARS))
+	$(call write_stamp,flow/cts.tcl flow/cts_shift.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $<,$(PLACE_VARS) $(CTS_VARS))
 
 $(STAMPS)/global_route.sha: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call write_stamp,flow/global_route.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC) $<,$(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS))
@@ -77,7 +77,7 @@ $(STAMPS)/finish.sha: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call write_stamp,flow/finish.tcl flow/common.tcl $<,$(FINISH_VARS))
 
 $(STAMPS)/eco.sha: $(BUILD_DIR)/6_final.odb FORCE
-	$(call write_stamp,flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $< $(wildcard $(ECO_SPEF_DIR)/*.spef),$(CTS_VARS) $(ROUTE_VARS) $(FINISH_VARS) $(ECO_VARS))
+	$(call write_stamp,flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $< $(wildcard $(ECO_SPEF_DIR)/*.spef),$(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(FINISH_VARS) $(ECO_VARS))
 
 # Synthesis
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
@@ -102,9 +102,10 @@ $(BUILD_DIR)/4_1_global.odb: $(STAMPS)/global_place.sha
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/detail_place.sha
 	$(OPENROAD_RUN) flow/detail_place.tcl 2>&1 | tee $(LOGS)/4_place.log
 
-# Clock tree, setup repair and hold repair at the fast corner
+# Clock tree, setup repair and hold repair at the fast corner, then hold repair in shift mode
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 	$(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+	$(OPENROAD_RUN) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/5_cts_shift.log
 
 # Global routing with repair on its parasitics
 $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha

@@ -5,16 +5,23 @@ SIGNOFF_CORES  ?= 6
 SIGNOFF_RUN     = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 OWN_CHECKS     := $(BUILD_DIR)/own_checks
 
-.PHONY: ci model-test bench-signoff reset-x early-place own-checks own-checks-fail signoff
+.PHONY: ci model-test bump-sources bump-sources-check bench-signoff reset-x early-place own-checks own-checks-fail signoff
 
 # CI: the README's test command
-ci: model-test reset-x bench-signoff ci-place early-place
+ci: model-test bump-sources-check reset-x bench-signoff ci-place early-place
 	@echo "ci: every step passed"
 
 # Reference model and its cases
 model-test:
 	$(PYTHON) tests/model/pcs_model.py --self-test
 	$(PYTHON) tests/cases/generate.py --check
+
+# Supply feed points, generated from the power grid settings
+bump-sources:
+	$(PYTHON) flow/bump_sources.py signoff/pcs_monitor.bumps.toml
+
+bump-sources-check:
+	$(PYTHON) flow/bump_sources.py --check signoff/pcs_monitor.bumps.toml
 
 # Bench, coverage and mutants on the RTL, which is frozen
 bench-signoff:

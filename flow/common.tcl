@@ -38,3 +38,41 @@ proc macro_instances {} {
   }
   return $found
 }
+
+# Ports other than clocks and supplies whose net reaches anything but a buffer
+proc bare_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_property [get_property $clock sources] full_name]
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Buffer every port that needs one. buffer_ports leaves out inputs held by case analysis, which
+# get a buffer of their own beside the pin.
+proc buffer_bare_ports {prefix} {
+  set block [ord::get_db_block]
+  set bare [bare_ports]
+  puts "Ports: [llength $bare] without a buffer"
+  if {[llength $bare] == 0} return
+  buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+  foreach name [bare_ports] {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set box [$bterm getBBox]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name ${prefix}_$name \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  }
+  puts "Ports: [llength [bare_ports]] without a buffer after buffering"
+}

@@ -187,4 +187,4 @@ estimate_parasitics -placement
 report_corners "Clock tree stage" {ss ff}
 report_clock_skew -setup -digits 1
 report_design_area
-write_db $build/5_cts.odb
+write_db $build/objects/5_2_func.odb

@@ -7,7 +7,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_repair_cells
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout, then setup with ideal clocks
+# Buffer the ports, then repair slew, capacitance and fanout, then setup with ideal clocks
+buffer_bare_ports port
 repair_design
 repair_timing -setup -skip_last_gasp -max_utilization 70
 

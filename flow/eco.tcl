@@ -16,29 +16,15 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 
-# Read the mode that the ECO repairs. The flow's stages close the functional mode; in shift mode
-# the tester's one clock on every clock input times the paths between domains, which it does not.
+# Read the mode that the ECO repairs. The flow repairs both modes before routing, and the ECO mends
+# what the routed parasitics leave in one of them.
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 report_corners "Before the ECO ($mode mode)" $corners
 
-# Find ports whose net reaches anything but a buffer
-set clock_ports {}
-foreach clock [all_clocks] {
-  lappend clock_ports {*}[get_property [get_property $clock sources] full_name]
-}
-set bare_ports {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend bare_ports [$bterm getName]
-      break
-    }
-  }
-}
+# Find ports without a buffer
+set bare_ports [bare_ports]
 puts "ECO: [llength $bare_ports] ports without a buffer"
 
 # Repair only what fails
@@ -58,25 +44,8 @@ if {$setup >= 0 && $hold >= 0 && [llength $bare_ports] == 0} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
 
-  # Buffer the bare ports. buffer_ports leaves out inputs held by case analysis, which get a
-  # buffer of their own.
   global_route -start_incremental
-  if {[llength $bare_ports] > 0} {
-    buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
-    foreach name $bare_ports {
-      set bterm [$block findBTerm $name]
-      if {[$bterm getIoType] ne "INPUT"} continue
-      set net [$bterm getNet]
-      set buffered 1
-      foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
-      }
-      if {$buffered} continue
-      set box [$bterm getBBox]
-      insert_buffer -net [$net getName] -buffer_cell $::env(ECO_PORT_BUFFER) -buffer_name eco_port_$name \
-        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-    }
-  }
+  buffer_bare_ports eco_port
 
   # Size and buffer on the extracted parasitics
   if {$setup < 0} { repair_timing -setup -skip_last_gasp -max_utilization 85 }

@@ -59,13 +59,18 @@ FLOORPLAN_VARS   := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO
 # Power grid
 # M9 straps run north-south, joined to the M2 rails by via stacks. M8 straps run east-west, each
 # centered on a rail of its own net: the offset (to the center line, from the core's lower edge) is
-# five rows, on a VDD rail, and the pitch is 22 rows.
-PDN_M9_WIDTH   := 1.6
-PDN_M9_PITCH   := 6.0
-PDN_M8_WIDTH   := 0.288
-PDN_M8_PITCH   := 5.94
-PDN_M8_OFFSET  := 1.35
-PDN_VARS       := PDN_M9_WIDTH PDN_M9_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M8_OFFSET
+# five rows, on a VDD rail, and half the pitch is three rows. Two rings on M8 and M9 fill the 2.16 um
+# die margin.
+PDN_M9_WIDTH     := 0.96
+PDN_M9_PITCH     := 3.0
+PDN_M8_WIDTH     := 0.288
+PDN_M8_PITCH     := 1.62
+PDN_M8_OFFSET    := 1.35
+PDN_RING_WIDTH   := 0.8
+PDN_RING_SPACING := 0.2
+PDN_RING_OFFSET  := 0.3
+PDN_VARS         := PDN_M9_WIDTH PDN_M9_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M8_OFFSET PDN_RING_WIDTH \
+                    PDN_RING_SPACING PDN_RING_OFFSET
 
 # Placement
 PLACE_DENSITY     := 0.62
@@ -75,16 +80,18 @@ ROUTE_ADJUSTMENT  := 0.25
 REPAIR_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN*
 SCAN_CHAINS       := 8
 LOCKUP_LATCH      := DLLx1_ASAP7_75t_L
-PLACE_VARS        := PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT REPAIR_DONT_USE SCAN_CHAINS LOCKUP_LATCH
+PORT_BUFFER       := BUFx2_ASAP7_75t_L
+PLACE_VARS        := PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT REPAIR_DONT_USE SCAN_CHAINS LOCKUP_LATCH \
+                     PORT_BUFFER
 
 # Repair and detailed placement
 SLVT_MAX_PERCENT  := 28
 REPAIR_VARS       := SLVT_MAX_PERCENT
 
 # Clock tree and timing repair
-# Hold is repaired at the fast corner and setup at the slow one, in one session. A leaf net whose
-# clock-pin slew at the slow corner exceeds CTS_SPLIT_SLEW (ps) is split, to keep the typical corner
-# under the specification's 60 ps.
+# Hold is repaired at the fast corner and setup at the slow one, in one session, and then again
+# in shift mode in a session of its own. A leaf net whose clock-pin slew at the slow corner exceeds
+# CTS_SPLIT_SLEW (ps) is split, to keep the typical corner under the specification's 60 ps.
 CELL_LIBS_TT      := $(subst _SS_,_TT_,$(CELL_LIBS))
 CELL_LIBS_FF      := $(subst _SS_,_FF_,$(CELL_LIBS))
 CTS_ROOT_BUFFER   := BUFx12_ASAP7_75t_L
@@ -92,7 +99,9 @@ CTS_BUFFERS       := BUFx12_ASAP7_75t_L
 CTS_PAD_BUFFER    := BUFx4_ASAP7_75t_L
 CTS_SPLIT_SLEW    := 60
 HOLD_MARGIN       := 10
-CTS_VARS          := CELL_LIBS_TT CELL_LIBS_FF CTS_ROOT_BUFFER CTS_BUFFERS CTS_PAD_BUFFER CTS_SPLIT_SLEW HOLD_MARGIN
+SHIFT_HOLD_MARGIN := 10
+CTS_VARS          := CELL_LIBS_TT CELL_LIBS_FF CTS_ROOT_BUFFER CTS_BUFFERS CTS_PAD_BUFFER CTS_SPLIT_SLEW HOLD_MARGIN \
+                     SHIFT_HOLD_MARGIN
 
 # Routing
 # Signals route on M2 to M7; M1 carries the cells' pins and rails.
@@ -114,5 +123,4 @@ FINISH_VARS       := FILL_CELLS RCX_RULES GDS_FILES GDS_ALLOW_EMPTY
 ECO_SPEF_DIR      ?= build/signoff/backend_timing/parasitics
 ECO_MODE          := shift
 ECO_HOLD_MARGIN   := 5
-ECO_PORT_BUFFER   := BUFx2_ASAP7_75t_L
-ECO_VARS          := ECO_SPEF_DIR ECO_MODE ECO_HOLD_MARGIN ECO_PORT_BUFFER
+ECO_VARS          := ECO_SPEF_DIR ECO_MODE ECO_HOLD_MARGIN

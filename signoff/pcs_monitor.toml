@@ -1,5 +1,5 @@
 # PCS monitor sign-off configuration
-include = "signoff/pcs_monitor.limits.toml"
+include = ["signoff/pcs_monitor.limits.toml", "signoff/pcs_monitor.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -60,6 +60,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain changes clock domain"
 
+# Power from the workload run; the supplies are fed at the chip's bumps, as the bump file gives them
 [power]
 workload = "test=workload"
 
