@@ -77,7 +77,7 @@ $(STAMPS)/finish.sha: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call write_stamp,flow/finish.tcl flow/common.tcl $<,$(FINISH_VARS))
 
 $(STAMPS)/eco.sha: $(BUILD_DIR)/6_final.odb FORCE
-	$(call write_stamp,flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $< $(wildcard $(ECO_SPEF_DIR)/*.spef),$(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(FINISH_VARS) $(ECO_VARS))
+	$(call write_stamp,flow/eco.tcl flow/corners.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $< $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef)),$(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(FINISH_VARS) $(ECO_VARS))
 
 # Synthesis
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
@@ -143,9 +143,13 @@ $(REPORTS)/6_final_%.summary: $(BUILD_DIR)/6_final.odb
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DATABASE_NAME=6_final.odb \
 	  SPEF_NAME=6_final.spef $(OPENROAD_RUN) flow/report_corner.tcl > $(LOGS)/6_final_$*.log 2>&1
 
-# ECO on the routed layout, with the sign-off's parasitics where they exist
+# ECO on the routed layout, one pass for each mode
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
-	$(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+	@mkdir -p $(BUILD_DIR)/objects
+	ECO_MODE=func ECO_INPUT=6_final ECO_OUTPUT=objects/7_1_eco_func $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
+	  | tee $(LOGS)/7_1_eco_func.log
+	ECO_MODE=shift ECO_INPUT=objects/7_1_eco_func ECO_OUTPUT=7_eco ECO_SPEF_DIR= $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
+	  | tee $(LOGS)/7_eco.log
 
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.odb
 	$(call stream_gds,$(BUILD_DIR)/7_eco.def,$@)

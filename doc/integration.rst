@@ -25,8 +25,18 @@ scan_in
 scan_out                                            east                  test controller
 =================================================== ===================== ===========================================
 
-Signals use M1 to M7. The power grid uses M1 and M2 followpin rails and straps on M8 and M9, and the block's VDD and VSS
-pins are its M9 straps. Chip-level routing over the block must stay above M7.
+Signals use M1 to M7. The power grid uses M1 and M2 followpin rails, straps on M8 and M9 and two rings on M8 and M9 in
+the die margin. The block's VDD and VSS pins are its M9 straps, 0.96 um wide at 3 um for each net, which run from the
+south to the north die edge. Chip-level routing over the block must stay above M7.
+
+Supply
+------
+
+The block's static IR drop was analysed with the supplies fed at an assumed bump map: a 25 um checkerboard of VDD and
+VSS bumps centred on the core, two rows high, with 16 um pads, so that the bumps of one net stand 50 um apart along both
+axes. Each pad feeds the M9 straps of its net that lie under it. If your bump map is sparser, or joins fewer straps,
+check the drop again at chip level, because the worst drop sits at the tap buffers on the south edge, which no M8
+strap crosses. The feed points are generated from the grid settings into the sign-off configuration's bump file.
 
 Clocks
 ------

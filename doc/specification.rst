@@ -13,7 +13,9 @@ format, the data flow, the sizing and the clocking that the RTL, the reference m
 
 The RTL is frozen, with P = 8, since the first routed layout, which met functional timing without an RTL change. A
 later RTL change needs a reason from a report, a review or a failing test. The outline that the 54% starting
-utilization gives is 316.66 x 64.80 um (20,519 um2), as derived in section "Floorplan".
+utilization gives is 316.22 x 64.80 um (20,491 um2), as derived in section "Floorplan". It was 0.44 um wider until the
+synthesis script was changed to map the RTL's arrays one element at a time, which gave 181 more cells and 15 um2 less
+standard-cell area.
 
 Line format
 -----------
@@ -383,18 +385,18 @@ Floorplan
 ---------
 
 The outline is a strip with a 5:1 aspect ratio and the long axis east-west, because neighbours sit on both long sides.
-It was sized at the first synthesis for a starting utilization of 54% of standard cells and macros over the core.
-The synthesized netlist holds 5,992 um2 of standard cells, 6,456 um2 after the scan flops are swapped in, and the macros
-take 3,745 um2, so the core needs 18,891 um2. The core height is a multiple of the 2.16 um that puts every macro on
+It is sized from the synthesized netlist for a starting utilization of 54% of standard cells and macros over the
+core. The netlist holds 5,977 um2 of standard cells, 6,441 um2 after the scan flops are swapped in, and the macros take
+3,745 um2, so the core needs 18,864 um2. The core height is a multiple of the 2.16 um that puts every macro on
 the M4 tracks and flush with a core edge.
 
 =============== ===================
 Item            Size
 =============== ===================
-Core            312.34 x 60.48 um
-Core area       18,890 um2
-Die             316.66 x 64.80 um
-Die area        20,519 um2
+Core            311.90 x 60.48 um
+Core area       18,864 um2
+Die             316.22 x 64.80 um
+Die area        20,491 um2
 Utilization     54.0% at the floorplan
 =============== ===================
 
@@ -406,15 +408,28 @@ Region     Width     Contents
 west       103.5 um  register port pins, register_file, tap_counters, capture_ring with both capture RAMs
                      on the north edge
 output     5.5 um    descrambler, block_decoder, trigger_unit, under the output and trigger pins
-decoder    117.9 um  key_equation as one cluster, chien_search, decoder_control, payload_packer, both store
+decoder    117.2 um  key_equation as one cluster, chien_search, decoder_control, payload_packer, both store
                      RAMs on the north edge
-taps       85.5 um   tap_reader, syndrome_unit, the four tap_receivers over their buffers on the south edge
+taps       85.7 um   tap_reader, syndrome_unit, the four tap_receivers over their buffers on the south edge
 ========== ========= ==================================================================================
 
 Macros sit flush with the core edge, because rows under 14 um beside a macro get no taps, and keep 8 um channels in
-front of their pin edges. Every macro's pins face the logic that drives them. Signals use M1 to M7. The power grid uses
-the M1 and M2 followpin rails and straps on M8 and M9, joined to the rails by via stacks, and the block's supply pins
-are the M9 straps.
+front of their pin edges. Every macro's pins face the logic that drives them. Signals use M1 to M7.
+
+The power grid uses the M1 and M2 followpin rails, M8 straps east-west and M9 straps north-south, joined to the rails by
+single-cut via stacks, and two rings on M8 and M9 in the die margin. The block's supply pins are the M9 straps, which
+run from the south to the north die edge. The sizes follow from the workload's 52 mW, of which the macros take 39 mW in
+the sign-off's IR analysis, and from the 3% drop limit.
+
+=============== ===================== ===============================================================================
+Layer           Size                  Reason
+=============== ===================== ===============================================================================
+M9 straps       0.96 um, 3 um a net   the widest strap below 1 um, where the M9 spacing doubles; a macro's M4 supply
+                                      stripe reaches a stack within 1.5 um
+M8 straps       0.288 um, every third centered on a rail of their own net and clear of the other net's stacks; they
+                rail of each net      carry current east and west, and stop at every macro
+Rings           0.8 um on M8 and M9   feed the M9 straps over the macros on the core edge from their outer ends
+=============== ===================== ===============================================================================
 
 Scan chains
 ~~~~~~~~~~~

@@ -54,7 +54,7 @@ own-checks-fail: $(FLOORPLAN_DB) $(BUILD_DIR)/4_place.odb
 
 # Whole sign-off of the final layout, then the own checks. Both always run; the verdicts are kept.
 signoff: eco views
-	-$(SIGNOFF_RUN) -D stage=7_eco 2>&1 | tee $(BUILD_DIR)/signoff.log
+	-$(SIGNOFF_RUN) -D build=$(BUILD_DIR) -D stage=7_eco 2>&1 | tee $(BUILD_DIR)/signoff.log
 	-scripts/own_checks.sh $(FINAL_DB) $(FLOORPLAN_DB) 2>&1 | tee $(BUILD_DIR)/own_checks.log
 	@tail -1 $(BUILD_DIR)/signoff.log
 	@cat $(OWN_CHECKS)/summary.txt

@@ -4,20 +4,26 @@ source flow/common.tcl
 source flow/corners.tcl
 set corners {ss ff}
 read_corners $corners
-read_db $build/6_final.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $build/$input.odb
 source $::env(SET_RC_TCL)
 set block [ord::get_db_block]
 
-# Read the sign-off's parasitics for each corner, or the flow's own extraction where there are none
+# Read the sign-off's parasitics for each corner where they are given, else the input's extraction
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 foreach corner $corners {
-  set found [lsearch -all -inline -nocase [glob -nocomplain -tails -directory $::env(ECO_SPEF_DIR) *.spef] "$corner.spef"]
-  set spef [expr {[llength $found] == 1 ? [file join $::env(ECO_SPEF_DIR) [lindex $found 0]] : "$build/6_final.spef"}]
+  set found {}
+  if {$spef_dir ne ""} {
+    set found [lsearch -all -inline -nocase [glob -nocomplain -tails -directory $spef_dir *.spef] "$corner.spef"]
+  }
+  set spef [expr {[llength $found] == 1 ? [file join $spef_dir [lindex $found 0]] : "$build/$input.spef"}]
   puts "ECO: $corner parasitics from $spef"
   read_spef -corner $corner $spef
 }
 
-# Read the mode that the ECO repairs. The flow repairs both modes before routing, and the ECO mends
-# what the routed parasitics leave in one of them.
+# Read the mode that this pass repairs. The flow repairs both modes before routing, and the ECO
+# mends what the routed parasitics leave, one mode a session.
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
@@ -30,7 +36,7 @@ puts "ECO: [llength $bare_ports] ports without a buffer"
 # Repair only what fails
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-if {$setup >= 0 && $hold >= 0 && [llength $bare_ports] == 0} {
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 0} {
   puts "ECO: nothing to fix (setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps)"
 } else {
   set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -53,10 +59,10 @@ if {$setup >= 0 && $hold >= 0 && [llength $bare_ports] == 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -max_utilization 85
   }
 
-  # Name the ECO's hold buffers apart from the flow's
+  # Name the ECO's hold buffers apart from the flow's, by mode
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] && [regexp {^hold[0-9]+$} [$inst getName]]} {
-      $inst rename eco_[$inst getName]
+      $inst rename eco_${mode}_[$inst getName]
     }
   }
   detailed_placement
@@ -88,12 +94,12 @@ if {$setup >= 0 && $hold >= 0 && [llength $bare_ports] == 0} {
 
 # Write the layout, then extract it
 check_placement -verbose
-write_db $build/7_eco.odb
-write_def $build/7_eco.def
-write_verilog $build/7_eco.v
+write_db $build/$output.odb
+write_def $build/$output.def
+write_verilog $build/$output.v
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/7_eco.spef
+write_spef $build/$output.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/7_eco.spef
+  read_spef -corner $corner $build/$output.spef
 }
 report_corners "After the ECO ($mode mode)" $corners

@@ -119,8 +119,9 @@ GDS_ALLOW_EMPTY   := fake.*
 FINISH_VARS       := FILL_CELLS RCX_RULES GDS_FILES GDS_ALLOW_EMPTY
 
 # ECO
-# Parasitics from a sign-off run, one SPEF per corner; the flow's own extraction stands in without one.
-ECO_SPEF_DIR      ?= build/signoff/backend_timing/parasitics
-ECO_MODE          := shift
+# Two passes on the routed layout, the functional mode first, each on the previous layout's
+# extraction. ECO_SPEF_DIR may name a sign-off run's parasitics, one SPEF per corner, for the
+# first pass.
+ECO_SPEF_DIR      ?=
 ECO_HOLD_MARGIN   := 5
-ECO_VARS          := ECO_SPEF_DIR ECO_MODE ECO_HOLD_MARGIN
+ECO_VARS          := ECO_SPEF_DIR ECO_HOLD_MARGIN

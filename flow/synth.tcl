@@ -34,6 +34,15 @@ foreach unit [split [string trim $units] "\n"] {
   setattr -mod -set keep_hierarchy 1 $unit
 }
 
+# Map the RTL's arrays to flops one element at a time
+# Yosys's memory passes would join array elements written together into wider words, and the
+# flops would then be named by word, not by element, which hides their RTL names.
+yosys proc
+opt_clean
+memory_dff
+memory_collect
+memory_map
+
 # Generic synthesis
 synth -top $top -flatten -noabc
 opt -purge

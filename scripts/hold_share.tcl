@@ -3,8 +3,8 @@
 
 set database $::env(DATABASE)
 set limit $::env(MAX_PERCENT)
-# Hold repair names its buffers hold<N>; the ECO stage uses eco_hold<N>
-set pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN) : {^(eco_)?hold[0-9]+$}}]
+# Hold repair names its buffers hold<N>; the ECO stage uses eco_func_hold<N> and eco_shift_hold<N>
+set pattern [expr {[info exists ::env(HOLD_PATTERN)] ? $::env(HOLD_PATTERN) : {^(eco_(func|shift)_)?hold[0-9]+$}}]
 puts "hold_share: reading $database"
 read_db $database
 

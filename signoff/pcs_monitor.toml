@@ -6,14 +6,16 @@ patience = 4
 # The chip clock generator divides clk_half from clk_core and aligns their edges at the pins
 related_clocks = [["clk_core", "clk_half"]]
 
-# The database to judge: 6_final by default, another checkpoint with -D stage=NAME
+# The database to judge: 6_final of the flow's build folder by default, another with -D stage=NAME
+# or -D build=FOLDER
 [vars]
+build = "build/pcs_monitor"
 stage = "6_final"
 
 [files]
-synth = "build/pcs_monitor/1_synth.v"
-odb = "build/pcs_monitor/$stage.odb"
-gds = "build/pcs_monitor/$stage.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/$stage.gds"
 
 # Modes
 [[mode]]
