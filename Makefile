@@ -182,10 +182,10 @@ check-clock-tree-fails: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_cts.odb
 	grep -q "FAIL clk_core skew .* over 5 ps" $(LOGS)/clock_tree_fails_skew.log
 	@echo "clock_tree.tcl failed on ideal clocks and on a tightened limit, as it must"
 
-# Routed layout picture
-routed-image: $(BUILD_DIR)/6_final.gds
-	klayout -b -r flow/route_image.py -rd gds=$< \
-	  -rd out=runs/route_first.png
+# Routed layout picture of the ECO layout
+ROUTED_IMAGE ?= runs/routed.png
+routed-image: $(BUILD_DIR)/7_eco.gds
+	klayout -b -r flow/route_image.py -rd gds=$< -rd out=$(ROUTED_IMAGE)
 
 # CI: through global placement, then the checks that must hold there
 ci-place: $(BUILD_DIR)/4_1_global.odb

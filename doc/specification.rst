@@ -434,7 +434,7 @@ Rings           0.8 um on M8 and M9   feed the M9 straps over the macros on the 
 Scan chains
 ~~~~~~~~~~~
 
-Placement stitches the 6,314 scan flops into eight chains of 789 or 790 flops, from scan_in[N] on the west edge to
+Placement stitches the 6,312 scan flops into eight chains of 789 flops, from scan_in[N] on the west edge to
 scan_out[N] on the east edge. Chain 0 crosses from clk_core to clk_half once and chain 7 crosses from clk_core into
 the four rx domains, with a DLLx1 lockup latch at each of these five changes. The other chains stay in clk_core. The
 twelve asynchronous flops of the reset synchronizers are not scanned.

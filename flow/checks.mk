@@ -3,6 +3,8 @@
 SIGNOFF_CONFIG := signoff/pcs_monitor.toml
 SIGNOFF_CORES  ?= 6
 SIGNOFF_RUN     = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# Set to --record to renew runs/signoff.csv from the whole run
+SIGNOFF_RECORD ?=
 OWN_CHECKS     := $(BUILD_DIR)/own_checks
 
 .PHONY: ci model-test bump-sources bump-sources-check bench-signoff reset-x early-place own-checks own-checks-fail signoff
@@ -39,7 +41,7 @@ early-place: $(BUILD_DIR)/4_1_global.odb
 FINAL_DB     ?= $(BUILD_DIR)/7_eco.odb
 FLOORPLAN_DB := $(BUILD_DIR)/2_floorplan.odb
 own-checks: $(FINAL_DB) $(FLOORPLAN_DB)
-	scripts/own_checks.sh $(FINAL_DB) $(FLOORPLAN_DB)
+	OWN_CHECKS_DIR=$(OWN_CHECKS) scripts/own_checks.sh $(FINAL_DB) $(FLOORPLAN_DB)
 
 # Each own check must fail on a bad input
 own-checks-fail: $(FLOORPLAN_DB) $(BUILD_DIR)/4_place.odb
@@ -54,7 +56,7 @@ own-checks-fail: $(FLOORPLAN_DB) $(BUILD_DIR)/4_place.odb
 
 # Whole sign-off of the final layout, then the own checks. Both always run; the verdicts are kept.
 signoff: eco views
-	-$(SIGNOFF_RUN) -D build=$(BUILD_DIR) -D stage=7_eco 2>&1 | tee $(BUILD_DIR)/signoff.log
-	-scripts/own_checks.sh $(FINAL_DB) $(FLOORPLAN_DB) 2>&1 | tee $(BUILD_DIR)/own_checks.log
+	-$(SIGNOFF_RUN) -D build=$(BUILD_DIR) -D stage=7_eco $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD_DIR)/signoff.log
+	-OWN_CHECKS_DIR=$(OWN_CHECKS) scripts/own_checks.sh $(FINAL_DB) $(FLOORPLAN_DB) 2>&1 | tee $(BUILD_DIR)/own_checks.log
 	@tail -1 $(BUILD_DIR)/signoff.log
 	@cat $(OWN_CHECKS)/summary.txt

@@ -5,3 +5,8 @@ route_first,global_route,26.4,0.0,5.5,0,,6576.9,46316,global-route parasitics; 5
 route_first,detail_route,,,,,0,6576.9,46316,router converged in five iterations; 56 min
 route_first,final,67.1,0.0,0.9,0,0,6576.9,46316,sign-off parasitics; func setup SS and hold FF; shift hold -146.8 at SS; 60 ports unbuffered; KLayout deck 1344 V8.S.1-2
 route_first,eco,,,5.8,,,,,shift mode; 169 port buffers and 78 eco_hold buffers placed; routing stopped at 247 markers, no 7_eco.odb
+route_second,place,64.5,0.0,,,,6408.7,,ideal clocks; V8 cut fix in the grid; 222 port buffers
+route_second,cts,37.7,0.0,7.9,,,6688.7,,placement parasitics; hold at FF; 983 func and 90 shift hold buffers; shift hold +10.0 at FF
+route_second,global_route,29.4,0.0,10.0,0,,6697.7,,global-route parasitics
+route_second,detail_route,,,,,0,6703.7,,router converged in six iterations; 55 min
+route_second,final,71.2,0.0,-1.9,0,,6703.7,,sign-off timing only; one hold miss at FF in both modes (store addr_in[7]); ports all buffered; DRC and IR not run (grid replaced)
