@@ -30,7 +30,28 @@ read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 report_corners "Before the ECO ($mode mode)" $corners
 
 # Find ports without a buffer
-set bare_ports [bare_ports]
+# Hold repair puts HB delay cells between some inputs and their port buffer, and those count as the
+# port's buffer here.
+proc unbuffered_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_property [get_property $clock sources] full_name]
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+set bare_ports [unbuffered_ports]
 puts "ECO: [llength $bare_ports] ports without a buffer"
 
 # Repair only what fails
@@ -51,7 +72,12 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 
   }
 
   global_route -start_incremental
-  buffer_bare_ports eco_port
+  foreach name $bare_ports {
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name eco_port_$name \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  }
 
   # Size and buffer on the extracted parasitics
   if {$setup < 0} { repair_timing -setup -skip_last_gasp -max_utilization 85 }
