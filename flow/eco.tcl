@@ -57,7 +57,9 @@ puts "ECO: [llength $bare_ports] ports without a buffer"
 # Repair only what fails
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 0} {
+set slow_pins [sta::max_slew_violation_count]
+puts "ECO: $slow_pins pins over their slew limit"
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 0 && $slow_pins == 0} {
   puts "ECO: nothing to fix (setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps)"
 } else {
   set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -80,6 +82,9 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 
   }
 
   # Size and buffer on the extracted parasitics
+  # The slew limit is met with a 10% margin, because the router's wires come out longer than the
+  # estimates that placement repaired against.
+  if {$slow_pins > 0} { repair_design -slew_margin 10 -max_utilization 85 }
   if {$setup < 0} { repair_timing -setup -skip_last_gasp -max_utilization 85 }
   if {$hold < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -max_utilization 85

@@ -115,6 +115,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set tail [lindex $flops $index]
   set flops [concat [lreplace $flops $index $index] [list $tail]]
 
+  # Nor end a domain's run on one, where its output would feed the lockup latch besides the second
+  # stage: swap it with the nearest earlier flop of its run that is no first stage
+  for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+    set flop [lindex $flops $index]
+    set domain [dict get $flop_domain $flop]
+    if {$domain eq [dict get $flop_domain [lindex $flops [expr {$index + 1}]]] || ![takes_foreign_data $flop]} continue
+    set swapped 0
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set candidate [lindex $flops $other]
+      if {[dict get $flop_domain $candidate] ne $domain} break
+      if {[takes_foreign_data $candidate]} continue
+      set flops [lreplace [lreplace $flops $other $other $flop] $index $index $candidate]
+      set swapped 1
+      break
+    }
+    if {!$swapped} {
+      error "scan chain $chain: the run of $domain ends on first stages only"
+    }
+  }
+
   # Feed the head from scan_in
   set source_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set chain_lockups 0

@@ -10,3 +10,9 @@ route_second,cts,37.7,0.0,7.9,,,6688.7,,placement parasitics; hold at FF; 983 fu
 route_second,global_route,29.4,0.0,10.0,0,,6697.7,,global-route parasitics
 route_second,detail_route,,,,,0,6703.7,,router converged in six iterations; 55 min
 route_second,final,71.2,0.0,-1.9,0,,6703.7,,sign-off timing only; one hold miss at FF in both modes (store addr_in[7]); ports all buffered; DRC and IR not run (grid replaced)
+route_third,place,64.6,0.0,,,,6416.7,,ideal clocks; synthesis per array element; new power grid; 222 port buffers
+route_third,cts,46.4,0.0,8.2,,,6704.7,,placement parasitics; hold at FF; 1093 func and 99 shift hold buffers
+route_third,global_route,39.5,0.0,10.1,0,,6718.7,,global-route parasitics; 31 more hold buffers
+route_third,detail_route,,,,,0,6718.7,,router converged in seven iterations; 69 min
+route_third,eco,54.7,0.0,7.3,,,6718.7,,flow extraction; func and shift passes found nothing under the 5 ps margin
+route_third,final,54.7,0.0,7.3,0,0,6618.0,46914,whole sign-off: crossings (scan lockup after a first stage) and slew (29 pins at SS) fail; IR 2.54/2.93%

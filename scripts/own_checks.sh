@@ -33,7 +33,13 @@ openroad_run="openroad -exit -no_init -no_splash"
 run_check utilization env DATABASE="$floorplan" MIN_PERCENT=53.5 MAX_PERCENT=54.5 $openroad_run "$root/scripts/utilization.tcl"
 run_check hold_share env DATABASE="$final" MAX_PERCENT=8 $openroad_run "$root/scripts/hold_share.tcl"
 run_check vt_share env DATABASE="$final" MAX_PERCENT=28 $openroad_run "$root/scripts/vt_share.tcl"
-run_check clock_tree make -C "$root" clock-tree CLOCK_TREE_DB="$final" CLOCK_TREE_SPEF="${final%.odb}.spef"
+# The clock tree check runs here, not through make, so that no stage of the flow is rebuilt under it
+clock_tree_corners() {
+  for corner in ss tt ff; do
+    DATABASE="$final" SPEF="${final%.odb}.spef" CORNER=$corner $openroad_run "$root/scripts/clock_tree.tcl" || return 1
+  done
+}
+run_check clock_tree clock_tree_corners
 run_check scan_shift "$root/scripts/scan_shift.sh" "$final"
 run_check reset_x "$root/scripts/reset_x.sh"
 

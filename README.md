@@ -7,50 +7,66 @@ GF(2^11) (t = 8) in one shared decoder, descrambles the payload and checks the 6
 a valid/ready port on `clk_half`. Two trigger outputs, eight counters per tap and a 256-entry capture ring serve the
 capture and host block, configured over a request and acknowledge register port. The core runs at 1.125 GHz.
 
-![Routed layout](runs/route_first.png)
+![Routed layout](runs/routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
 ## Status
 
-The block is **not signed off**. It has been routed to GDS once, and the sign-off's layout, timing, DRC and LVS checks
-were run on that layout (`6_final`), but no whole sign-off run has been made yet. The figures below come from the
-design and flow at commit `0cf7f28` and the runs named in the table. The RTL is frozen at that commit: a later RTL change
-needs a reason from a report, a review or a failing test.
+The block is **not signed off**. The third routed run was built from synthesis to GDS in a fresh build folder, and
+`make signoff` took it through the ECO stage, the hand-off views and the whole sign-off run. The verdict was SIGNOFF
+FAIL: two checks failed on findings that were not yet listed, slew and crossings, and four rows of the pending list
+no longer failed. The two are now listed in [signoff/pending](signoff/pending), the four rows are removed, and a run of
+those two checks alone reads OPEN. Every other check passed or had nothing to judge. `make signoff` stopped in its own
+checks, whose clock tree step began to rebuild placement, and the own checks were then run on their own on the same
+layout.
+The figures below come from that run ([runs/route_third.rst](runs/route_third.rst)), made with the scripts of commit
+`cc93f04`. The RTL is frozen: a later RTL change needs a
+reason from a report, a review or a failing test. The outline is 316.22 x 64.80 um (20,491 um2).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, twelve runs | all pass | all pass | `signoff --only bench` |
-| Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 | bench run `test=workload` |
-| Coverage of RTL lines and branches | 90% | passed | `signoff --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff --only mutants` |
-| Planned size | about 50,000 placed cells | 46,316 placed (46,635 synthesized) | runs/route_first.rst |
-| Setup at SS, functional | no violation | +67.1 ps | sign-off timing on `6_final` |
-| Hold at SS, TT, FF, functional | no violation | +25.9, +15.3, +0.9 ps | sign-off timing on `6_final` |
-| Hold in scan shift, every corner | no violation | **-146.8 ps** at SS, 27 endpoints | sign-off timing on `6_final` |
-| Clock skew per domain | at most 80 ps | 56.0 ps (clk_core, SS) | scripts/clock_tree.tcl on `6_final` |
-| Clock insertion | at most 350 ps | 300.2 ps (clk_core, SS) | scripts/clock_tree.tcl on `6_final` |
-| clk_core and clk_half insertion match | within 30 ps | 8.5 ps | scripts/clock_tree.tcl on `6_final` |
-| Hold-buffer share of cell area | under 8% | 1.61% (1,036 buffers) | scripts/hold_share.tcl on `6_final` |
-| SLVT share of cells | at most 28% | 1.2% | scripts/vt_share.tcl on `6_final` |
-| Starting utilization | 54% | 54.0% | scripts/utilization.tcl on the floorplan |
-| Outline | 5:1 strip | core 312.34 x 60.48 um, die 316.66 x 64.80 um (20,519 um2) | runs/place_first.rst |
-| Router violations | none | 0 | sign-off routing on `6_final` |
-| LVS | clean | pass | sign-off decks on `6_final` |
-| DRC | clean | **1,344 V8 spacing markers** | sign-off decks on `6_final` |
-| Port buffers | every switching port | **60 ports unbuffered** | sign-off electrical on `6_final` |
-| Scan shift through every chain | all chains | 8 of 8 | scripts/scan_shift.sh on `6_final` |
+| Bench on RTL, twelve runs | all pass | all pass | whole sign-off, bench |
+| Bench on the synthesized and final netlists | all pass | all pass (24 of 24) | whole sign-off, gatesim |
+| Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 | whole sign-off, goals |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | pass | whole sign-off |
+| Equivalence to synthesis and to the RTL | proved | pass (64 of 20,150 RTL points on random cycles) | whole sign-off, equiv and rtl |
+| Planned size | about 50,000 placed cells | 46,914 placed (46,808 synthesized) | whole sign-off, scripts/vt_share.tcl |
+| Setup at SS, both modes | no violation | +54.7 ps | whole sign-off, slack |
+| Hold at SS, TT, FF, both modes | no violation | +7.3 ps worst (FF) | whole sign-off, slack |
+| Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | whole sign-off, clocks |
+| Clock skew per domain | at most 80 ps | 64.8 ps (clk_core, SS) | scripts/clock_tree.tcl |
+| Clock insertion | at most 350 ps | 310.9 ps (clk_core, SS) | scripts/clock_tree.tcl |
+| clk_core and clk_half insertion match | within 30 ps | 10.4 ps (SS) | scripts/clock_tree.tcl |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | **29 pins over the slew limit by up to 13 ps at SS** | whole sign-off, electrical |
+| Clock-domain crossings | every crossing has its scheme | **one synchronizer's first stage also feeds a scan lockup latch** | whole sign-off, crossings |
+| Hold-buffer share of cell area | under 8% | 1.89% (1,223 buffers) | scripts/hold_share.tcl |
+| SLVT share of cells | at most 28% | 1.0% | scripts/vt_share.tcl |
+| Starting utilization | 54% | 54.0% | scripts/utilization.tcl |
+| Static IR drop | 3% per rail | VDD 2.54%, VSS 2.93% | whole sign-off, ir |
+| Power on the workload | reported | 52.0 mW (39 mW in the macros, an estimate) | whole sign-off, power |
+| DRC (KLayout deck), LVS, routing | clean | pass (the deck on 45 of 224 windows) | whole sign-off, drc, lvs and routing |
+| Scan shift through every chain | all chains | 8 of 8 chains of 789 flops | scripts/scan_shift.sh |
 | Four-state reset simulation | no unknown control output | pass | scripts/reset_x.sh |
-| Static IR drop | 3% per rail | not run | |
-| Power on the workload | reported | not run | |
 
 Closed: the specification, the interface, the RTL of every unit at full size with P = 8, the reference model, the
-testbench with all review findings covered, the flow to GDS, functional timing, clock trees, hold-buffer and Vt shares.
-Open, each listed with its figure in [signoff/pending](signoff/pending): the DRC markers from the M8 straps of the power
-grid, scan-shift hold between the rx and core clock trees, and unbuffered ports. The ECO stage (`make eco`) adds the
-hold and port buffers, but its first run did not finish. Static IR drop, power, equivalence and the gate-level runs have
-not been run yet.
+testbench with all review findings covered, the flow to GDS with an ECO stage and the hand-off views, timing in both
+modes at every corner, clock trees, IR drop, DRC and LVS, and the hold-buffer and Vt shares.
+
+Open, each listed with its figure in [signoff/pending](signoff/pending):
+
+- Slew: one BUFx10 net with 95 loads in `u_tap_counters` reads 333 ps at SS against 320 ps with the routed
+  parasitics. The ECO stage now repairs slew on the sign-off's parasitics, and has not been run on this layout.
+- Crossings: scan chain 7 changes domain right after a synchronizer's first stage, so that stage also feeds a lockup
+  latch. The scan stitching has been fixed and checked on a new global placement; the fix needs a rebuild from
+  placement.
+
+The static IR figures rest on an assumed bump map (a 25 um checkerboard, two rows, 16 um pads; see the integration
+notes), and the analysis adds the specification's macro power to each macro's Liberty power, so it takes 6.2 mW for a
+256x64 and 5.1 mW for a 64x64 where the specification gives 3 and 1.5 mW. The KLayout deck ran on 45 of the die's 224
+windows, as the sign-off draws them. The SRAM timing rests on typical-only views, so every path through a macro is an
+estimate.
 
 ## Tools
 
@@ -73,9 +89,14 @@ floorplan check, and the sign-off's early checks on the placed database. The mai
 | `make synth` | build/pcs_monitor/1_synth.v |
 | `make place` | build/pcs_monitor/4_place.odb, with the placed timing report |
 | `make gds` | build/pcs_monitor/6_final.odb and 6_final.gds, routed |
-| `make eco` | build/pcs_monitor/7_eco.odb and its GDS, the last repairs on the routed layout |
-| `make own-checks` | the project's own checks on the final layout |
-| `make signoff` | every stage to GDS, then the whole sign-off run and the project's own checks |
+| `make eco` | build/pcs_monitor/7_eco.odb and its GDS, after a functional and a shift-mode repair pass |
+| `make views` | LEF, Liberty for each corner, netlist, SPEF and SDC of the ECO layout, in build/pcs_monitor/views |
+| `make own-checks` | the project's own checks on the ECO layout |
+| `make signoff` | every stage to GDS, the ECO and the views, then the whole sign-off run and the own checks |
+| `make bump-sources` | the supply feed points of the sign-off configuration, from the power grid settings |
+
+`make signoff SIGNOFF_RECORD=--record` also renews runs/signoff.csv, which the sign-off writes and its record check
+reads. `BUILD_DIR=build/NAME` builds in another folder.
 
 `build/` may be a link to a folder elsewhere. Each stage reruns only when the content of its inputs changes.
 
