@@ -20,10 +20,9 @@ FAIL: two checks failed on findings that were not yet listed, slew and crossings
 no longer failed. The two are now listed in [signoff/pending](signoff/pending), the four rows are removed, and a run of
 those two checks alone reads OPEN. Every other check passed or had nothing to judge. `make signoff` stopped in its own
 checks, whose clock tree step began to rebuild placement, and the own checks were then run on their own on the same
-layout.
-The figures below come from that run ([runs/route_third.rst](runs/route_third.rst)), made with the scripts of commit
-`cc93f04`. The RTL is frozen: a later RTL change needs a
-reason from a report, a review or a failing test. The outline is 316.22 x 64.80 um (20,491 um2).
+layout. The figures below come from that run ([runs/route_third.rst](runs/route_third.rst)), made with the scripts of
+commit `cc93f04`. The RTL is frozen: a later RTL change needs a reason from a report, a review or a failing test. The
+outline is 316.22 x 64.80 um (20,491 um2).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,7 +31,7 @@ reason from a report, a review or a failing test. The outline is 316.22 x 64.80 
 | Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 | whole sign-off, goals |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | pass | whole sign-off |
 | Equivalence to synthesis and to the RTL | proved | pass (64 of 20,150 RTL points on random cycles) | whole sign-off, equiv and rtl |
-| Planned size | about 50,000 placed cells | 46,914 placed (46,808 synthesized) | whole sign-off, scripts/vt_share.tcl |
+| Planned size | about 50,000 placed cells | 46,914 placed (46,808 synthesized) | whole sign-off, placement and size |
 | Setup at SS, both modes | no violation | +54.7 ps | whole sign-off, slack |
 | Hold at SS, TT, FF, both modes | no violation | +7.3 ps worst (FF) | whole sign-off, slack |
 | Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | whole sign-off, clocks |
