@@ -436,8 +436,10 @@ Scan chains
 
 Placement stitches the 6,312 scan flops into eight chains of 789 flops, from scan_in[N] on the west edge to
 scan_out[N] on the east edge. Chain 0 crosses from clk_core to clk_half once and chain 7 crosses from clk_core into
-the four rx domains, with a DLLx1 lockup latch at each of these five changes. The other chains stay in clk_core. The
-twelve asynchronous flops of the reset synchronizers are not scanned.
+the four rx domains, with a DLLx1 lockup latch at each of these five changes. The other chains stay in clk_core.
+A chain never hands over to another domain right after a synchronizer's first stage: where a domain's run would end on
+one, that flop trades places with the nearest earlier flop of the run. The twelve asynchronous flops of the reset
+synchronizers are not scanned.
 
 Timing plan
 -----------

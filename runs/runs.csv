@@ -16,3 +16,9 @@ route_third,global_route,39.5,0.0,10.1,0,,6718.7,,global-route parasitics; 31 mo
 route_third,detail_route,,,,,0,6718.7,,router converged in seven iterations; 69 min
 route_third,eco,54.7,0.0,7.3,,,6718.7,,flow extraction; func and shift passes found nothing under the 5 ps margin
 route_third,final,54.7,0.0,7.3,0,0,6618.0,46914,whole sign-off: crossings (scan lockup after a first stage) and slew (29 pins at SS) fail; IR 2.54/2.93%
+route_fourth,place,64.6,0.0,,,,,,ideal clocks; fresh clone; chain 7 hands over behind the synchronizer's second stage
+route_fourth,cts,46.4,0.0,8.2,,,,,placement parasitics; hold at FF; 1096 func and 99 shift hold buffers
+route_fourth,global_route,39.5,0.0,10.1,0,,,,global-route parasitics; 31 more hold buffers
+route_fourth,detail_route,,,,,0,,,router converged in seven iterations; 60 min
+route_fourth,eco,54.0,0.0,7.7,,,,,flow extraction; no bare port, no slew miss, nothing under the 5 ps margin
+route_fourth,final,54.0,0.0,7.7,0,0,6618.3,46917,whole sign-off SIGNOFF PASS; worst slew 315.8 ps at FF; IR 2.54/2.93%; own checks pass

@@ -14,15 +14,12 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The block is **not signed off**. The third routed run was built from synthesis to GDS in a fresh build folder, and
-`make signoff` took it through the ECO stage, the hand-off views and the whole sign-off run. The verdict was SIGNOFF
-FAIL: two checks failed on findings that were not yet listed, slew and crossings, and four rows of the pending list
-no longer failed. The two are now listed in [signoff/pending](signoff/pending), the four rows are removed, and a run of
-those two checks alone reads OPEN. Every other check passed or had nothing to judge. `make signoff` stopped in its own
-checks, whose clock tree step began to rebuild placement, and the own checks were then run on their own on the same
-layout. The figures below come from that run ([runs/route_third.rst](runs/route_third.rst)), made with the scripts of
-commit `cc93f04`. The RTL is frozen: a later RTL change needs a reason from a report, a review or a failing test. The
-outline is 316.22 x 64.80 um (20,491 um2).
+The block is **signed off**. The fourth routed run was `make signoff SIGNOFF_RECORD=--record` in a fresh clone of
+commit `9147448`, with an empty build folder. It built every stage from synthesis to GDS, ran both ECO passes and the
+hand-off views, and the whole sign-off run read `SIGNOFF PASS pcs_monitor: 27 passed`. The project's own checks passed
+in the same run. The lock check had nothing to compare in that clone, and passed in the working checkout. The figures
+below come from that run ([runs/route_fourth.rst](runs/route_fourth.rst)). The RTL is frozen: a later RTL change needs
+a reason from a report, a review or a failing test. The outline is 316.22 x 64.80 um (20,491 um2).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,17 +27,17 @@ outline is 316.22 x 64.80 um (20,491 um2).
 | Bench on the synthesized and final netlists | all pass | all pass (24 of 24) | whole sign-off, gatesim |
 | Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 | whole sign-off, goals |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | pass | whole sign-off |
-| Equivalence to synthesis and to the RTL | proved | pass (64 of 20,150 RTL points on random cycles) | whole sign-off, equiv and rtl |
-| Planned size | about 50,000 placed cells | 46,914 placed (46,808 synthesized) | whole sign-off, placement and size |
-| Setup at SS, both modes | no violation | +54.7 ps | whole sign-off, slack |
-| Hold at SS, TT, FF, both modes | no violation | +7.3 ps worst (FF) | whole sign-off, slack |
+| Equivalence to synthesis and to the RTL | proved | pass (59 of 20,150 RTL points on random cycles) | whole sign-off, equiv and rtl |
+| Planned size | about 50,000 placed cells | 46,917 placed (46,808 synthesized) | whole sign-off, size; scripts/vt_share.tcl |
+| Setup at SS, both modes | no violation | +54.0 ps | whole sign-off, slack |
+| Hold at SS, TT, FF, both modes | no violation | +7.7 ps worst (FF) | whole sign-off, slack |
 | Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | whole sign-off, clocks |
-| Clock skew per domain | at most 80 ps | 64.8 ps (clk_core, SS) | scripts/clock_tree.tcl |
-| Clock insertion | at most 350 ps | 310.9 ps (clk_core, SS) | scripts/clock_tree.tcl |
-| clk_core and clk_half insertion match | within 30 ps | 10.4 ps (SS) | scripts/clock_tree.tcl |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | **29 pins over the slew limit by up to 13 ps at SS** | whole sign-off, electrical |
-| Clock-domain crossings | every crossing has its scheme | **one synchronizer's first stage also feeds a scan lockup latch** | whole sign-off, crossings |
-| Hold-buffer share of cell area | under 8% | 1.89% (1,223 buffers) | scripts/hold_share.tcl |
+| Clock skew per domain | at most 80 ps | 64.7 ps (clk_core, SS) | scripts/clock_tree.tcl |
+| Clock insertion | at most 350 ps | 310.7 ps (clk_core, SS) | scripts/clock_tree.tcl |
+| clk_core and clk_half insertion match | within 30 ps | 9.3 ps (SS) | scripts/clock_tree.tcl |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 315.8 ps at FF against 320 ps | whole sign-off, electrical |
+| Clock-domain crossings | every crossing has its scheme | pass (7 of 7) | whole sign-off, crossings |
+| Hold-buffer share of cell area | under 8% | 1.89% (1,226 buffers) | scripts/hold_share.tcl |
 | SLVT share of cells | at most 28% | 1.0% | scripts/vt_share.tcl |
 | Starting utilization | 54% | 54.0% | scripts/utilization.tcl |
 | Static IR drop | 3% per rail | VDD 2.54%, VSS 2.93% | whole sign-off, ir |
@@ -49,23 +46,21 @@ outline is 316.22 x 64.80 um (20,491 um2).
 | Scan shift through every chain | all chains | 8 of 8 chains of 789 flops | scripts/scan_shift.sh |
 | Four-state reset simulation | no unknown control output | pass | scripts/reset_x.sh |
 
-Closed: the specification, the interface, the RTL of every unit at full size with P = 8, the reference model, the
-testbench with all review findings covered, the flow to GDS with an ECO stage and the hand-off views, timing in both
-modes at every corner, clock trees, IR drop, DRC and LVS, and the hold-buffer and Vt shares.
+Closed: every target above, in both modes and at every corner that the specification names, with the specification,
+the interface, the RTL at full size with P = 8, the reference model, the testbench with all review findings covered,
+the flow to GDS with an ECO stage, and the hand-off views. [signoff/pending](signoff/pending) is empty.
 
-Open, each listed with its figure in [signoff/pending](signoff/pending):
+Open, and thin margins:
 
-- Slew: one BUFx10 net with 95 loads in `u_tap_counters` reads 333 ps at SS against 320 ps with the routed
-  parasitics. The ECO stage now repairs slew on the sign-off's parasitics, and has not been run on this layout.
-- Crossings: scan chain 7 changes domain right after a synchronizer's first stage, so that stage also feeds a lockup
-  latch. The scan stitching has been fixed and checked on a new global placement; the fix needs a rebuild from
-  placement.
-
-The static IR figures rest on an assumed bump map (a 25 um checkerboard, two rows, 16 um pads; see the integration
-notes), and the analysis adds the specification's macro power to each macro's Liberty power, so it takes 6.2 mW for a
-256x64 and 5.1 mW for a 64x64 where the specification gives 3 and 1.5 mW. The KLayout deck ran on 45 of the die's 224
-windows, as the sign-off draws them. The SRAM timing rests on typical-only views, so every path through a macro is an
-estimate.
+- The static IR figures rest on an assumed bump map (a 25 um checkerboard, two rows, 16 um pads; see the integration
+  notes). The analysis adds the specification's macro power to each macro's Liberty power, so it takes 6.2 mW for a
+  256x64 and 5.1 mW for a 64x64 where the specification gives 3 and 1.5 mW. The VSS drop leaves 0.5 mV at one tap
+  buffer, so a change to the bump map or the tap buffers' supply must be checked again.
+- The slowest slew is 4.2 ps under the limit, on one BUFx10 net with 95 loads in `u_tap_counters` that placement
+  repairs against estimated wires. The ECO stage repairs slew only once a pin fails, so a changed layout can bring it
+  back as a miss.
+- The KLayout deck ran on 45 of the die's 224 windows, as the sign-off draws them.
+- The SRAM timing rests on typical-only views, so every path through a macro is an estimate.
 
 ## Tools
 
