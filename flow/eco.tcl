@@ -54,12 +54,17 @@ proc unbuffered_ports {} {
 set bare_ports [unbuffered_ports]
 puts "ECO: [llength $bare_ports] ports without a buffer"
 
-# Repair only what fails
+# Repair what fails, and slew near its limit
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 set slow_pins [sta::max_slew_violation_count]
-puts "ECO: $slow_pins pins over their slew limit"
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 0 && $slow_pins == 0} {
+set slew_slack 100.0
+if {[sta::max_slew_check_limit] < 1e30} {
+  set slew_slack [expr {100.0 * [sta::max_slew_check_slack_limit]}]
+}
+puts "ECO: $slow_pins pins over their slew limit, worst slew slack [format %.1f $slew_slack]% of the limit"
+set slew_repair [expr {$slew_slack < $::env(ECO_SLEW_MARGIN)}]
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 0 && !$slew_repair} {
   puts "ECO: nothing to fix (setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps)"
 } else {
   set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -82,9 +87,9 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 
   }
 
   # Size and buffer on the extracted parasitics
-  # The slew limit is met with a 10% margin, because the router's wires come out longer than the
-  # estimates that placement repaired against.
-  if {$slow_pins > 0} { repair_design -slew_margin 10 -max_utilization 85 }
+  # A pin within ECO_SLEW_MARGIN percent of its slew limit is repaired to a 10% margin, because the
+  # sign-off's extraction of the same wires can read a few picoseconds more.
+  if {$slew_repair} { repair_design -slew_margin 10 -max_utilization 85 }
   if {$setup < 0} { repair_timing -setup -skip_last_gasp -max_utilization 85 }
   if {$hold < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -max_utilization 85

@@ -104,10 +104,12 @@ CTS_VARS          := CELL_LIBS_TT CELL_LIBS_FF CTS_ROOT_BUFFER CTS_BUFFERS CTS_P
                      SHIFT_HOLD_MARGIN
 
 # Routing
-# Signals route on M2 to M7; M1 carries the cells' pins and rails.
+# Signals route on M2 to M7; M1 carries the cells' pins and rails. Repair at global route meets the
+# slew limit with a margin in percent, because routed wires come out longer than the estimates.
 ROUTE_LAYERS      := M2-M7
+ROUTE_SLEW_MARGIN := 10
 DETAILED_ROUTE_ITERATIONS := 64
-ROUTE_VARS        := ROUTE_LAYERS ROUTE_ADJUSTMENT DETAILED_ROUTE_ITERATIONS
+ROUTE_VARS        := ROUTE_LAYERS ROUTE_ADJUSTMENT ROUTE_SLEW_MARGIN DETAILED_ROUTE_ITERATIONS
 
 # Finish and GDS
 # The fakeram and fakeregfile views have no layout, so their cells stream empty.
@@ -124,4 +126,5 @@ FINISH_VARS       := FILL_CELLS RCX_RULES GDS_FILES GDS_ALLOW_EMPTY
 # first pass.
 ECO_SPEF_DIR      ?=
 ECO_HOLD_MARGIN   := 5
-ECO_VARS          := ECO_SPEF_DIR ECO_HOLD_MARGIN
+ECO_SLEW_MARGIN   := 5
+ECO_VARS          := ECO_SPEF_DIR ECO_HOLD_MARGIN ECO_SLEW_MARGIN
