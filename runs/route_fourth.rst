@@ -116,5 +116,7 @@ Hold buffers                1,223 (1.89%)       1,226 (1.89%)
 Cell area                   6,618.0 um2         6,618.3 um2
 ==========================  ==================  ==================
 
-Not checked: the DRC deck ran on 45 of the die's 224 windows, as the sign-off draws them, and every
-figure through a macro rests on the typical-only SRAM views and is an estimate.
+Four more draws of the DRC deck on this run's GDS (``signoff run ... --only drc --seed N`` for N of 2
+to 5, 45 windows each) also passed. Not checked: the draws may overlap, so some of the die's 224
+windows have not been checked, and every figure through a macro rests on the typical-only SRAM views
+and is an estimate.

@@ -22,3 +22,9 @@ route_fourth,global_route,39.5,0.0,10.1,0,,,,global-route parasitics; 31 more ho
 route_fourth,detail_route,,,,,0,,,router converged in seven iterations; 60 min
 route_fourth,eco,54.0,0.0,7.7,,,,,flow extraction; no bare port, no slew miss, nothing under the 5 ps margin
 route_fourth,final,54.0,0.0,7.7,0,0,6618.3,46917,whole sign-off SIGNOFF PASS; worst slew 315.8 ps at FF; IR 2.54/2.93%; own checks pass
+route_fifth,place,64.6,0.0,,,,,,fresh clone of d8c4fcb; as the fourth run
+route_fifth,cts,46.4,0.0,8.2,,,,,as the fourth run
+route_fifth,global_route,39.5,0.0,10.1,0,,,,10% slew margin: 15 buffers in 9 nets; 31 more hold buffers
+route_fifth,detail_route,,,,,0,,,router converged in six iterations; 69 min
+route_fifth,eco,50.7,0.0,7.8,,0,,,worst slew 2.6% under its limit: 1 buffer; 2 nets routed again in 33 min
+route_fifth,final,50.7,0.0,7.8,0,0,6620.2,46928,whole sign-off SIGNOFF PASS; worst slew 270.0 ps at FF; IR 2.54/2.93%; own checks pass

@@ -14,12 +14,13 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The block is **signed off**. The fourth routed run was `make signoff SIGNOFF_RECORD=--record` in a fresh clone of
-commit `9147448`, with an empty build folder. It built every stage from synthesis to GDS, ran both ECO passes and the
+The block is **signed off**. The fifth routed run was `make signoff SIGNOFF_RECORD=--record` in a fresh clone of
+commit `d8c4fcb`, with an empty build folder. It built every stage from synthesis to GDS, ran both ECO passes and the
 hand-off views, and the whole sign-off run read `SIGNOFF PASS pcs_monitor: 27 passed`. The project's own checks passed
 in the same run. The lock check had nothing to compare in that clone, and passed in the working checkout. The figures
-below come from that run ([runs/route_fourth.rst](runs/route_fourth.rst)). The RTL is frozen: a later RTL change needs
-a reason from a report, a review or a failing test. The outline is 316.22 x 64.80 um (20,491 um2).
+below come from that run ([runs/route_fifth.rst](runs/route_fifth.rst)). The fourth run, of commit `9147448`, had
+signed off first, with 4.2 ps of slew margin ([runs/route_fourth.rst](runs/route_fourth.rst)). The RTL is frozen: a
+later RTL change needs a reason from a report, a review or a failing test. The outline is 316.22 x 64.80 um (20,491 um2).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,21 +29,21 @@ a reason from a report, a review or a failing test. The outline is 316.22 x 64.8
 | Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 | whole sign-off, goals |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | pass | whole sign-off |
 | Equivalence to synthesis and to the RTL | proved | pass (59 of 20,150 RTL points on random cycles) | whole sign-off, equiv and rtl |
-| Planned size | about 50,000 placed cells | 46,917 placed (46,808 synthesized) | whole sign-off, size; scripts/vt_share.tcl |
-| Setup at SS, both modes | no violation | +54.0 ps | whole sign-off, slack |
-| Hold at SS, TT, FF, both modes | no violation | +7.7 ps worst (FF) | whole sign-off, slack |
+| Planned size | about 50,000 placed cells | 46,928 placed (46,808 synthesized) | whole sign-off, size; scripts/vt_share.tcl |
+| Setup at SS, both modes | no violation | +50.7 ps | whole sign-off, slack |
+| Hold at SS, TT, FF, both modes | no violation | +7.8 ps worst (FF) | whole sign-off, slack |
 | Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | whole sign-off, clocks |
-| Clock skew per domain | at most 80 ps | 64.7 ps (clk_core, SS) | scripts/clock_tree.tcl |
-| Clock insertion | at most 350 ps | 310.7 ps (clk_core, SS) | scripts/clock_tree.tcl |
-| clk_core and clk_half insertion match | within 30 ps | 9.3 ps (SS) | scripts/clock_tree.tcl |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 315.8 ps at FF against 320 ps | whole sign-off, electrical |
+| Clock skew per domain | at most 80 ps | 64.5 ps (clk_core, SS) | scripts/clock_tree.tcl |
+| Clock insertion | at most 350 ps | 311.2 ps (clk_core, SS) | scripts/clock_tree.tcl |
+| clk_core and clk_half insertion match | within 30 ps | 9.6 ps (SS) | scripts/clock_tree.tcl |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 270.0 ps at FF against 320 ps | whole sign-off, electrical |
 | Clock-domain crossings | every crossing has its scheme | pass (7 of 7) | whole sign-off, crossings |
 | Hold-buffer share of cell area | under 8% | 1.89% (1,226 buffers) | scripts/hold_share.tcl |
 | SLVT share of cells | at most 28% | 1.0% | scripts/vt_share.tcl |
 | Starting utilization | 54% | 54.0% | scripts/utilization.tcl |
 | Static IR drop | 3% per rail | VDD 2.54%, VSS 2.93% | whole sign-off, ir |
 | Power on the workload | reported | 52.0 mW (39 mW in the macros, an estimate) | whole sign-off, power |
-| DRC (KLayout deck), LVS, routing | clean | pass (the deck on 45 of 224 windows) | whole sign-off, drc, lvs and routing |
+| DRC (KLayout deck), LVS, routing | clean | pass (the deck on 45 of 224 windows, and on two more draws of 45) | whole sign-off, drc, lvs and routing |
 | Scan shift through every chain | all chains | 8 of 8 chains of 789 flops | scripts/scan_shift.sh |
 | Four-state reset simulation | no unknown control output | pass | scripts/reset_x.sh |
 
@@ -56,10 +57,8 @@ Open, and thin margins:
   notes). The analysis adds the specification's macro power to each macro's Liberty power, so it takes 6.2 mW for a
   256x64 and 5.1 mW for a 64x64 where the specification gives 3 and 1.5 mW. The VSS drop leaves 0.5 mV at one tap
   buffer, so a change to the bump map or the tap buffers' supply must be checked again.
-- The slowest slew is 4.2 ps under the limit, on one BUFx10 net with 95 loads in `u_tap_counters` that placement
-  repairs against estimated wires. The ECO stage repairs slew only once a pin fails, so a changed layout can bring it
-  back as a miss.
-- The KLayout deck ran on 45 of the die's 224 windows, as the sign-off draws them.
+- The KLayout deck ran on 45 of the die's 224 windows, as the sign-off draws them, and on two more draws of 45
+  (`--seed 2` and `--seed 3`). The draws may overlap, so some windows have not been checked.
 - The SRAM timing rests on typical-only views, so every path through a macro is an estimate.
 
 ## Tools
