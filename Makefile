@@ -56,7 +56,7 @@ $(STAMPS)/floorplan.sha: $(BUILD_DIR)/1_synth.v FORCE
 	$(call write_stamp,flow/floorplan.tcl flow/common.tcl $(SDC_FUNC) $< $(REPORTS)/synth_units.txt,$(FLOORPLAN_VARS))
 
 $(STAMPS)/pdn.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call write_stamp,flow/pdn.tcl flow/common.tcl $<,$(PDN_VARS))
+	$(call write_stamp,flow/pdn.tcl flow/pdn_tap_buffers.tcl flow/common.tcl $<,$(PDN_VARS))
 
 $(STAMPS)/global_place.sha: $(BUILD_DIR)/3_pdn.odb FORCE
 	$(call write_stamp,flow/global_place.tcl flow/scan_chains.tcl flow/common.tcl $(SDC_FUNC) $<,$(PLACE_VARS))
@@ -101,6 +101,7 @@ $(BUILD_DIR)/4_1_global.odb: $(STAMPS)/global_place.sha
 # Repair, detailed placement and the first timing report
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/detail_place.sha
 	$(OPENROAD_RUN) flow/detail_place.tcl 2>&1 | tee $(LOGS)/4_place.log
+	$(OPENROAD) -python -exit flow/region_report.py $@ $(REPORTS)/floorplan_regions.txt $(REPORTS)/place_regions.txt
 
 # Clock tree, setup repair and hold repair at the fast corner, then hold repair in shift mode
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
@@ -192,6 +193,8 @@ ci-place: $(BUILD_DIR)/4_1_global.odb
 	CI_MODE=func $(OPENROAD_RUN) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_place_func.log
 	CI_MODE=shift $(OPENROAD_RUN) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_place_shift.log
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/4_1_global.odb
+	DATABASE=$(BUILD_DIR)/2_floorplan.odb MIN_PERCENT=53.5 MAX_PERCENT=54.5 $(OPENROAD) -exit -no_init -no_splash \
+	  scripts/utilization.tcl
 
 # The floorplan check must fail on a copy with a turned macro, a misplaced pin, a broken chain
 # and settings off target
@@ -203,7 +206,7 @@ check-floorplan-fails: $(BUILD_DIR)/4_1_global.odb
 	if $(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/objects/perturbed.odb \
 	  $(BUILD_DIR)/objects/perturbed_settings.mk 2>&1 | tee $(LOGS)/check_floorplan_fails.log; then \
 	  echo "check_floorplan.py passed a perturbed floorplan"; exit 1; fi
-	@for fault in "pins face west, away" "scan_out\[0\] is on the west edge" "chain" "CORE_UTILIZATION is 60" \
+	@for fault in "pins face west, away" "scan_out\[0\] is on the west edge" "chain" "CORE_UTILIZATION is 60" "4.880:1" \
 	  "SIGNAL_LAYERS M1-M9"; do \
 	  grep -q "FAIL.*$$fault" $(LOGS)/check_floorplan_fails.log || { echo "missed fault: $$fault"; exit 1; }; done
 	@echo "check_floorplan.py failed on every perturbed item, as it must"

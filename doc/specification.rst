@@ -11,11 +11,11 @@ The block is one flat level, ``pcs_monitor``, in ASAP7. It holds about 50,000 pl
 ports and registers are specified in the interface document (PCS monitor interface). This document gives the line
 format, the data flow, the sizing and the clocking that the RTL, the reference model and the testbench follow.
 
-The RTL is frozen, with P = 8, since the first routed layout, which met functional timing without an RTL change. A
-later RTL change needs a reason from a report, a review or a failing test. The outline that the 54% starting
-utilization gives is 316.22 x 64.80 um (20,491 um2), as derived in section "Floorplan". It was 0.44 um wider until the
-synthesis script was changed to map the RTL's arrays one element at a time, which gave 181 more cells and 15 um2 less
-standard-cell area.
+The RTL is frozen with P = 16. It was first frozen with P = 8 at the first routed layout, and the freeze was reopened
+once, after the P = 8 layout had signed off, to set P to the accepted value that comes nearest the planned 50,000 placed
+cells (PCS monitor integration notes, section "Sizing") and to add the trigger latency assertion. A later RTL change
+needs a reason from a report, a review or a failing test. The outline that the 54% starting utilization gives in a 5:1
+die is 334.80 x 66.96 um (22,418 um2), as derived in section "Floorplan".
 
 Line format
 -----------
@@ -311,18 +311,34 @@ buffering below holds only for P of 6 or more, so the RTL accepts 6, 8, 12 and 1
 that set it are given in the implementation notes (PCS monitor integration notes, section "Sizing").
 
 Each tap delivers 1152 data symbols per 3.742 us, which is 307.9 Msym/s. The four taps fill 154 M rows/s against the
-reader's 1,125 M rows/s. A job needs 3 x 1152 / P cycles for its three passes, 2 x 12 for the key equations and about 20
-for the hand-overs, so 476 cycles at P = 8 and 620 at P = 6. Four jobs per frame period (4,209 core cycles) keep the
-engine 45% busy at P = 8.
+reader's 1,125 M rows/s.
+
+The block is built with P = 16. Each pass of a job is bound by the slowest of three ports: the pass engine, which takes
+P positions a cycle, the store, which returns 12 records a read, and the output port, which takes one 65-bit block per
+``clk_half`` cycle, two core cycles.
+
+=========================== ============== ============= =================== ========
+Step                        Engine (P=16)  Store         Output port         Cycles
+=========================== ============== ============= =================== ========
+Level-1 key equation                                                         12
+Level-1 pass                72             96                                96
+Level-2 key equation                                                         12
+Level-2 count pass          72             no reads                          72
+Level-2 pass                72             96            68 blocks x 2       136
+Hand-overs                                                                   about 20
+Job                                                                          348
+=========================== ============== ============= =================== ========
+
+A job takes 348 core cycles (309 ns). At P = 8 the engine binds every pass, 3 x 1152 / 8 + 2 x 12 + 20 = 476 cycles, so
+P = 16 shortens a job by 27% but delivers blocks no faster, because the output port binds the level-2 pass at both
+sizes. Four jobs per frame period (4,209 core cycles) keep the engine 33% busy.
 
 The worst case is four taps closing frames at the same time, which lasts for hundreds of frames because the rx clocks
-drift by at most 200 ppm against each other. The last job then ends 4 x 476 = 1,904 cycles (1.69 us) later at P = 8 and
-2,480 cycles (2.20 us) at P = 6. During that wait the tap keeps delivering. It has the ring's 32 spare words (384
-symbols) and its own buffer (512 symbols), 896 symbols or 2.91 us, before it must drop a frame.
-
-The level-2 pass emits up to 4P payload bits a cycle, one block per 2.03 core cycles at P = 8. The output port moves one
-block per ``clk_half`` cycle, two core cycles, so it keeps up only while ``out_ready`` stays high. With ``out_ready`` low
-the engine stalls, and frames are dropped once the buffering above is used.
+drift by at most 200 ppm against each other. The last job then ends 4 x 348 = 1,392 cycles (1.24 us) after the close.
+During that wait the tap keeps delivering. It has the ring's 32 spare words (384 symbols) and its own buffer (512
+symbols), 896 symbols or 2.91 us, before it must drop a frame. The wait leaves 1.67 us of that buffering, so in the worst
+alignment ``out_ready`` may stay low for up to 1.67 us (1,880 core cycles) without a lost frame. A longer stall makes the
+engine wait, and frames are dropped once the buffering is used. At P = 8 the same wait is 1.69 us and the margin 1.22 us.
 
 Clocks, resets and modes
 ------------------------
@@ -384,33 +400,42 @@ clock domain has a lockup latch (DLLx1) at the change, and no chain ends on a sy
 Floorplan
 ---------
 
-The outline is a strip with a 5:1 aspect ratio and the long axis east-west, because neighbours sit on both long sides.
-It is sized from the synthesized netlist for a starting utilization of 54% of standard cells and macros over the
-core. The netlist holds 5,977 um2 of standard cells, 6,441 um2 after the scan flops are swapped in, and the macros take
-3,745 um2, so the core needs 18,864 um2. The core height is a multiple of the 2.16 um that puts every macro on
-the M4 tracks and flush with a core edge.
+The outline is a strip whose die is five times as wide as high, with the long axis east-west, because neighbours sit on
+both long sides. It is sized from the synthesized netlist for a starting utilization of 54% of standard cells and macros
+over the core. The netlist holds 6,480 um2 of standard cells, 6,962 um2 after the scan flops are swapped in, and the
+macros take 3,745 um2, so the core needs 19,829 um2.
+
+The core height must be a multiple of 2.16 um (eight rows, 45 M4 tracks), which puts every macro on the M4 tracks and
+flush with a core edge, and the north and south margins are 2.16 um, which the power rings fill. The lowest such core
+height whose 5:1 die leaves at least 2.16 um east and west of the core is 62.64 um. The die is then 66.96 um high and
+334.80 um wide, the core at 19,829 um2 is 316.55 um wide, and the 9.13 um left on each side form the east and west
+margins. One row group lower, a 60.48 um core would be 327.9 um wide, more than its 324.0 um die holds. The die stays
+under the 22,500 um2 that the outline allows.
 
 =============== ===================
 Item            Size
 =============== ===================
-Core            311.90 x 60.48 um
-Core area       18,864 um2
-Die             316.22 x 64.80 um
-Die area        20,491 um2
+Core            316.55 x 62.64 um
+Core area       19,829 um2
+Die             334.80 x 66.96 um
+Die area        22,418 um2
+Die aspect      5.000:1
+Margins         9.13 um east and west, 2.16 um north and south
 Utilization     54.0% at the floorplan
 =============== ===================
 
-The regions are sized so that the cells of each region fill it to the same density. From west to east:
+The regions are sized so that the standard cells of each region fill the rows that its macros leave to the same
+density, 39.7%. A unit's synthesized area contains its macros, which are counted once, by instance. From west to east:
 
 ========== ========= ==================================================================================
 Region     Width     Contents
 ========== ========= ==================================================================================
-west       103.5 um  register port pins, register_file, tap_counters, capture_ring with both capture RAMs
+west       88.0 um   register port pins, register_file, tap_counters, capture_ring with both capture RAMs
                      on the north edge
-output     5.5 um    descrambler, block_decoder, trigger_unit, under the output and trigger pins
-decoder    117.2 um  key_equation as one cluster, chien_search, decoder_control, payload_packer, both store
+output     9.4 um    descrambler, block_decoder, trigger_unit, under the output and trigger pins
+decoder    131.7 um  key_equation as one cluster, chien_search, decoder_control, payload_packer, both store
                      RAMs on the north edge
-taps       85.7 um   tap_reader, syndrome_unit, the four tap_receivers over their buffers on the south edge
+taps       87.4 um   tap_reader, syndrome_unit, the four tap_receivers over their buffers on the south edge
 ========== ========= ==================================================================================
 
 Macros sit flush with the core edge, because rows under 14 um beside a macro get no taps, and keep 8 um channels in
@@ -445,7 +470,10 @@ Timing plan
 -----------
 
 The key-equation loop is one GF(2^11) multiply, an XOR and a select per cycle, and the trigger path is a compare stage,
-a qualify stage and the output register. Neither may be pipelined further. The key equation must be placed as one
+a qualify stage and the output register. Neither may be pipelined further. The trigger path is bound to at most four
+core cycles from a block leaving the 64B/65B decoder to ``trig_out``, the cycle of delivery included, so a matching
+block pulses ``trig_out`` in one of the three cycles after it leaves. An assertion in ``trigger_unit`` checks the
+bound in every testbench run. The key equation must be placed as one
 compact cluster, because its discrepancy and scale factor fan out to every processing element.
 
 The clocks enter at the middle of the north edge. Flops and clock buffers are LVT, and clock wires are estimated on M5,

@@ -29,23 +29,24 @@ def read_settings(path):
     return settings
 
 
-def core_size(path):
+def outline_size(path, item):
     text = open(path).read()
-    match = re.search(r"Core\s+([0-9.]+) x ([0-9.]+) um", text)
+    match = re.search(item + r"\s+([0-9.]+) x ([0-9.]+) um", text)
     if not match:
-        sys.exit(f"bump_sources: no core size in {path}")
+        sys.exit(f"bump_sources: no {item.lower()} size in {path}")
     return float(match.group(1)), float(match.group(2))
 
 
-def feed_points(settings, core_width, core_height):
+def feed_points(settings, core_width, core_height, die_width):
     margin = float(settings["CORE_MARGIN"])
+    side_margin = round((die_width - core_width) / 2, 3)
     pitch = float(settings["PDN_M9_PITCH"])
     width = float(settings["PDN_M9_WIDTH"])
-    first = {"VDD": margin + pitch / 4, "VSS": margin + pitch / 4 + pitch / 2}
+    first = {"VDD": side_margin + pitch / 4, "VSS": side_margin + pitch / 4 + pitch / 2}
     straps = {net: [start + pitch * index for index in range(int(core_width / pitch) + 1)
-                    if start + pitch * index + width / 2 <= margin + core_width]
+                    if start + pitch * index + width / 2 <= side_margin + core_width]
               for net, start in first.items()}
-    center_x = margin + core_width / 2
+    center_x = side_margin + core_width / 2
     center_y = margin + core_height / 2
     points = {"VDD": [], "VSS": []}
     for row in range(BUMP_ROWS):
@@ -80,8 +81,9 @@ def main():
     if len(args) != 1:
         sys.exit("usage: bump_sources.py [--check] OUTPUT")
     settings = read_settings("flow/settings.mk")
-    core_width, core_height = core_size("doc/specification.rst")
-    points = feed_points(settings, core_width, core_height)
+    core_width, core_height = outline_size("doc/specification.rst", "Core")
+    die_width, _ = outline_size("doc/specification.rst", "Die")
+    points = feed_points(settings, core_width, core_height, die_width)
     text = render(points)
     print(f"bump_sources: {len(points['VDD'])} VDD and {len(points['VSS'])} VSS feed points")
     if check:

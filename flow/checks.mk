@@ -10,7 +10,7 @@ OWN_CHECKS     := $(BUILD_DIR)/own_checks
 .PHONY: ci model-test bump-sources bump-sources-check bench-signoff reset-x early-place own-checks own-checks-fail signoff
 
 # CI: the README's test command
-ci: model-test bump-sources-check reset-x bench-signoff ci-place early-place
+ci: model-test bump-sources-check reset-x trigger-bound-fails bench-signoff ci-place early-place
 	@echo "ci: every step passed"
 
 # Reference model and its cases
@@ -54,9 +54,24 @@ own-checks-fail: $(FLOORPLAN_DB) $(BUILD_DIR)/4_place.odb
 	$(MAKE) check-clock-tree-fails
 	@echo "own-checks-fail: every own check failed on its bad input, as it must"
 
-# Whole sign-off of the final layout, then the own checks. Both always run; the verdicts are kept.
+# Whole sign-off of the final layout, then the own checks. Both always run and both verdicts are
+# kept, and the target fails if either failed.
 signoff: eco views
-	-$(SIGNOFF_RUN) -D build=$(BUILD_DIR) -D stage=7_eco $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD_DIR)/signoff.log
-	-OWN_CHECKS_DIR=$(OWN_CHECKS) scripts/own_checks.sh $(FINAL_DB) $(FLOORPLAN_DB) 2>&1 | tee $(BUILD_DIR)/own_checks.log
-	@tail -1 $(BUILD_DIR)/signoff.log
-	@cat $(OWN_CHECKS)/summary.txt
+	@status=0; \
+	$(SIGNOFF_RUN) -D build=$(BUILD_DIR) -D stage=7_eco $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD_DIR)/signoff.log \
+	  || status=1; \
+	OWN_CHECKS_DIR=$(OWN_CHECKS) scripts/own_checks.sh $(FINAL_DB) $(FLOORPLAN_DB) 2>&1 \
+	  | tee $(BUILD_DIR)/own_checks.log || status=$$((status | 2)); \
+	tail -1 $(BUILD_DIR)/signoff.log; \
+	cat $(OWN_CHECKS)/summary.txt || status=$$((status | 2)); \
+	case $$status in \
+	  0) echo "signoff: sign-off and own checks passed";; \
+	  1) echo "signoff: FAIL in the sign-off run"; exit 1;; \
+	  2) echo "signoff: FAIL in the own checks"; exit 1;; \
+	  *) echo "signoff: FAIL in the sign-off run and in the own checks"; exit 1;; \
+	esac
+
+# The trigger latency assertion must fire on a copy of the RTL with one more trigger stage
+.PHONY: trigger-bound-fails
+trigger-bound-fails:
+	scripts/trigger_bound_fails.sh

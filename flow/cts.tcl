@@ -174,7 +174,7 @@ report_corners "After the tree" {ss ff}
 write_db $build/objects/5_1_tree.odb
 
 # Repair setup at the slow corner, then hold at every corner with the HB delay cells freed
-repair_timing -setup -skip_last_gasp -max_utilization 75
+repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN) -max_utilization 75
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 80
 report_corners "After repair" {ss ff}
 

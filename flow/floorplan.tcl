@@ -57,42 +57,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the utilization and aspect ratio, on whole sites. place_macro puts macro pins on
-# the M4 tracks (0.048 um pitch), so the core height is a multiple of 2.16 um (8 rows, 45 tracks)
-# and so is the margin, since rows start on the site grid: macros then sit on track and flush with
-# both core edges.
+# Size the die at its aspect ratio and the core at the utilization, on whole rows and sites.
+# place_macro puts macro pins on the M4 tracks (0.048 um pitch), so the core height is a multiple of
+# 2.16 um (8 rows, 45 tracks) and so is the north and south margin, since rows start on the site grid:
+# macros then sit on track and flush with both core edges. The lowest such core height whose die
+# leaves at least the margin east and west of the core is taken, and the rest of the die's width goes
+# to equal east and west margins.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} break
 }
 set site_width [expr {[$site getWidth] / 1000.0}]
 set row_height [expr {[$site getHeight] / 1000.0}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set core_height [expr {$core_width / $::env(CORE_ASPECT)}]
 set row_group [expr {8 * $row_height}]
-set core_height [expr {$row_group * round($core_height / $row_group)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 set margin $::env(CORE_MARGIN)
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set groups [expr {int(sqrt($core_area / $::env(DIE_ASPECT)) / $row_group)}]
+while 1 {
+  set core_height [expr {$row_group * $groups}]
+  set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set side_margin [expr {$site_width * floor(($::env(DIE_ASPECT) * $die_height - $core_width) / 2 / $site_width)}]
+  if {$side_margin >= $margin} break
+  incr groups
+}
+set die_width [expr {$core_width + 2 * $side_margin}]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1)" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 
-set core_lx $margin
+set core_lx $side_margin
 set core_ly $margin
-set core_ux [expr {$margin + $core_width}]
+set core_ux [expr {$side_margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Region widths follow the synthesized area of their units, so that density is even along the strip.
-# Units not listed (synchronizers, clock gates, top-level glue) spread over every region alike.
-# The first full synthesis gave, in um2 of cells and macros and um of a 312.3 um core:
-#   west     4434   103.5   host_interface, register_file, tap_counters, capture_ring and its RAMs
-#   output    235     5.5   descrambler, block_decoder, trigger_unit
-#   decoder  5052   117.9   key_equation, chien_search, decoder_control, payload_packer, store RAMs
-#   taps     3667    85.5   tap_reader, syndrome_unit, tap_receiver x4, tap buffers
+# Region widths give every region the same density of standard cells over the rows that its macros
+# leave free. A unit's synthesized area holds the macros inside it, so they are taken out of its
+# cells and counted once, by instance. Units not listed (synchronizers, clock gates, top-level glue)
+# spread over every region alike.
 set region_units {
   west    {host_interface register_file tap_counters capture_ring capture_ram}
   output  {descrambler block_decoder trigger_unit}
@@ -101,7 +106,8 @@ set region_units {
 }
 set unit_region {}
 dict for {region types} $region_units {
-  dict set region_area $region 0.0
+  dict set region_cells $region 0.0
+  dict set region_macro_area $region 0.0
   foreach type $types {
     dict set unit_region $type $region
   }
@@ -112,8 +118,8 @@ while {[gets $units line] >= 0} {
   lassign $line instance type cells area
   dict set instance_type $instance $type
   if {[dict exists $unit_region $type]} {
-    dict set region_area [dict get $unit_region $type] \
-      [expr {[dict get $region_area [dict get $unit_region $type]] + $area}]
+    dict set region_cells [dict get $unit_region $type] \
+      [expr {[dict get $region_cells [dict get $unit_region $type]] + $area}]
   }
 }
 close $units
@@ -130,18 +136,23 @@ foreach inst [macro_instances] {
   }
   set region [dict get $unit_region $type]
   set master [$inst getMaster]
-  dict set region_area $region [expr {[dict get $region_area $region] + [$master getWidth] * [$master getHeight] / 1e6}]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  dict set region_cells $region [expr {[dict get $region_cells $region] - $area}]
+  dict set region_macro_area $region [expr {[dict get $region_macro_area $region] + $area}]
   dict lappend region_macros $region $inst
 }
-set placed_area [tcl::mathop::+ {*}[dict values $region_area]]
+set listed_cells [tcl::mathop::+ {*}[dict values $region_cells]]
+set density [expr {$listed_cells / ($core_width * $core_height - $macro_area)}]
 set x $core_lx
 set report [open $build/reports/floorplan_regions.txt w]
-puts $report [format "%-8s %10s %8s %8s" region area_um2 x_um width_um]
-dict for {region area} $region_area {
-  set width [expr {$core_width * $area / $placed_area}]
+puts $report [format "%-8s %10s %10s %8s %8s %8s" region cells_um2 macros_um2 x_um width_um density]
+dict for {region cells} $region_cells {
+  set macros [dict get $region_macro_area $region]
+  set width [expr {($cells / $density + $macros) / $core_height}]
   dict set region_x $region $x
   dict set region_width $region $width
-  puts $report [format "%-8s %10.1f %8.2f %8.2f" $region $area $x $width]
+  puts $report [format "%-8s %10.1f %10.1f %8.2f %8.2f %8.3f" $region $cells $macros $x $width \
+    [expr {$cells / ($width * $core_height - $macros)}]]
   set x [expr {$x + $width}]
 }
 close $report

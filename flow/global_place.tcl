@@ -6,8 +6,25 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 set_repair_cells
 
-# Place for timing and routability
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# Place for timing and routability at a target density just above the cells' share of the rows
+# that the macros leave free, so that the cells spread evenly over every region.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set free_area [expr {double([$core dx]) * [$core dy]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set density [expr {$cell_area / $free_area + $::env(PLACE_DENSITY_MARGIN)}]
+puts [format "Placement: cells fill %.1f%% of the free rows, target density %.3f" \
+  [expr {100 * $cell_area / $free_area}] $density]
+global_placement -timing_driven -routability_driven -density $density
 
 # Stitch the scan chains along the placement
 source flow/scan_chains.tcl

@@ -15,7 +15,7 @@ report_corners "After global route" {ss ff}
 # Repair on global-route parasitics and reroute the nets that changed
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
-repair_timing -setup -skip_last_gasp -max_utilization 80
+repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN) -max_utilization 80
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 80
 global_connect
 detailed_placement

@@ -146,4 +146,6 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "Power grid: $joined M9 straps joined to the ring gaps"
+
+source flow/pdn_tap_buffers.tcl
 write_db $build/3_pdn.odb

@@ -32,4 +32,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Narrow the die to 4.88:1
+set die [$block getDieArea]
+set narrow [expr {round(4.88 * [$die dy])}]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + $narrow}] [$die yMax]]
+puts "Narrowed the die to [expr {$narrow / 1000.0}] um"
+
 write_db $build/objects/perturbed.odb

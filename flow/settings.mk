@@ -41,9 +41,9 @@ SYNTH_VARS      := SYNTH_CLOCK_PS SYNTH_ABC SYNTH_DONT_USE SYNTH_TIE_HIGH SYNTH_
 
 # Floorplan
 # The outline is sized from the synthesized area: 54% of cells and macros over the core,
-# five times as wide as high. Macros keep 8 um in front of their pin edge.
+# with the die five times as wide as high. Macros keep 8 um in front of their pin edge.
 CORE_UTILIZATION := 54
-CORE_ASPECT      := 5
+DIE_ASPECT       := 5
 CORE_MARGIN      := 2.16
 MACRO_CHANNEL    := 8
 MACRO_HALO       := 1.0
@@ -53,7 +53,7 @@ PIN_LAYER_HORIZONTAL := M4
 PIN_LAYER_VERTICAL   := M5
 SCAN_FLOPS       := DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
                     DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
-FLOORPLAN_VARS   := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE \
+FLOORPLAN_VARS   := CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE \
                     PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_FLOPS
 
 # Power grid
@@ -73,7 +73,8 @@ PDN_VARS         := PDN_M9_WIDTH PDN_M9_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M8_O
                     PDN_RING_SPACING PDN_RING_OFFSET
 
 # Placement
-PLACE_DENSITY     := 0.62
+# The target density is set this many points above the cells' share of the free rows.
+PLACE_DENSITY_MARGIN := 0.06
 SIGNAL_LAYERS     := M1-M7
 CLOCK_LAYERS      := M4-M7
 ROUTE_ADJUSTMENT  := 0.25
@@ -81,7 +82,7 @@ REPAIR_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN*
 SCAN_CHAINS       := 8
 LOCKUP_LATCH      := DLLx1_ASAP7_75t_L
 PORT_BUFFER       := BUFx2_ASAP7_75t_L
-PLACE_VARS        := PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT REPAIR_DONT_USE SCAN_CHAINS LOCKUP_LATCH \
+PLACE_VARS        := PLACE_DENSITY_MARGIN SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT REPAIR_DONT_USE SCAN_CHAINS LOCKUP_LATCH \
                      PORT_BUFFER
 
 # Repair and detailed placement
@@ -91,17 +92,20 @@ REPAIR_VARS       := SLVT_MAX_PERCENT
 # Clock tree and timing repair
 # Hold is repaired at the fast corner and setup at the slow one, in one session, and then again
 # in shift mode in a session of its own. A leaf net whose clock-pin slew at the slow corner exceeds
-# CTS_SPLIT_SLEW (ps) is split, to keep the typical corner under the specification's 60 ps.
+# CTS_SPLIT_SLEW (ps) is split, to keep the typical corner under the specification's 60 ps. Setup
+# repair works to SETUP_MARGIN (ps) above zero, because routing takes some slack back from the Chien
+# search and payload packer paths, which leave little at P = 16.
 CELL_LIBS_TT      := $(subst _SS_,_TT_,$(CELL_LIBS))
 CELL_LIBS_FF      := $(subst _SS_,_FF_,$(CELL_LIBS))
 CTS_ROOT_BUFFER   := BUFx12_ASAP7_75t_L
 CTS_BUFFERS       := BUFx12_ASAP7_75t_L
 CTS_PAD_BUFFER    := BUFx4_ASAP7_75t_L
 CTS_SPLIT_SLEW    := 60
+SETUP_MARGIN      := 35
 HOLD_MARGIN       := 10
 SHIFT_HOLD_MARGIN := 10
-CTS_VARS          := CELL_LIBS_TT CELL_LIBS_FF CTS_ROOT_BUFFER CTS_BUFFERS CTS_PAD_BUFFER CTS_SPLIT_SLEW HOLD_MARGIN \
-                     SHIFT_HOLD_MARGIN
+CTS_VARS          := CELL_LIBS_TT CELL_LIBS_FF CTS_ROOT_BUFFER CTS_BUFFERS CTS_PAD_BUFFER CTS_SPLIT_SLEW SETUP_MARGIN \
+                     HOLD_MARGIN SHIFT_HOLD_MARGIN
 
 # Routing
 # Signals route on M2 to M7; M1 carries the cells' pins and rails. Repair at global route meets the

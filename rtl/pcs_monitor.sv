@@ -3,7 +3,7 @@
 module pcs_monitor
   import pcs_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 16
 ) (
   // Clocks and resets
   input  logic        clk_core,

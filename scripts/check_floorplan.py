@@ -155,13 +155,14 @@ def main():
 
     # Outline and utilization
     print("Outline")
-    width = core.dx() / units
-    height = core.dy() / units
-    aspect = float(settings["CORE_ASPECT"])
-    if width > height and abs(width / height - aspect) <= 0.05 * aspect:
-        passed(f"core {width:.2f} x {height:.2f} um, {width / height:.2f}:1, long axis east-west")
+    width = die.dx() / units
+    height = die.dy() / units
+    aspect = float(settings["DIE_ASPECT"])
+    if width > height and abs(width / height - aspect) <= 0.01 * aspect:
+        passed(f"die {width:.2f} x {height:.2f} um, {width / height:.3f}:1, long axis east-west")
     else:
-        fail(f"core {width:.2f} x {height:.2f} um is not {aspect:.0f}:1 with the long axis east-west")
+        fail(f"die {width:.2f} x {height:.2f} um is {width / height:.3f}:1, not {aspect:.0f}:1 within 1% "
+             "with the long axis east-west")
     target = float(settings["CORE_UTILIZATION"])
     area = 0
     for inst in block.getInsts():
@@ -208,8 +209,11 @@ def main():
         if centre is None:
             fail(f"{name}: no placed logic on its pins")
             continue
+        # A tap buffer's writer and reader sit on both sides of it, so a logic centre within a tenth of
+        # the macro's width of its middle is a tie, not a macro turned away
         middle = (box.xMin() + box.xMax()) / 2
-        facing = centre < middle if side == "west" else centre > middle
+        tie = 0.1 * box.getDX()
+        facing = centre < middle + tie if side == "west" else centre > middle - tie
         if facing:
             passed(f"{name} ({inst.getOrient()}): pins face {side}, toward their logic")
         else:

@@ -88,3 +88,9 @@ output_ns = [0.0, 0.355]
 [[goal]]
 figure = "bench_line_gbps"
 min = 2.6
+
+# outline: 54% starting utilization of cells and macros at P = 16 (about 7,000 um2 of
+# scan-ready cells and 3,745 um2 of macros, a 19,900 um2 core) inside a 5:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 22500

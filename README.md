@@ -14,13 +14,17 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The block is **signed off**. The fifth routed run was `make signoff SIGNOFF_RECORD=--record` in a fresh clone of
-commit `d8c4fcb`, with an empty build folder. It built every stage from synthesis to GDS, ran both ECO passes and the
-hand-off views, and the whole sign-off run read `SIGNOFF PASS pcs_monitor: 27 passed`. The project's own checks passed
-in the same run. The lock check had nothing to compare in that clone, and passed in the working checkout. The figures
-below come from that run ([runs/route_fifth.rst](runs/route_fifth.rst)). The fourth run, of commit `9147448`, had
-signed off first, with 4.2 ps of slew margin ([runs/route_fourth.rst](runs/route_fourth.rst)). The RTL is frozen: a
-later RTL change needs a reason from a report, a review or a failing test. The outline is 316.22 x 64.80 um (20,491 um2).
+The design is now built with P = 16 in a 5:1 die of 334.80 x 66.96 um (22,418 um2), and that layout is **not yet
+signed off**. P was raised from 8 to 16 because P = 16 comes nearest the planned 50,000 placed cells, and the die
+was made five times as wide as high (the P = 8 die was 4.88:1). The placement now spreads the cells evenly over the
+floorplan's regions ([runs/place_density.rst](runs/place_density.rst)), setup repair works to a 35 ps margin, and the
+M8 straps are carried across the tap buffers to lower their IR drop. `make signoff` now fails when the sign-off run or
+an own check fails.
+
+The last signed-off layout is the fifth routed run, at P = 8 in the 4.88:1 die: `make signoff SIGNOFF_RECORD=--record`
+in a fresh clone of commit `d8c4fcb`, with an empty build folder, read `SIGNOFF PASS pcs_monitor: 27 passed`, and the
+project's own checks passed in the same run. The table below gives that run's figures
+([runs/route_fifth.rst](runs/route_fifth.rst)). They do not describe the P = 16 layout.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,9 +51,9 @@ later RTL change needs a reason from a report, a review or a failing test. The o
 | Scan shift through every chain | all chains | 8 of 8 chains of 789 flops | scripts/scan_shift.sh |
 | Four-state reset simulation | no unknown control output | pass | scripts/reset_x.sh |
 
-Closed: every target above, in both modes and at every corner that the specification names, with the specification,
-the interface, the RTL at full size with P = 8, the reference model, the testbench with all review findings covered,
-the flow to GDS with an ECO stage, and the hand-off views. [signoff/pending](signoff/pending) is empty.
+Closed at P = 8: every target above, in both modes and at every corner that the specification names. At P = 16 the
+bench, coverage and mutants pass on the RTL, and the routed layout and its sign-off are open.
+[signoff/pending](signoff/pending) is empty.
 
 Open, and thin margins:
 
