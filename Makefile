@@ -155,14 +155,6 @@ $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.odb
 	$(call stream_gds,$(BUILD_DIR)/7_eco.def,$@)
 
-# Hand-off views from the ECO layout: abstract, netlist, parasitics and constraints once, and a
-# timing model for each corner in a session of its own
-$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/7_eco.odb flow/views.tcl
-	@mkdir -p $(BUILD_DIR)/views
-	sed '/set_driving_cell/d' $(SDC_FUNC) > $(BUILD_DIR)/views/$(DESIGN).sdc
-	for corner in ss tt ff; do \
-	  CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; done
-
 # Clock tree check at each corner, on the ECO layout with its parasitics
 CLOCK_TREE_DB   ?= $(BUILD_DIR)/7_eco.odb
 CLOCK_TREE_SPEF ?= $(BUILD_DIR)/7_eco.spef
@@ -222,3 +214,4 @@ clean-flow:
 
 # Tests, own checks and sign-off
 include flow/checks.mk
+include flow/handoff.mk

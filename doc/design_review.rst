@@ -134,3 +134,69 @@ Later findings
      - A codeword whose Berlekamp-Massey length exceeds eight is uncorrectable, and none of its roots is counted or applied. The key equation reads the length from its own step counter.
      - reference model self-test, key_equation unit testbench (tests/unit)
 
+
+Findings on the signed-off P = 8 layout
+---------------------------------------
+
+These were found by reading the P = 8 layout and its records after it had signed off. Their fixes reopened the RTL
+freeze once (rows 19 and 27), and the run records named below cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The P = 8 layout has 46,928 placed cells, 6% under the planned 50,000. By the synthesis counts, P = 16 comes nearest the plan.
+     - minor
+     - P = 16. The sizing table is redone with the current synthesis script at P = 8, 12 and 16 (integration notes, section "Sizing").
+     - bench, coverage and mutants at P = 16 in CI; the size figure of the first P = 16 run (runs/route_sixth.rst)
+   * - 20
+     - At P = 16 the job length, the four-tap wait and the margin against an ``out_ready`` stall were not derived, and the store (12 records a read) and the output port (one block per two core cycles) bind some passes.
+     - minor
+     - The specification (section "Throughput and buffering") derives a 348-cycle job, a 1.24 us worst-case wait against 2.91 us of buffering, and a 1.67 us stall margin.
+     - decoder core unit testbench (372 to 392 cycles between jobs at P = 16 with output gaps); test=aligned, test=stall, test=workload
+   * - 21
+     - The die is 316.22 x 64.80 um, 4.88:1, because the core, not the die, was sized at 5:1. The neighbours see the die.
+     - serious
+     - The die is sized at 5:1 with the core at 54% on the 2.16 um row grid that the macros need, and the width left over goes to equal east and west margins (334.80 x 66.96 um).
+     - floorplan check in CI, which fails on a 4.88:1 die (``make check-floorplan-fails``); utilization check on the floorplan in CI
+   * - 22
+     - The region widths counted every macro twice, once in its unit's synthesized area and once by instance, so the regions with macros came out too wide for even density.
+     - minor
+     - Each macro is counted once, and each region's width gives its cells the same density (39.7% at the floorplan).
+     - reports/floorplan_regions.txt, and reports/place_regions.txt after placement
+   * - 23
+     - Global placement ran at a target density of 0.62 while the cells fill 44% of the free rows, so it packed them into the middle of the strip, left the west end and the corners empty, and the router started from about 14,000 violations in the decoder's centre.
+     - serious
+     - The target density is the cells' share of the free rows plus 0.06. The region densities came out at 0.41 to 0.46.
+     - runs/place_density.rst; the router's convergence in runs/route_sixth.rst
+   * - 24
+     - At P = 16 the Chien search and payload packer paths lose about 35 ps between the tree and global routing and kept only +9.3 ps, and repair did nothing because the slack was still positive.
+     - serious
+     - Setup repair after the tree and at global route works to a 35 ps margin, which gave +43.1 ps after global routing for 4 resized cells and 7 buffers.
+     - runs/place_density.rst; setup in runs/route_sixth.rst
+   * - 25
+     - The VSS drop was 2.93% against 3%, at the tap buffers on the south edge. No M8 strap crosses them, so each draws its current down two or three M9 straps.
+     - serious
+     - The M8 strap lines are carried across the tap buffers wherever they clear the buffers' supply via stacks. On the P = 8 layout this lowered the drops to 2.10% (VSS) and 2.08% (VDD).
+     - sign-off ir in runs/route_sixth.rst
+   * - 26
+     - ``make signoff`` always exited 0, because both of its steps ignored errors, so a release run could read as a success.
+     - serious
+     - Both steps run and both verdicts are kept, and the target exits non-zero if either failed.
+     - runs/route_sixth.rst
+   * - 27
+     - The four-cycle trigger bound was checked only in the unit testbenches, which CI does not run, and the top-level testbench allows 16 cycles.
+     - minor
+     - An assertion in ``trigger_unit`` requires the pulse in one of the three cycles after a matching block leaves the decoder, and no pulse without one.
+     - every bench run (test=registers arms the triggers); ``make trigger-bound-fails`` in CI sees it fire on a copy with one more stage
+   * - 28
+     - The hold-buffer share was not recorded for each routed run.
+     - minor
+     - runs/runs.csv has a column for it, filled from the records where it was measured and marked "not measured" where it was not.
+     - runs/runs.csv

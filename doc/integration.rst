@@ -83,3 +83,50 @@ the planned 50,000. P = 12 would come out about 1,800 cells larger and gains no 
 port binds at one block per two core cycles, and P = 16 adds 4,100 cells for nothing at the output. P = 6 leaves the
 least margin in the worst-case buffering (2.20 us of waiting against 2.91 us of storage).
 
+
+Hand-off files
+--------------
+
+``make handoff`` collects the signed-off block in ``build/pcs_monitor/handoff``. It builds every stage up to the ECO
+and the views when they are out of date, but it does not run the sign-off. Run ``make signoff`` first, because the
+target stops when the sign-off report or the own checks' summary is missing, older than the ECO layout or not
+passing. It then runs ``make sdc-check`` and writes ``SHA256SUMS`` over the files below. ``make views`` builds the
+views alone, in ``build/pcs_monitor/views``.
+
+================================ ============================================================ ================
+File                             Contents                                                     Built by
+================================ ============================================================ ================
+pcs_monitor.odb                  routed OpenROAD database after the ECO                       ``make eco``
+pcs_monitor.gds                  layout after the ECO                                         ``make eco``
+pcs_monitor.lef                  abstract                                                     ``make views``
+pcs_monitor.v                    netlist of the ECO layout                                    ``make views``
+pcs_monitor.spef                 parasitics extracted from the ECO layout                     ``make views``
+pcs_monitor_MODE_CORNER.lib      timing model, MODE ``func`` or ``shift``, CORNER ss, tt, ff  ``make views``
+pcs_monitor_MODE_CORNER.sdc      stand-alone constraints of the same mode and corner          ``make views``
+signoff.log                      report of the whole sign-off run                             ``make signoff``
+own_checks_summary.txt           verdicts of the project's own checks                         ``make signoff``
+SHA256SUMS                       checksums of every file above                                ``make handoff``
+================================ ============================================================ ================
+
+``func`` is the mission mode, with ``scan_en`` and ``test_mode`` low, and ``shift`` is scan shift at 200 MHz with both
+held high. The GDS has no layout for the ``fakeram_256x64`` and ``fakeregfile_64x64`` macros, whose views are
+abstract only, so their cells stream empty.
+
+Each timing model was written in an OpenROAD session of its own, with one corner loaded. Its library has the name of
+its file (for example ``pcs_monitor_func_ss``), and its cell is ``pcs_monitor``. The models were written without the
+driving cells, so that every arc starts at the pin. They contain no on-chip variation derate, so apply your own
+derates to them as to any other cell. Every arc through a macro rests on the macros' typical view.
+
+The SDC files need no script of the flow. Every value in them is resolved, with times in ps and loads in fF
+(``set_units``), and they keep the comments and the exceptions' reasons of the flow's SDC. The port delays against
+``clk_core`` and ``clk_half`` count from the clock pin of one register (``-reference_pin``), the one whose clock
+arrival is nearest the mean at that corner. This pin can differ between corners, so use the file of the corner that
+you time. The files keep the driving cells and output loads of the sign-off, so that the netlist, the SPEF and one SDC
+re-time the block as it was signed off. At chip level, replace the port delays and the port environment with your
+own.
+
+``make sdc-check`` reads each SDC in a fresh OpenROAD session with nothing but the database, the corner's Liberty and
+the SPEF. It compares the worst setup slack, the total negative slack and the worst hold slack with the flow's own
+report on the same layout, and fails on a difference of more than 0.1 ps. It also fails unless the session reads the
+same constraints as the flow's session. ``make sdc-check-fails`` must see the check fail on a copy of the functional
+SDC at SS with a 1 ps larger setup uncertainty on ``clk_core``.

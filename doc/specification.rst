@@ -402,25 +402,25 @@ Floorplan
 
 The outline is a strip whose die is five times as wide as high, with the long axis east-west, because neighbours sit on
 both long sides. It is sized from the synthesized netlist for a starting utilization of 54% of standard cells and macros
-over the core. The netlist holds 6,480 um2 of standard cells, 6,962 um2 after the scan flops are swapped in, and the
-macros take 3,745 um2, so the core needs 19,829 um2.
+over the core. The netlist holds 6,477 um2 of standard cells, 6,958 um2 after the scan flops are swapped in, and the
+macros take 3,745 um2, so the core needs 19,822 um2.
 
 The core height must be a multiple of 2.16 um (eight rows, 45 M4 tracks), which puts every macro on the M4 tracks and
 flush with a core edge, and the north and south margins are 2.16 um, which the power rings fill. The lowest such core
 height whose 5:1 die leaves at least 2.16 um east and west of the core is 62.64 um. The die is then 66.96 um high and
-334.80 um wide, the core at 19,829 um2 is 316.55 um wide, and the 9.13 um left on each side form the east and west
-margins. One row group lower, a 60.48 um core would be 327.9 um wide, more than its 324.0 um die holds. The die stays
+334.80 um wide, the core at 19,822 um2 is 316.44 um wide, and the 9.18 um left on each side form the east and west
+margins. One row group lower, a 60.48 um core would be 327.7 um wide, more than its 324.0 um die holds. The die stays
 under the 22,500 um2 that the outline allows.
 
 =============== ===================
 Item            Size
 =============== ===================
-Core            316.55 x 62.64 um
-Core area       19,829 um2
+Core            316.44 x 62.64 um
+Core area       19,822 um2
 Die             334.80 x 66.96 um
 Die area        22,418 um2
 Die aspect      5.000:1
-Margins         9.13 um east and west, 2.16 um north and south
+Margins         9.18 um east and west, 2.16 um north and south
 Utilization     54.0% at the floorplan
 =============== ===================
 
@@ -433,7 +433,7 @@ Region     Width     Contents
 west       88.0 um   register port pins, register_file, tap_counters, capture_ring with both capture RAMs
                      on the north edge
 output     9.4 um    descrambler, block_decoder, trigger_unit, under the output and trigger pins
-decoder    131.7 um  key_equation as one cluster, chien_search, decoder_control, payload_packer, both store
+decoder    131.6 um  key_equation as one cluster, chien_search, decoder_control, payload_packer, both store
                      RAMs on the north edge
 taps       87.4 um   tap_reader, syndrome_unit, the four tap_receivers over their buffers on the south edge
 ========== ========= ==================================================================================

@@ -17,6 +17,9 @@ set m8 [$tech findLayer M8]
 set core [$block getCoreArea]
 set carried 0
 set joined 0
+set lines [dict create]
+set strap_xs [dict create]
+set strap_via [dict create]
 
 # Collect each net's M8 strap segments, M9 strap centers and strap via
 foreach net_name {VDD VSS} {

@@ -77,9 +77,10 @@ The test command, which CI runs:
 
     make ci
 
-It runs the reference model's self-test, the four-state reset simulation, the sign-off's lock, design, bench,
-coverage and mutant checks on the RTL, the flow through global placement with its constraint, macro and supply checks and the
-floorplan check, and the sign-off's early checks on the placed database. The main build steps are:
+It runs the reference model's self-test, the four-state reset simulation, the trigger latency assertion on a copy of
+the RTL with one more trigger stage (which must fail), the sign-off's lock, design, bench, coverage and mutant checks on
+the RTL, the flow through global placement with its constraint, macro and supply checks, the floorplan check and the
+starting utilization, and the sign-off's early checks on the placed database. The main build steps are:
 
 | Command | Result |
 |---|---|
@@ -87,9 +88,11 @@ floorplan check, and the sign-off's early checks on the placed database. The mai
 | `make place` | build/pcs_monitor/4_place.odb, with the placed timing report |
 | `make gds` | build/pcs_monitor/6_final.odb and 6_final.gds, routed |
 | `make eco` | build/pcs_monitor/7_eco.odb and its GDS, after a functional and a shift-mode repair pass |
-| `make views` | LEF, Liberty for each corner, netlist, SPEF and SDC of the ECO layout, in build/pcs_monitor/views |
+| `make views` | LEF, netlist and SPEF of the ECO layout, and a stand-alone SDC and a timing model for each mode and corner, in build/pcs_monitor/views |
 | `make own-checks` | the project's own checks on the ECO layout |
-| `make signoff` | every stage to GDS, the ECO and the views, then the whole sign-off run and the own checks |
+| `make signoff` | every stage to GDS, the ECO and the views, then the whole sign-off run and the own checks; fails if either fails |
+| `make handoff` | the hand-off folder build/pcs_monitor/handoff, after `make signoff` has passed, with the stand-alone SDC check |
+| `make sdc-check` | each stand-alone SDC read alone, against the flow's timing report on the same layout |
 | `make bump-sources` | the supply feed points of the sign-off configuration, from the power grid settings |
 
 `make signoff SIGNOFF_RECORD=--record` also renews runs/signoff.csv, which the sign-off writes and its record check
