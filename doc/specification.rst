@@ -367,8 +367,9 @@ Resets
 ~~~~~~
 
 Every domain has its own active-low reset input. A reset is asserted asynchronously into a reset synchronizer, and both
-its assertion and its release reach the domain's flops synchronously, four clock cycles later. The logic uses
-synchronous resets because ASAP7 scan flops have no asynchronous reset.
+its assertion and its release reach the domain's flops synchronously: the assertion on the second clock edge after the
+input falls, and the release on the fourth edge after it rises. The logic uses synchronous resets because ASAP7 scan
+flops have no asynchronous reset.
 
 ============== ===========================================================================================================
 Reset          Effect
@@ -459,9 +460,9 @@ Rings           0.8 um on M8 and M9   feed the M9 straps over the macros on the 
 Scan chains
 ~~~~~~~~~~~
 
-Placement stitches the 6,312 scan flops into eight chains of 789 flops, from scan_in[N] on the west edge to
-scan_out[N] on the east edge. Chain 0 crosses from clk_core to clk_half once and chain 7 crosses from clk_core into
-the four rx domains, with a DLLx1 lockup latch at each of these five changes. The other chains stay in clk_core.
+Placement stitches the 6,548 scan flops into eight chains of 818 and 819 flops, from scan_in[N] on the west edge to
+scan_out[N] on the east edge. Chain 0 changes domain once, between clk_half and clk_core, and chain 7 crosses from
+clk_core into the four rx domains, with a DLLx1 lockup latch at each of these five changes. The other chains stay in clk_core.
 A chain never hands over to another domain right after a synchronizer's first stage: where a domain's run would end on
 one, that flop trades places with the nearest earlier flop of the run. The twelve asynchronous flops of the reset
 synchronizers are not scanned.

@@ -198,13 +198,14 @@ foreach inst $buffers {
 }
 
 # Store RAMs: north edge at the east end of the decoder region, pins facing east (mirrored) to the
-# tap reader, which owns both store ports. Their channels end where tap 0 begins, since the RAMs and
-# the tap buffers both reach the middle rows.
-set east [expr {min([dict get $region_x taps], [lindex $tap_span 0 0])}]
+# tap reader, which owns both store ports. Their channels end at the placed west edge of tap 0, since
+# the RAMs and the tap buffers both reach the middle rows, and each RAM is snapped west onto the grid so
+# that rounding never narrows a channel.
+set east [expr {min([dict get $region_x taps], [[[lindex $buffers 0] getBBox] xMin] / 1000.0)}]
 foreach inst [lreverse [by_name [dict get $region_macros decoder]]] {
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / 1000.0}]
-  set x [expr {$east - $channel - $width}]
+  set x [expr {0.054 * floor(($east - $channel - $width) / 0.054 + 1e-6)}]
   place_at $inst $x [expr {$core_uy - [$master getHeight] / 1000.0}] MY
   set east $x
 }

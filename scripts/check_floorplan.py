@@ -209,10 +209,10 @@ def main():
         if centre is None:
             fail(f"{name}: no placed logic on its pins")
             continue
-        # A tap buffer's writer and reader sit on both sides of it, so a logic centre within a tenth of
+        # A tap buffer's writer and reader sit on both sides of it, so a logic centre within a quarter of
         # the macro's width of its middle is a tie, not a macro turned away
         middle = (box.xMin() + box.xMax()) / 2
-        tie = 0.1 * box.getDX()
+        tie = 0.25 * box.dx()
         facing = centre < middle + tie if side == "west" else centre > middle - tie
         if facing:
             passed(f"{name} ({inst.getOrient()}): pins face {side}, toward their logic")

@@ -55,6 +55,12 @@ Closed at P = 8: every target above, in both modes and at every corner that the 
 bench, coverage and mutants pass on the RTL, and the routed layout and its sign-off are open.
 [signoff/pending](signoff/pending) is empty.
 
+`scripts/hold_share.tcl` counts the cells that hold repair and the ECO inserted, by the names that they receive
+(`hold<N>`, `eco_func_hold<N>` and `eco_shift_hold<N>`), against the standard-cell area without macros, fill and taps.
+It leaves out cells that hold repair resized rather than inserted, and buffers that setup or slew repair inserted on
+paths that also needed hold. The runs table ([runs/runs.csv](runs/runs.csv)) gives the share for each routed run in
+its `hold_buffer_share_pct` column.
+
 Open, and thin margins:
 
 - The static IR figures rest on an assumed bump map (a 25 um checkerboard, two rows, 16 um pads; see the integration
