@@ -145,6 +145,65 @@ proc mean_latency {clock} {
   return [expr {$total / $count}]
 }
 
+# Delay the gated branches that the tree left early
+# The tree builder balances a clock gate's branch against the free branches only coarsely. The
+# counter banks' gated registers came out about 40 ps ahead of the mean of clk_core, and took its
+# skew to the 80 ps limit. Each gate whose registers arrive more than CTS_GATE_EARLY ps ahead of
+# their clock's mean gets buffers on its clock input, one at a time and at most three.
+proc gate_of {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return $driver }
+    if {![string match BUF* $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+proc gate_means {} {
+  set totals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [[[$pin instance] cell] name]]} continue
+    set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate eq ""} continue
+    dict lappend totals $gate [get_property $pin arrival_max_rise]
+  }
+  set means [dict create]
+  dict for {gate arrivals} $totals {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+set count 0
+for {set round 0} {$round < 3} {incr round} {
+  set clock_mean [mean_latency clk_core]
+  set early {}
+  dict for {gate mean} [gate_means] {
+    if {$mean < $clock_mean - $::env(CTS_GATE_EARLY)} { lappend early [list $gate $mean] }
+  }
+  if {[llength $early] == 0} break
+  foreach entry $early {
+    lassign $entry gate mean
+    set clock_iterm [$gate findITerm CLK]
+    foreach pin [get_pins -of_objects [get_nets [[$clock_iterm getNet] getName]]] {
+      if {[[sta::sta_to_db_pin $pin] getInst] ne $gate} continue
+      lassign [$gate getLocation] x y
+      insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -load_pins [list $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_gate$count
+      incr count
+      puts [format "Clock tree: %s registers %.1f ps ahead of the clock's mean, one buffer added" \
+        [$gate getName] [expr {$clock_mean - $mean}]]
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "Clock tree: $count buffers ahead of clock gates"
+
 # Pad clk_half to the insertion of clk_core
 # Its tree is far smaller, so buffers go in at its root. The first one measures the delay of a
 # pad buffer, and the rest follow together.

@@ -28,3 +28,11 @@ route_fifth,global_route,39.5,0.0,10.1,0,,,,,10% slew margin: 15 buffers in 9 ne
 route_fifth,detail_route,,,,,0,,,,router converged in six iterations; 69 min
 route_fifth,eco,50.7,0.0,7.8,,0,,,,worst slew 2.6% under its limit: 1 buffer; 2 nets routed again in 33 min
 route_fifth,final,50.7,0.0,7.8,0,0,6620.2,46928,1.89,whole sign-off SIGNOFF PASS; worst slew 270.0 ps at FF; IR 2.54/2.93%; own checks pass
+place_density_062,cts,25.1,0.0,8.8,,,,,,P = 16; 4 threads; target density 0.624; placement parasitics
+place_density_062,global_route,1.2,0.0,10.0,0,,7113.9,,1.56,global-route parasitics; M2 usage 38.0%; not routed further
+place_density_050,cts,45.2,0.0,8.1,,,,,,P = 16; 4 threads; target density 0.499
+place_density_050,global_route,9.3,0.0,10.1,0,,7155.6,,1.72,M2 usage 44.8%; not routed further
+place_density_047,cts,10.3,0.0,7.3,,,,,,P = 16; 4 threads; target density 0.469
+place_density_047,global_route,5.5,0.0,10.0,0,,7085.9,,1.72,-27.2 ps before repair at global route; not routed further
+place_margin_20,global_route,27.6,0.0,10.1,0,,,,1.72,density 0.499; setup margin 20 ps; not routed further
+place_margin_35,global_route,43.1,0.0,10.1,0,,7156.2,,1.72,density 0.499; setup margin 35 ps; 4 resized and 7 buffers; not routed further
