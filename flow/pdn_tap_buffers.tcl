@@ -106,3 +106,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Power grid: $carried M8 strap lines carried across the tap buffers, $joined joined to M9 straps"
+
+# Remove M8 to M9 vias narrower than their cut
+# Where a strap ends at a macro edge under an M9 strap, pdngen still makes a via on the sliver of
+# overlap, with an enclosure narrower than the V8 cut, so the cut stands outside M8 or M9
+# (V8.AUX.1). Such a via joins nothing that the strap's other vias do not, and it is taken out.
+set cut [[$tech findLayer V8] getWidth]
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![regexp {^via8_9_([0-9]+)_([0-9]+)_} [$via getName] -> width height]} continue
+      if {$width < $cut || $height < $cut} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "Power grid: $removed M8 to M9 vias narrower than their cut removed"
