@@ -1,88 +1,375 @@
 PCS monitor integration notes
 =============================
 
-These notes are for you if you place ``pcs_monitor`` in a chip. The ports and registers are in the PCS monitor
-interface, and the behaviour is in the PCS monitor specification.
+``pcs_monitor`` is a receive-only PCS monitor for the four line-side symbol streams of two full-duplex links. It is one
+flat block in ASAP7 with eight SRAM macros, built with P = 16, and its core runs at 1.125 GHz. These notes are for you
+if you place the block in a chip. The ports and registers are in the PCS monitor interface, and the behaviour is in the
+PCS monitor specification.
+
+Where a figure can only come from a routed layout, these notes give the figure of the sixth routed run, the first
+layout at P = 16 in the 5:1 die (run record "Sixth routing: P = 16 in the 5:1 die"). That run read SIGNOFF PASS with every own check passing, but a
+second draw of the DRC deck found five markers in its power grid, which the flow removes from the next rebuild on.
 
 Block outline and pins
 ----------------------
 
-The block is a strip with a 5:1 aspect ratio and its long axis east-west, because its neighbours sit on both long
-sides. The outline is fixed at the first synthesis for a starting utilization of 54% of standard cells and macros over
-the core. Its size is given in the README and in the floorplan script.
+The block is a strip five times as wide as high, with its long axis east-west, because its neighbours sit on both long
+sides. The outline is derived in the PCS monitor specification (section "Floorplan") from a starting utilization of 54%
+of standard cells and macros over the core. Coordinates in these notes count from the south-west corner of the die.
 
-=================================================== ===================== ===========================================
-Pins                                                Edge                  Neighbour
-=================================================== ===================== ===========================================
-clk_core, clk_half                                  north, middle         chip PLL and clock generator
-rx_clkN, tapN_rst_n, tapN_valid, tapN_sym0/1        south, east half      line-side receive DSP (tap 0 westmost)
-out_valid, out_block, out_tap, out_flags, out_ready north, centre-west    capture and host block
-trig_out                                            north, centre-west    capture and host block
-reg_req, reg_write, reg_addr, reg_wdata, reg_ack,   west                  host register bus
+=============== ==============================================================
+Item            Size
+=============== ==============================================================
+Die             334.80 x 66.96 um (22,418 um2), 5.000:1
+Core            316.44 x 62.64 um, from (9.18, 2.16) to (325.62, 64.80) um
+Margins         9.18 um east and west, 2.16 um north and south
+=============== ==============================================================
+
+The pin placer places every pin inside the span of its group below, at least two tracks from the next pin and 2 um
+clear of the die corners. Pins on the north and south edges are on M5, and pins on the west and east edges are on M4.
+The spans are x ranges on the north and south edges. The abstract gives the position of every pin.
+
+=================================================== ====== ===== ============================ =====================
+Pins                                                Edge   Layer Span                         Connects to
+=================================================== ====== ===== ============================ =====================
+clk_core, clk_half                                  north  M5    165.4 to 169.4 um            chip PLL and clock
+                                                                                              generator
+out_valid, out_block, out_tap, out_flags, out_ready north  M5    86.9 to 116.9 um             capture and host
+                                                                                              block
+trig_out                                            north  M5    86.9 to 116.9 um             capture and host
+                                                                                              block
+rx_clk0, tap0_rst_n, tap0_valid, tap0_sym0/1        south  M5    238.2 to 254.6 um            tap 0
+rx_clk1, tap1_rst_n, tap1_valid, tap1_sym0/1        south  M5    254.6 to 270.9 um            tap 1
+rx_clk2, tap2_rst_n, tap2_valid, tap2_sym0/1        south  M5    270.9 to 287.3 um            tap 2
+rx_clk3, tap3_rst_n, tap3_valid, tap3_sym0/1        south  M5    287.3 to 303.7 um            tap 3
+reg_req, reg_write, reg_addr, reg_wdata, reg_ack,   west   M4    whole edge                   host register bus
 reg_rdata
-core_rst_n, half_rst_n, scan_en, test_mode,         west                  chip reset and test controller
-scan_in
-scan_out                                            east                  test controller
-=================================================== ===================== ===========================================
+core_rst_n, half_rst_n                              west   M4    whole edge                   chip reset control
+scan_en, test_mode, scan_in                         west   M4    whole edge                   test controller
+scan_out                                            east   M4    whole edge                   test controller
+=================================================== ====== ===== ============================ =====================
 
-Signals use M1 to M7. The power grid uses M1 and M2 followpin rails, straps on M8 and M9 and two rings on M8 and M9 in
-the die margin. The block's VDD and VSS pins are its M9 straps, 0.96 um wide at 3 um for each net, which run from the
-south to the north die edge. Chip-level routing over the block must stay above M7.
+The clock span is 4 um around the middle of the core. The output span is 30 um wide, centred over the output region of
+the floorplan, because its 75 pins need that much edge. Each tap's span is the width of its tap buffer and channel
+(16.36 um), with tap 0 westmost, so that the tap's pins lie under its own buffer.
 
-Supply
-------
+Signals inside the block use M1 to M7. The power grid uses the M1 and M2 followpin rails, M8 and M9 straps over the core
+and two rings on M8 and M9 in the margin. The abstract obstructs every layer from M1 to M9 over the whole outline, so
+chip-level wires must route around the block.
 
-The block's static IR drop was analysed with the supplies fed at an assumed bump map: a 25 um checkerboard of VDD and
-VSS bumps centred on the core, two rows high, with 16 um pads, so that the bumps of one net stand 50 um apart along both
-axes. Each pad feeds the M9 straps of its net that lie under it. If your bump map is sparser, or joins fewer straps,
-check the drop again at chip level, because the worst drop sits at the tap buffers on the south edge, which no M8
-strap crosses. The feed points are generated from the grid settings into the sign-off configuration's bump file.
+Supply and bump map
+-------------------
+
+The supply pins are the block's M9 straps of VDD and VSS. Each strap is 0.96 um wide and runs over the full die height,
+from the south to the north edge. The straps of one net stand 3 um apart, and the two nets alternate every 1.5 um,
+starting with VDD at x = 9.93 um and VSS at x = 11.43 um. Under them, M8 straps of 0.288 um run east-west on every third
+rail of each net and carry current between the M9 straps. The two rings, 0.8 um wide on M8 and M9, lie in the margin
+and join the straps at their ends. They are not pins.
+
+The M8 straps stop at every macro. Over the four tap buffers on the south edge, each strap line that a buffer
+interrupts is carried across it wherever the line clears the via stacks of the buffer's M4 supply pins, and it is joined
+to every M9 strap of its net that crosses the buffer. A tap buffer therefore draws its current through those M8 lines
+as well as down the M9 straps above it.
+
+The sign-off's static IR analysis feeds the supplies at an assumed bump map and holds the drop of each rail to 3%. Its
+feed points are generated from the power grid settings into the bump file of the sign-off configuration
+(``make bump-sources``).
+
+=============== ==============================================================================================
+Item            Assumed bump map
+=============== ==============================================================================================
+Bumps           24, in 12 columns and 2 rows at a 25 um pitch, centred on the core at (167.40, 33.48) um
+Rows            y = 20.98 and 45.98 um
+Columns         x = 29.90 to 304.90 um, every 25 um
+Nets            a checkerboard of VDD and VSS, with VDD at the south-west bump, so that the bumps of one net
+                stand 50 um apart along each row
+Pads            16 x 16 um
+Feed points     on the five M9 straps of the pad's net that lie under each pad, every 2 um along each strap,
+                480 points for each net
+=============== ==============================================================================================
+
+On this bump map the sixth routed run read a static drop of 2.13% on VDD and 2.17% on VSS, against the 3% limit, with
+the workload's 52.7 mW. If your bump map feeds fewer straps, or places the bumps of a net farther apart, the sign-off's
+analysis does not cover it, and you must check the drop again at chip level.
 
 Clocks
 ------
 
-``clk_core`` comes from the chip PLL. ``clk_half`` must be divided from it by the chip clock generator and arrive
-edge-aligned with it at the pins, because every path between the two is timed as synchronous in both directions. The
-block's clock trees are balanced so that the insertion delays of ``clk_core`` and ``clk_half`` match within 30 ps.
-The four ``rx_clkN`` come from the taps' clock and data recovery and may be up to 100 ppm fast. They are asynchronous to
-everything else.
+============== ==================== ============================================= ==================================
+Clock          Frequency            Source                                        Relation
+============== ==================== ============================================= ==================================
+clk_core       1.125 GHz            chip PLL                                      synchronous with clk_half
+clk_half       562.5 MHz            chip clock generator, clk_core divided by 2   edge-aligned with clk_core at the
+                                                                                  pins
+rx_clk0 to 3   162.5 MHz +-100 ppm  tap N's clock and data recovery               asynchronous to each other and to
+                                                                                  the core
+============== ==================== ============================================= ==================================
 
-Electrical assumptions
+The rising edges of ``clk_half`` must coincide with rising edges of ``clk_core`` at the pins, because every path
+between the two is timed as synchronous in both directions. The core learns the phase of ``clk_half`` from a toggle
+register in the half domain, so it needs no phase signal from the clock generator. The four ``rx_clkN`` cross into the
+core only through the tap buffers, the Gray-coded block counts, the synchronized status and the configuration handshake.
+
+Both clocks enter at the middle of the north edge, and the block balances them itself. The clock trees are built of
+BUFx12_ASAP7_75t_L (LVT) buffers, and the clock pins of the macros hang on leaf nets of their clock's register tree
+instead of a tree of their own. A leaf net whose sink slew exceeds 60 ps at SS is split between two buffers. The tree of
+``clk_half`` is far smaller, so BUFx4_ASAP7_75t_L pad buffers are inserted at its root, beside the ``clk_half`` pin,
+until its mean insertion matches that of ``clk_core``. The project's own clock tree check requires the mean insertions
+of the two clocks to match within 30 ps at every corner, every insertion to stay within 350 ps and the skew of each
+clock within 80 ps. You therefore only need to align the two clocks at the pins.
+
+The table gives the insertion of each clock at the latest register or macro clock pin, with the mean over those pins in
+parentheses. The figures are from the clock tree check on the extracted layout after the ECO, in the functional mode,
+and every figure in the SS, TT and FF columns is the sixth routed run's.
+
+================================ =============== =============== =============== ===========
+Clock                            SS (ps)         TT (ps)         FF (ps)         Limit (ps)
+================================ =============== =============== =============== ===========
+clk_core                         323.2 (287.6)   241.1 (213.9)   195.7 (172.9)   350
+clk_half                         311.9 (302.8)   234.2 (226.2)   189.3 (181.6)   350
+rx_clk0                          143.1 (125.6)   107.3 (94.1)    87.7 (76.8)     350
+rx_clk1                          133.8 (120.0)   99.0 (89.1)     79.6 (71.8)     350
+rx_clk2                          128.0 (115.8)   95.1 (86.4)     76.5 (69.8)     350
+rx_clk3                          127.0 (113.5)   94.0 (84.5)     75.2 (68.0)     350
+clk_core - clk_half, mean        -15.2           -12.4           -8.7            30
+================================ =============== =============== =============== ===========
+
+Constraints
+-----------
+
+The block is timed in two modes, each with an SDC of its own: ``func``, the mission mode, and ``shift``, scan shift.
+Times are in ps and loads in fF. Both files propagate the clocks once the clock tree exists, and they share the
+uncertainties, the derates and the port environment.
+
+=================== ========================== ============ ============== ==============
+Clock               Period, func               Period,      Setup          Hold
+                                               shift        uncertainty    uncertainty
+=================== ========================== ============ ============== ==============
+clk_core            888.889                    5000         25             8
+clk_half            1777.778                   5000         50             8
+rx_clk0 to rx_clk3  6153.231 (+100 ppm)        5000         150            8
+=================== ========================== ============ ============== ==============
+
+========================== =================================== ==================================================
+Setting                    Value                               Reason
+========================== =================================== ==================================================
+Cell and net derate        0.95 early, 1.05 late               on-chip variation
+SRAM macro cell derate     0.90 early, 1.10 late               the macros have a typical view only
+Port environment           see section "Port drivers and
+                           loads"
+========================== =================================== ==================================================
+
+Functional mode
+~~~~~~~~~~~~~~~
+
+The port budgets on ``clk_core`` and ``clk_half`` count from the mean clock arrival at the block's registers, not from
+the clock pin. A neighbour whose clock reaches its registers earlier or later than the mean insertion in section
+"Clocks" moves the budget by the difference. The tap inputs count from the ``rx_clkN`` edge at the pin.
+
+==================================================== ======== ====================== ==========================
+Ports                                                Clock    Input delay, min, max  Output delay, max, min
+==================================================== ======== ====================== ==========================
+reg_req, reg_write, reg_addr, reg_wdata, out_ready   clk_half 0, 890
+reg_ack, reg_rdata                                   clk_half                        890, -40
+out_valid, out_block, out_tap, out_flags             clk_half                        710, -40
+trig_out                                             clk_core                        355, 0
+tapN_valid, tapN_sym0, tapN_sym1                     rx_clkN  400, 2800
+==================================================== ======== ====================== ==========================
+
+``clk_core`` and ``clk_half`` are timed as one synchronous pair, with no exception between them. The functional SDC
+sets no case analysis, so ``scan_en`` and ``test_mode`` are timed as data and the scan paths between flops are timed
+at the functional periods as well. Every exception is listed below.
+
+================================= ====================================== ==============================================
+Paths                             Exception                              Reason
+================================= ====================================== ==============================================
+from core_rst_n, half_rst_n,      max delay 888.889, clock latency       the resets assert asynchronously and release
+tapN_rst_n                        ignored, and no hold check             through reset_sync. The bound lets a release
+                                                                         reach its synchronizer within one clk_core
+                                                                         period, and removal is left to the
+                                                                         synchronizer.
+from scan_en, test_mode, scan_in  max delay 5000, clock latency          the test inputs are static in this mode and
+                                  ignored, and no hold check             change only between shift and capture, at
+                                                                         least one 200 MHz shift period apart
+to scan_out                       max delay 5000, clock latency          the scan outputs are read only by the tester,
+                                  ignored, and no hold check             in shift mode
+from rx_clk0 to 3 to clk_core     max delay 888.889, clock latency       these paths pass only through sync_cell (Gray
+                                  ignored, and no hold check             block counts, lock and reset status) or the
+                                                                         configuration handshake. One clk_core period,
+                                                                         well under the rx period, keeps at most one
+                                                                         Gray bit in flight, and the synchronizers
+                                                                         absorb hold.
+from clk_core to rx_clk0 to 3     max delay 888.889, clock latency       the configuration request and its held word,
+                                  ignored, and no hold check             which settles before the synchronized request
+                                                                         that qualifies it
+================================= ====================================== ==============================================
+
+Shift mode
+~~~~~~~~~~
+
+Every clock is created at 5000 ps with one origin, because the tester drives every clock input with the same shift
+clock. Case analysis holds ``scan_en`` at 1, so that the scan multiplexers select SI and the clock gates pass, and
+``test_mode`` at 1, which holds every reset synchronizer released so that scan owns the reset flops. The reset inputs
+carry no constraint in this mode, because the synchronizers that they feed are held released.
+
+============================================================== ======== ====================== ======================
+Ports                                                          Clock    Input delay, min, max  Output delay, max, min
+============================================================== ======== ====================== ======================
+scan_in, scan_en                                               clk_core 0, 2000
+scan_out                                                       clk_core                        2000, 0
+============================================================== ======== ====================== ======================
+
+The scan budgets count from the mean arrival of ``clk_core`` at the registers and give the tester 40% of the shift
+period on each side. ``scan_en`` is held at 1 in this mode, and gets the same budget for the capture cycles that follow
+a shift.
+
+================================= ====================================== ==============================================
+Paths                             Exception                              Reason
+================================= ====================================== ==============================================
+from reg_req, reg_write,          max delay 5000, clock latency          the tester holds the functional ports still
+reg_addr, reg_wdata, out_ready,   ignored, and no hold check             while it shifts, so they carry no port budget
+tapN_valid, tapN_sym0, tapN_sym1                                         in this mode
+to out_valid, out_block, out_tap, max delay 5000, clock latency          as above
+out_flags, reg_ack, reg_rdata,    ignored, and no hold check
+trig_out
+================================= ====================================== ==============================================
+
+Tester interface
+----------------
+
+Scan is full. Placement stitches the 6,548 scan flops into eight chains, and chain N runs from ``scan_in[N]`` on the
+west edge to ``scan_out[N]`` on the east edge. In scan shift, drive ``clk_core``, ``clk_half`` and the four ``rx_clkN``
+with the tester's shift clock at up to 200 MHz, from one origin, hold ``scan_en`` and ``test_mode`` high and hold the
+functional inputs still. In mission mode, tie ``scan_en`` and ``test_mode`` low.
+
+A chain takes the clock domains in order of their mean x position, from west to east. Where it changes domain, a
+DLLx1_ASAP7_75t_L lockup latch, clocked by the launching domain's clock and open while that clock is low, holds the bit
+for half a cycle. No chain ends on the first stage of a synchronizer, and neither does a domain's run within a chain.
+Where a run would end on one, that flop trades places with the nearest earlier flop of the run. The twelve
+asynchronous flops of the six reset synchronizers are not scanned.
+
+Every scan flop passes the chain on from its inverting output (QN), so a chain inverts the shifted bit once for each
+flop. A chain of 819 flops therefore delivers the complement of the bit shifted in, and a chain of 818 flops delivers it
+true.
+
+The table gives the chains of the sixth routed run, which has 5 lockup latches in all.
+
+====== ====== ========================================= ==============
+Chain  Flops  Clock domains, in shift order             Lockup latches
+====== ====== ========================================= ==============
+0      818    clk_half, clk_core                        1
+1      819    clk_core                                  0
+2      818    clk_core                                  0
+3      819    clk_core                                  0
+4      818    clk_core                                  0
+5      819    clk_core                                  0
+6      818    clk_core                                  0
+7      819    clk_core, rx_clk0, rx_clk1, rx_clk2,      4
+              rx_clk3
+====== ====== ========================================= ==============
+
+The sign-off configuration gives the tester's budgets for the scan ports in shift mode. The shift SDC times the same
+ports as below.
+
+=================== ==================================== =============================================
+Ports               Sign-off configuration               Shift SDC
+=================== ==================================== =============================================
+scan_in, scan_en    input, 0.5 to 2.0 ns                 input delay 0 to 2000 ps
+scan_out            output, 0.0 to 2.0 ns                output delay 2000 ps max, 0 ps min
+=================== ==================================== =============================================
+
+The SDC times hold on ``scan_in`` and ``scan_en`` from 0 ps, earlier than the tester's 0.5 ns, so its hold check also
+covers the tester's budget.
+
+Resets
+------
+
+Each domain has its own active-low reset input.
+
+============== ========== ===================================================================================
+Reset          Domain     Clears
+============== ========== ===================================================================================
+tapN_rst_n     rx_clkN    tap N's receiver, its write count, its lost frames count and its configuration copy.
+                          The core discards the tap's open frame and reloads the tap's configuration once the
+                          reset has ended. Frames of the tap that are already jobs are still decoded and
+                          delivered.
+core_rst_n     clk_core   the decoder, store pointers, counters, capture ring and configuration, and empties every
+                          buffer. The core then reloads every tap's configuration with the reset values.
+half_rst_n     clk_half   the register port and the output boundary registers. The block held at the output is
+                          lost, and every tap's next block carries the gap flag.
+============== ========== ===================================================================================
+
+Every reset input is asynchronous and enters a reset synchronizer of its own domain. Its two asynchronous stages clear
+at once, and two retiming stages follow them, so that the whole domain enters and leaves reset on one clock edge. The
+domain's reset is asserted on the second rising edge of its clock after the input falls and released on the fourth
+rising edge after the input rises. The domain's flops reset synchronously, because ASAP7 scan flops have no
+asynchronous reset, so a domain is cleared only while its clock runs. With ``test_mode`` high, every synchronizer is
+held released.
+
+No port accepts a transfer while the logic behind it is in reset. The receivers ignore their inputs, the register port
+gives no acknowledge while either the core or the half domain is in reset, and ``out_valid`` stays low while the half
+domain is in reset.
+
+The specification sets no order between the resets, and you can release them in any order. A register request held
+across a core reset is performed once the core is out of reset and answered once. A request held across a half reset
+is taken again when the half domain is out of reset, so a write may be performed twice. This is harmless, because no
+register has a side effect on a repeated write. After a core or a half reset, the next block of every tap carries the
+gap flag. The testbench starts every run with all resets low and releases them in an order of its own (PCS monitor
+verification, section "Clocks and resets").
+
+Port drivers and loads
 ----------------------
 
-The block was timed with every input driven by a BUFx4_ASAP7_75t_L (LVT) and every output loaded with 4 fF. A stronger
-load needs a buffer outside the block.
+Both SDC files and the sign-off configuration time the block with every input, clocks included, driven from the Y pin
+of a BUFx4_ASAP7_75t_L (LVT), and with a load of 4 fF on every output. Inside the block, every signal port connects
+only to a buffer, a BUFx2_ASAP7_75t_L or, on some inputs, an HB delay cell from hold repair. If a port is driven by a
+weaker cell or sees a larger load in your chip, time it again with your own values.
 
-Resets and test
----------------
+Hold at the capture neighbour
+-----------------------------
 
-Each reset input may be asserted at any time, with its clock running or stopped, and is released through the block's own
-synchronizer. Hold a reset for at least four cycles of its clock. In mission mode, tie ``scan_en`` and ``test_mode`` low.
-In scan shift, drive every clock input with the tester's shift clock at up to 200 MHz and hold ``scan_en`` and
-``test_mode`` high.
+The neighbours that capture the ``clk_half`` outputs are taken to need 40 ps of hold. The functional SDC models this
+with a minimum output delay of -40 ps on ``reg_ack``, ``reg_rdata``, ``out_valid``, ``out_block``, ``out_tap`` and
+``out_flags``, against the mean arrival of ``clk_half`` at the block's registers. The hold check then requires each of
+these outputs to change no earlier than 40 ps after that edge, with the 8 ps hold uncertainty and the early derate
+applied. ``trig_out`` has a minimum output delay of 0 ps, so its neighbour is taken to need no hold beyond the edge.
+
+If a neighbour's capture clock arrives later than the mean ``clk_half`` insertion in section "Clocks", the difference
+comes off the 40 ps, so balance the neighbour's clock to that insertion or time these outputs again at chip level.
+
+Figures that rest on the SRAM views
+-----------------------------------
+
+The block holds four ``fakeram_256x64`` macros (the two store RAMs and the two halves of the capture ring) and four
+``fakeregfile_64x64`` macros (the tap buffers). Both have one Liberty view, typical, which the flow reads at SS, TT and
+FF alike, and their cells take a 10% derate in place of 5%. Every figure below rests on that view and is an estimate:
+
+- the setup and hold slack of every path that starts or ends at a macro, at the write ports of the tap buffers on
+  ``rx_clkN`` and at every macro port on ``clk_core``, with the 50 ps hold time of the macro inputs
+- every arc through a macro in the hand-off timing models
+- the macros' share of the power on the workload, and so of the static IR drop
 
 Sizing
 ------
 
-The pass engine's parallelism P sets most of the decoder's size. The RTL accepts 6, 8, 12 and 16, and P = 8 is built.
-Each value was synthesized with the flow's own synthesis script (the top's ``LANES`` parameter overridden in a scratch
-copy of the script). The placed count at P = 8 is from the first placement, before the clock tree and hold repair,
-which are expected to add a few thousand cells.
+The pass engine's parallelism P sets most of the decoder's size. The RTL accepts 6, 8, 12 and 16, and P = 16 is built,
+because it comes nearest the planned 50,000 placed cells. Each value was synthesized with the flow's own synthesis
+script, with the top's ``LANES`` parameter changed in a scratch copy of the RTL. The standard-cell area leaves the
+macros out.
 
-=== ================== ====================== ============= ============== ============================
+=== ================== ====================== ============= ============== ======================================
 P   Synthesized cells  Standard-cell area um2 chien_search  payload_packer Placed cells
-=== ================== ====================== ============= ============== ============================
-6   45,389             5,840                  4,285         1,452          not placed
-8   46,521             5,985                  5,219         1,656          44,242 before the clock tree
-12  48,322             6,220                  6,478         2,136          not placed
-16  50,645             6,512                  8,532         2,417          not placed
-=== ================== ====================== ============= ============== ============================
+=== ================== ====================== ============= ============== ======================================
+8   46,849             5,978                  5,230         1,656          46,928 (fifth routed run, final layout)
+12  48,481             6,195                  6,379         2,136          not placed
+16  50,827             6,477                  8,422         2,417          50,956 (sixth routed run, final layout)
+=== ================== ====================== ============= ============== ======================================
 
-P = 8 is kept. With the clock tree and hold repair it is expected to land between 46,000 and 49,000 placed cells, near
-the planned 50,000. P = 12 would come out about 1,800 cells larger and gains no output throughput, because the output
-port binds at one block per two core cycles, and P = 16 adds 4,100 cells for nothing at the output. P = 6 leaves the
-least margin in the worst-case buffering (2.20 us of waiting against 2.91 us of storage).
-
+The P = 8 placed count is the fifth routed run's, whose synthesis of the RTL before the trigger latency assertion gave
+46,816 cells, 33 fewer than now, although the assertion adds no cell. P = 12 gains no output throughput over P = 16
+and comes out 2,300 cells smaller, further from the plan. P = 6 was not synthesized again, since it is the smallest value and leaves the least
+margin in the worst-case buffering (2.20 us of waiting against 2.91 us of storage). The job length and the buffering at
+P = 16 are derived in the PCS monitor specification, section "Throughput and buffering".
 
 Hand-off files
 --------------

@@ -36,3 +36,9 @@ place_density_047,cts,10.3,0.0,7.3,,,,,,P = 16; 4 threads; target density 0.469
 place_density_047,global_route,5.5,0.0,10.0,0,,7085.9,,1.72,-27.2 ps before repair at global route; not routed further
 place_margin_20,global_route,27.6,0.0,10.1,0,,,,1.72,density 0.499; setup margin 20 ps; not routed further
 place_margin_35,global_route,43.1,0.0,10.1,0,,7156.2,,1.72,density 0.499; setup margin 35 ps; 4 resized and 7 buffers; not routed further
+route_sixth,place,80.4,0.0,,,,,,,P = 16; fresh clone of 45db4d8 beside the locked limits; ideal clocks; target density 0.499
+route_sixth,cts,55.0,0.0,10.0,,,,,,placement parasitics; hold at FF; 922 func and 128 shift hold buffers; 6 pad buffers on clk_half
+route_sixth,global_route,39.7,0.0,10.0,0,,,,,-34.5 ps before repair; 12 slew buffers; 97 more hold buffers
+route_sixth,detail_route,,,,,0,,,,router converged in five iterations from 16798 violations; 77 min
+route_sixth,eco,65.3,0.0,5.2,,0,,,,worst slew 3.8% under its limit: 2 buffers and 1 hold buffer; 6 nets routed again in 43 min
+route_sixth,final,65.3,0.0,5.2,0,0,7144.2,50956,1.64,whole sign-off SIGNOFF PASS; IR 2.13/2.17%; own checks pass; clk_core skew 79.8 ps; --seed 2 DRC draw 5 V8.AUX.1 markers

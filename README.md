@@ -14,46 +14,48 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-The design is now built with P = 16 in a 5:1 die of 334.80 x 66.96 um (22,418 um2), and that layout is **not yet
-signed off**. P was raised from 8 to 16 because P = 16 comes nearest the planned 50,000 placed cells, and the die
-was made five times as wide as high (the P = 8 die was 4.88:1). The placement now spreads the cells evenly over the
-floorplan's regions ([runs/place_density.rst](runs/place_density.rst)), setup repair works to a 35 ps margin, and the
-M8 straps are carried across the tap buffers to lower their IR drop. `make signoff` now fails when the sign-off run or
-an own check fails.
+The block is built with P = 16 in a die of 334.80 x 66.96 um (5.000:1, 22,418 um2). The sixth routed run was
+`make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit `45db4d8`, with an empty build folder, placed beside
+the locked limits so that the lock check compared them. It built every stage from synthesis to GDS, ran both ECO
+passes and the hand-off views, and the whole sign-off run read `SIGNOFF PASS pcs_monitor: 28 passed`, with every own
+check passing in the same run. The figures below come from that run ([runs/route_sixth.rst](runs/route_sixth.rst)).
 
-The last signed-off layout is the fifth routed run, at P = 8 in the 4.88:1 die: `make signoff SIGNOFF_RECORD=--record`
-in a fresh clone of commit `d8c4fcb`, with an empty build folder, read `SIGNOFF PASS pcs_monitor: 27 passed`, and the
-project's own checks passed in the same run. The table below gives that run's figures
-([runs/route_fifth.rst](runs/route_fifth.rst)). They do not describe the P = 16 layout.
+A second draw of the DRC deck on the same GDS (`--seed 2`) then found five V8.AUX.1 markers in the power grid, at
+store RAM 1's west edge, so that layout is not DRC clean, and the block is not claimed as signed off until the next
+rebuild. Commit `32b0bde` removes the faulty vias in the power grid stage, and the markers stand in
+[signoff/pending](signoff/pending). Commit `e88e038` also balances the clock-gated branches, because the skew of
+clk_core read 79.8 ps against 80 ps. Both take effect at the next rebuild, which has not been run. The RTL is frozen
+again with P = 16 and the trigger latency assertion.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Bench on RTL, twelve runs | all pass | all pass | whole sign-off, bench |
 | Bench on the synthesized and final netlists | all pass | all pass (24 of 24) | whole sign-off, gatesim |
 | Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 | whole sign-off, goals |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | pass | whole sign-off |
-| Equivalence to synthesis and to the RTL | proved | pass (59 of 20,150 RTL points on random cycles) | whole sign-off, equiv and rtl |
-| Planned size | about 50,000 placed cells | 46,928 placed (46,808 synthesized) | whole sign-off, size; scripts/vt_share.tcl |
-| Setup at SS, both modes | no violation | +50.7 ps | whole sign-off, slack |
-| Hold at SS, TT, FF, both modes | no violation | +7.8 ps worst (FF) | whole sign-off, slack |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.2% and 98.2%; 30 of 30 and 19 of 20 | whole sign-off |
+| Equivalence to synthesis and to the RTL | proved | pass (64 of 20,858 RTL points on random cycles) | whole sign-off, equiv and rtl |
+| Planned size | about 50,000 placed cells | 50,956 placed (50,819 synthesized) | whole sign-off, size; scripts/vt_share.tcl |
+| Die aspect | 5:1 within 1% | 5.000:1 | scripts/check_floorplan.py (CI) |
+| Die area | at most 22,500 um2 | 22,418 um2 | whole sign-off, goals |
+| Starting utilization | 54% (53.5 to 54.5) | 54.0% | scripts/utilization.tcl |
+| Setup at SS, both modes | no violation | +65.3 ps | whole sign-off, slack |
+| Hold at SS, TT, FF, both modes | no violation | +5.2 ps worst (FF) | whole sign-off, slack |
 | Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | whole sign-off, clocks |
-| Clock skew per domain | at most 80 ps | 64.5 ps (clk_core, SS) | scripts/clock_tree.tcl |
-| Clock insertion | at most 350 ps | 311.2 ps (clk_core, SS) | scripts/clock_tree.tcl |
-| clk_core and clk_half insertion match | within 30 ps | 9.6 ps (SS) | scripts/clock_tree.tcl |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 270.0 ps at FF against 320 ps | whole sign-off, electrical |
+| Clock skew per domain | at most 80 ps | 79.8 ps (clk_core, SS) | scripts/clock_tree.tcl |
+| Clock insertion | at most 350 ps | 323.2 ps (clk_core, SS) | scripts/clock_tree.tcl |
+| clk_core and clk_half insertion match | within 30 ps | 15.2 ps (SS) | scripts/clock_tree.tcl |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 271.2 ps at FF against 320 ps | whole sign-off, electrical |
 | Clock-domain crossings | every crossing has its scheme | pass (7 of 7) | whole sign-off, crossings |
-| Hold-buffer share of cell area | under 8% | 1.89% (1,226 buffers) | scripts/hold_share.tcl |
+| Hold-buffer share of cell area | under 8% | 1.64% (1,148 buffers) | scripts/hold_share.tcl |
 | SLVT share of cells | at most 28% | 1.0% | scripts/vt_share.tcl |
-| Starting utilization | 54% | 54.0% | scripts/utilization.tcl |
-| Static IR drop | 3% per rail | VDD 2.54%, VSS 2.93% | whole sign-off, ir |
-| Power on the workload | reported | 52.0 mW (39 mW in the macros, an estimate) | whole sign-off, power |
-| DRC (KLayout deck), LVS, routing | clean | pass (the deck on 45 of 224 windows, and on two more draws of 45) | whole sign-off, drc, lvs and routing |
-| Scan shift through every chain | all chains | 8 of 8 chains of 789 flops | scripts/scan_shift.sh |
+| Static IR drop | 3% per rail | VDD 2.13%, VSS 2.17% | whole sign-off, ir |
+| Power on the workload | reported | 52.7 mW (38.9 mW in the macros, an estimate) | whole sign-off, power |
+| DRC (KLayout deck), LVS, routing | clean | default draw pass (48 of 238 windows); `--seed 2` found 5 V8.AUX.1 markers | whole sign-off, drc, lvs and routing |
+| Scan shift through every chain | all chains | 8 of 8 chains of 818 and 819 flops | scripts/scan_shift.sh |
 | Four-state reset simulation | no unknown control output | pass | scripts/reset_x.sh |
 
-Closed at P = 8: every target above, in both modes and at every corner that the specification names. At P = 16 the
-bench, coverage and mutants pass on the RTL, and the routed layout and its sign-off are open.
-[signoff/pending](signoff/pending) is empty.
+Closed: every target above except DRC, in both modes and at every corner that the specification names, on the sixth
+routed run. The hold-buffer share is 1.64% in that run.
 
 `scripts/hold_share.tcl` counts the cells that hold repair and the ECO inserted, by the names that they receive
 (`hold<N>`, `eco_func_hold<N>` and `eco_shift_hold<N>`), against the standard-cell area without macros, fill and taps.
@@ -63,13 +65,20 @@ its `hold_buffer_share_pct` column.
 
 Open, and thin margins:
 
+- DRC: the second draw of the deck found five V8.AUX.1 markers on the sixth run's layout (see above). The fix is in
+  the flow and has not yet been through a rebuild.
+- The skew of clk_core is 0.2 ps inside its 80 ps limit, and the hold slack at FF is +5.2 ps. The gated-branch balance
+  of commit `e88e038` lowered the estimated skew from 67.4 to 42.7 ps on the sixth run's placement, but it has not been
+  routed.
 - The static IR figures rest on an assumed bump map (a 25 um checkerboard, two rows, 16 um pads; see the integration
   notes). The analysis adds the specification's macro power to each macro's Liberty power, so it takes 6.2 mW for a
-  256x64 and 5.1 mW for a 64x64 where the specification gives 3 and 1.5 mW. The VSS drop leaves 0.5 mV at one tap
-  buffer, so a change to the bump map or the tap buffers' supply must be checked again.
-- The KLayout deck ran on 45 of the die's 224 windows, as the sign-off draws them, and on two more draws of 45
-  (`--seed 2` and `--seed 3`). The draws may overlap, so some windows have not been checked.
+  256x64 and 5.1 mW for a 64x64 where the specification gives 3 and 1.5 mW.
+- The KLayout deck ran on 48 of the die's 238 windows, as the sign-off draws them, and on one more draw of 48
+  (`--seed 2`). The draws may overlap, so some windows have not been checked.
 - The SRAM timing rests on typical-only views, so every path through a macro is an estimate.
+- Mutant 104 (`tap_in_reset[0]` stuck at 0 in the tap reader) survives at P = 16 because the sign-off's proof did not
+  end in time. At P = 8 the same proof showed that it changes no output, so no test can catch it.
+- The release 1.0 run with the release bars and the hand-off folder has not been made.
 
 ## Tools
 
