@@ -4,7 +4,7 @@ route_first,cts,37.7,0.0,7.9,,,6570.3,46255,1.52,placement parasitics; hold at F
 route_first,global_route,26.4,0.0,5.5,0,,6576.9,46316,,global-route parasitics; 57 more hold buffers
 route_first,detail_route,,,,,0,6576.9,46316,,router converged in five iterations; 56 min
 route_first,final,67.1,0.0,0.9,0,0,6576.9,46316,not measured,sign-off parasitics; func setup SS and hold FF; shift hold -146.8 at SS; 60 ports unbuffered; KLayout deck 1344 V8.S.1-2
-route_first,eco,,,5.8,,,,,not measured,shift mode; 169 port buffers and 78 eco_hold buffers placed; routing stopped at 247 markers, no 7_eco.odb
+route_first,eco,,,5.8,,,,,not measured,"shift mode; 169 port buffers and 78 eco_hold buffers placed; routing stopped at 247 markers, no 7_eco.odb"
 route_second,place,64.5,0.0,,,,6408.7,,,ideal clocks; V8 cut fix in the grid; 222 port buffers
 route_second,cts,37.7,0.0,7.9,,,6688.7,,,placement parasitics; hold at FF; 983 func and 90 shift hold buffers; shift hold +10.0 at FF
 route_second,global_route,29.4,0.0,10.0,0,,6697.7,,,global-route parasitics
@@ -20,7 +20,7 @@ route_fourth,place,64.6,0.0,,,,,,,ideal clocks; fresh clone; chain 7 hands over 
 route_fourth,cts,46.4,0.0,8.2,,,,,,placement parasitics; hold at FF; 1096 func and 99 shift hold buffers
 route_fourth,global_route,39.5,0.0,10.1,0,,,,,global-route parasitics; 31 more hold buffers
 route_fourth,detail_route,,,,,0,,,,router converged in seven iterations; 60 min
-route_fourth,eco,54.0,0.0,7.7,,,,,,flow extraction; no bare port, no slew miss, nothing under the 5 ps margin
+route_fourth,eco,54.0,0.0,7.7,,,,,,"flow extraction; no bare port, no slew miss, nothing under the 5 ps margin"
 route_fourth,final,54.0,0.0,7.7,0,0,6618.3,46917,1.89,whole sign-off SIGNOFF PASS; worst slew 315.8 ps at FF; IR 2.54/2.93%; own checks pass
 route_fifth,place,64.6,0.0,,,,,,,fresh clone of d8c4fcb; as the fourth run
 route_fifth,cts,46.4,0.0,8.2,,,,,,as the fourth run
