@@ -95,6 +95,16 @@ Run it from the project root, because the case files are read from ``tests/cases
 run has a watchdog on simulated time. With ``+dump``, the first mismatching frame is printed with its symbols and its
 moved labels, so that you can decode it with the reference model.
 
+Assertions
+~~~~~~~~~~
+
+The RTL carries two assertions, which every run checks: the decoder's job queue never overflows, and the trigger path
+keeps its bound. A block that leaves the 64B/65B decoder and matches an armed trigger must pulse ``trig_out`` in one of
+the three core cycles after it leaves, and ``trig_out`` must not pulse without such a block. A trigger write in the
+cycle of the block leaves its firing free. ``make trigger-bound-fails``, which CI runs, builds the bench on a copy of
+the RTL with one more trigger stage (``tests/cases/trigger_delay.patch``) and passes only when test=registers fails
+there on the assertion and passes on the unchanged copy. test=registers is the run that arms the triggers.
+
 Runs
 ----
 
