@@ -135,6 +135,22 @@ The clock tree lines are given above. ``make signoff`` exited 0. Run afterwards 
 with the sign-off command replaced by ``false`` and the own checks pointed at a missing database,
 it printed ``signoff: FAIL in the sign-off run and in the own checks`` and exited non-zero.
 
+Hand-off folder
+---------------
+
+``make handoff`` then ran in the same folder. It built the hand-off folder from this layout, 19 files and their
+checksums, and ``make sdc-check`` read each stand-alone SDC alone against the flow's report on the same database::
+
+    sdc-check: PASS func_ss setup WNS: flow 65.3 ps, stand-alone 65.253 ps, difference -0.047 ps
+    sdc-check: PASS func_ss hold WNS: flow 24.4 ps, stand-alone 24.442 ps, difference +0.042 ps
+    sdc-check: PASS func_ss constraints: the same 736 commands as in the flow's session
+    sdc-check: PASS func_ff hold WNS: flow 5.2 ps, stand-alone 5.201 ps, difference +0.001 ps
+    sdc-check: PASS shift_ss constraints: the same 323 commands as in the flow's session
+    handoff: 19 files and SHA256SUMS in build/pcs_monitor/handoff
+
+All six modes and corners passed. This was not the release run: it used the sign-off's default bars, and the folder is
+of a layout with the DRC markers above.
+
 Before and after
 ----------------
 

@@ -78,7 +78,8 @@ Open, and thin margins:
 - The SRAM timing rests on typical-only views, so every path through a macro is an estimate.
 - Mutant 104 (`tap_in_reset[0]` stuck at 0 in the tap reader) survives at P = 16 because the sign-off's proof did not
   end in time. At P = 8 the same proof showed that it changes no output, so no test can catch it.
-- The release 1.0 run with the release bars and the hand-off folder has not been made.
+- The release 1.0 run with the release bars has not been made. `make handoff` built the hand-off folder from the
+  sixth run's layout, and each stand-alone SDC gave the flow's slacks within 0.05 ps.
 
 ## Tools
 
