@@ -174,3 +174,9 @@ Detailed route              69 min              77 min
 
 Not checked: the DRC deck ran on two draws of the die's 238 windows, and the second found the V8
 markers above. Every figure through a macro rests on the typical-only SRAM views and is an estimate.
+
+After this run, a fresh clone of ``e72cd67``, which carries the three fixes, was taken through global routing only, at 8
+threads. The power grid stage removed one narrow via (the snapped store RAMs leave fewer slivers than this run's 27),
+no clock gate's registers were more than 20 ps early, and the estimated skew of clk_core after the tree was 38.9 ps.
+Setup read -140.8 ps after global routing and +35.2 ps after its repair, hold +10.0 ps at FF, with no overflow. The
+floorplan check passed. It was not routed further.

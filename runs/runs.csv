@@ -42,3 +42,5 @@ route_sixth,global_route,39.7,0.0,10.0,0,,,,,-34.5 ps before repair; 12 slew buf
 route_sixth,detail_route,,,,,0,,,,router converged in five iterations from 16798 violations; 77 min
 route_sixth,eco,65.3,0.0,5.2,,0,,,,worst slew 3.8% under its limit: 2 buffers and 1 hold buffer; 6 nets routed again in 43 min
 route_sixth,final,65.3,0.0,5.2,0,0,7144.2,50956,1.64,whole sign-off SIGNOFF PASS; IR 2.13/2.17%; own checks pass; clk_core skew 79.8 ps; --seed 2 DRC draw 5 V8.AUX.1 markers
+head_e72cd67,cts,42.1,0.0,10.0,,,,,,fresh clone of e72cd67 to global route only; no clock gate needed a buffer; skew estimate 38.9 ps
+head_e72cd67,global_route,35.2,0.0,10.0,0,,7166.1,,1.88,-140.8 ps before repair at global route; 1 narrow M8-M9 via removed in the grid; not routed further
