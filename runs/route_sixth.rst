@@ -115,7 +115,9 @@ Where an M8 strap ends at store RAM 1's west edge under an M9 strap, pdngen made
 40 nm sliver of overlap, with an enclosure of 26 nm around a 40 nm cut. The grid has 27 such vias
 narrower than their cut, at several macro edges. Commit ``32b0bde`` removes them in the power grid
 stage, and the markers stand in signoff/pending until the next rebuild. So this layout is not DRC
-clean, although the sign-off's own draw passed. Before this run, the same strap change had been
+clean, although the sign-off's own draw passed. On a copy of this run's ECO database with those 27
+vias deleted by a probe script (outside the flow) and the GDS streamed again, the same ``--seed 2``
+draw passed (``PASS  drc  3 of 3 items passed, 532 s``). Only that draw was run on the copy. Before this run, the same strap change had been
 tried on the P = 8 layout, where the deck's default draw and ``--seed 2`` passed, and the IR drop fell
 from 2.93% to 2.10% (VSS) and from 2.54% to 2.08% (VDD).
 

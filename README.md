@@ -66,7 +66,8 @@ its `hold_buffer_share_pct` column.
 Open, and thin margins:
 
 - DRC: the second draw of the deck found five V8.AUX.1 markers on the sixth run's layout (see above). The fix is in
-  the flow and has not yet been through a rebuild.
+  the flow and has not yet been through a rebuild. On a copy of that layout with the 27 narrow vias deleted, the same
+  draw passed.
 - The skew of clk_core is 0.2 ps inside its 80 ps limit, and the hold slack at FF is +5.2 ps. The gated-branch balance
   of commit `e88e038` lowered the estimated skew from 67.4 to 42.7 ps on the sixth run's placement, but it has not been
   routed.
