@@ -6,9 +6,9 @@ flat block in ASAP7 with eight SRAM macros, built with P = 16, and its core runs
 if you place the block in a chip. The ports and registers are in the PCS monitor interface, and the behaviour is in the
 PCS monitor specification.
 
-Where a figure can only come from a routed layout, these notes give the figure of the sixth routed run, the first
-layout at P = 16 in the 5:1 die (run record "Sixth routing: P = 16 in the 5:1 die"). That run read SIGNOFF PASS with every own check passing, but a
-second draw of the DRC deck found five markers in its power grid, which the flow removes from the next rebuild on.
+Where a figure can only come from a routed layout, these notes give the figure of release 1.0: the layout of commit
+``295639b``, rebuilt and signed off with the release bars from a fresh clone of ``eba4344`` (run record "Release 1.0").
+That run read SIGNOFF PASS with every own check passing, and ``make handoff`` built the hand-off folder from it.
 
 Block outline and pins
 ----------------------
@@ -88,7 +88,7 @@ Feed points     on the five M9 straps of the pad's net that lie under each pad, 
                 480 points for each net
 =============== ==============================================================================================
 
-On this bump map the sixth routed run read a static drop of 2.13% on VDD and 2.17% on VSS, against the 3% limit, with
+On this bump map release 1.0 read a static drop of 2.13% (14.9 mV) on VDD and 2.17% (15.2 mV) on VSS, against the 3% limit, with
 the workload's 52.7 mW. If your bump map feeds fewer straps, or places the bumps of a net farther apart, the sign-off's
 analysis does not cover it, and you must check the drop again at chip level.
 
@@ -120,18 +120,18 @@ clock within 80 ps. You therefore only need to align the two clocks at the pins.
 
 The table gives the insertion of each clock at the latest register or macro clock pin, with the mean over those pins in
 parentheses. The figures are from the clock tree check on the extracted layout after the ECO, in the functional mode,
-and every figure in the SS, TT and FF columns is the sixth routed run's.
+and every figure in the SS, TT and FF columns is release 1.0's.
 
 ================================ =============== =============== =============== ===========
 Clock                            SS (ps)         TT (ps)         FF (ps)         Limit (ps)
 ================================ =============== =============== =============== ===========
-clk_core                         323.2 (287.6)   241.1 (213.9)   195.7 (172.9)   350
-clk_half                         311.9 (302.8)   234.2 (226.2)   189.3 (181.6)   350
-rx_clk0                          143.1 (125.6)   107.3 (94.1)    87.7 (76.8)     350
-rx_clk1                          133.8 (120.0)   99.0 (89.1)     79.6 (71.8)     350
-rx_clk2                          128.0 (115.8)   95.1 (86.4)     76.5 (69.8)     350
-rx_clk3                          127.0 (113.5)   94.0 (84.5)     75.2 (68.0)     350
-clk_core - clk_half, mean        -15.2           -12.4           -8.7            30
+clk_core                         303.2 (278.6)   227.4 (207.4)   187.4 (167.0)   350
+clk_half                         286.2 (276.7)   213.6 (206.0)   172.2 (165.2)   350
+rx_clk0                          160.9 (124.6)   119.2 (93.1)    95.3 (75.4)     350
+rx_clk1                          132.8 (119.2)   98.2 (88.9)     79.0 (71.9)     350
+rx_clk2                          157.9 (116.7)   118.6 (87.0)    96.4 (70.2)     350
+rx_clk3                          130.7 (113.3)   97.8 (84.5)     79.2 (68.1)     350
+clk_core - clk_half, mean        +1.8            +1.4            +1.8            30
 ================================ =============== =============== =============== ===========
 
 Constraints
@@ -252,7 +252,7 @@ Every scan flop passes the chain on from its inverting output (QN), so a chain i
 flop. A chain of 819 flops therefore delivers the complement of the bit shifted in, and a chain of 818 flops delivers it
 true.
 
-The table gives the chains of the sixth routed run, which has 5 lockup latches in all.
+The table gives the chains of release 1.0, which has 5 lockup latches in all.
 
 ====== ====== ========================================= ==============
 Chain  Flops  Clock domains, in shift order             Lockup latches
@@ -362,12 +362,13 @@ P   Synthesized cells  Standard-cell area um2 chien_search  payload_packer Place
 === ================== ====================== ============= ============== ======================================
 8   46,849             5,978                  5,230         1,656          46,928 (fifth routed run, final layout)
 12  48,481             6,195                  6,379         2,136          not placed
-16  50,827             6,477                  8,422         2,417          50,956 (sixth routed run, final layout)
+16  50,827             6,477                  8,422         2,417          51,096 (release 1.0, final layout)
 === ================== ====================== ============= ============== ======================================
 
 The P = 8 placed count is the fifth routed run's, whose synthesis of the RTL before the trigger latency assertion gave
 46,816 cells, 33 fewer than now, although the assertion adds no cell. P = 12 gains no output throughput over P = 16
-and comes out 2,300 cells smaller, further from the plan. P = 6 was not synthesized again, since it is the smallest value and leaves the least
+and comes out 2,300 cells smaller, further from the plan. The flow's own synthesis in release 1.0 gave 50,819 cells at P = 16, 8 fewer than the scratch copy; the
+difference was not traced. P = 6 was not synthesized again, since it is the smallest value and leaves the least
 margin in the worst-case buffering (2.20 us of waiting against 2.91 us of storage). The job length and the buffering at
 P = 16 are derived in the PCS monitor specification, section "Throughput and buffering".
 

@@ -44,3 +44,9 @@ route_sixth,eco,65.3,0.0,5.2,,0,,,,worst slew 3.8% under its limit: 2 buffers an
 route_sixth,final,65.3,0.0,5.2,0,0,7144.2,50956,1.64,whole sign-off SIGNOFF PASS; IR 2.13/2.17%; own checks pass; clk_core skew 79.8 ps; --seed 2 DRC draw 5 V8.AUX.1 markers
 head_e72cd67,cts,42.1,0.0,10.0,,,,,,fresh clone of e72cd67 to global route only; no clock gate needed a buffer; skew estimate 38.9 ps
 head_e72cd67,global_route,35.2,0.0,10.0,0,,7166.1,,1.88,-140.8 ps before repair at global route; 1 narrow M8-M9 via removed in the grid; not routed further
+release_1_0,place,64.4,0.0,,,,,,,release 1.0: fresh clone of eba4344 (layout of 295639b) beside the locked limits; ideal clocks
+release_1_0,cts,42.1,0.0,7.2,,,,,,placement parasitics; hold at FF; 1123 func and 103 shift hold buffers; 5 pad buffers on clk_half; no clock gate needed a buffer
+release_1_0,global_route,35.2,0.0,10.0,0,,7166.1,,1.88,-140.8 ps before repair; 30 slew buffers; 18 cells resized; 95 hold buffers
+release_1_0,detail_route,,,,,0,,,,router converged in six iterations from 16226 violations; 41 min
+release_1_0,eco,59.1,0.0,6.0,,0,,,,worst slew slack 12.2% of the limit; nothing to fix in either mode
+release_1_0,final,59.1,0.0,6.0,0,0,7166.1,51096,1.88,"release SIGNOFF PASS, 29 passed, with the release bars; record 16 of 16; IR 2.13/2.17%; own checks pass; hand-off folder built"
