@@ -200,3 +200,28 @@ freeze once (rows 19 and 27), and the run records named below cover them.
      - minor
      - runs/runs.csv has a column for it, filled from the records where it was measured and marked "not measured" where it was not.
      - runs/runs.csv
+
+Findings on the sixth routed layout
+-----------------------------------
+
+These were found on the first P = 16 layout after it had read SIGNOFF PASS. The run record "Release 1.0" covers both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - A second draw of the DRC deck (``--seed 2``) found five V8.AUX.1 markers at store RAM 1's west edge, where an M8 strap ends under an M9 strap and the grid generator put vias on the sliver of overlap. The sign-off's default draw had not reached that window.
+     - serious
+     - The power grid stage removes every M8-to-M9 via narrower than the V8 cut (one on the release grid).
+     - release 1.0: the default draw and the draws ``--seed 2`` and ``--seed 3`` pass
+   * - 30
+     - The skew of clk_core read 79.8 ps against 80 ps at SS, because the counter banks' gated registers arrived 28 to 32 ps ahead of the clock's mean.
+     - serious
+     - After the tree, a clock gate whose registers arrive more than 20 ps ahead of the clock's mean gets a buffer on its clock input.
+     - release 1.0: clk_core skew 41.4 ps at SS; on that placement no gate needed the buffer, and the cause of the lower skew was not traced

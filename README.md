@@ -12,75 +12,75 @@ capture and host block, configured over a request and acknowledge register port.
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
-## Status
+## Status: release 1.0
 
-The block is built with P = 16 in a die of 334.80 x 66.96 um (5.000:1, 22,418 um2). The sixth routed run was
-`make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit `45db4d8`, with an empty build folder, placed beside
-the locked limits so that the lock check compared them. It built every stage from synthesis to GDS, ran both ECO
-passes and the hand-off views, and the whole sign-off run read `SIGNOFF PASS pcs_monitor: 28 passed`, with every own
-check passing in the same run. The figures below come from that run ([runs/route_sixth.rst](runs/route_sixth.rst)).
+Release 1.0 is the layout of commit `295639b`, with P = 16 in a die of 334.80 x 66.96 um (5.000:1, 22,418 um2). Its
+figures come from the release run: `make signoff SIGNOFF_RECORD=--release` and then `make handoff` in a fresh clone of
+commit `eba4344` with an empty build folder, placed beside the locked limits so that the lock check compared them.
+`eba4344` differs from `295639b` only in the sign-off record (runs/signoff.csv), which no stage reads. The run built
+every stage from synthesis to GDS, both ECO passes, the views and the own checks; the sign-off read
+`SIGNOFF PASS pcs_monitor: 29 passed` with the release bars, every own check passed, and `make handoff` built the
+hand-off folder, where each mode's stand-alone SDC, read alone, gave the flow's slacks within 0.05 ps at every
+corner. The record of the run is [runs/release_1_0.rst](runs/release_1_0.rst).
 
-A second draw of the DRC deck on the same GDS (`--seed 2`) then found five V8.AUX.1 markers in the power grid, at
-store RAM 1's west edge, so that layout is not DRC clean, and the block is not claimed as signed off until the next
-rebuild. Commit `32b0bde` removes the faulty vias in the power grid stage, and the markers stand in
-[signoff/pending](signoff/pending). Commit `e88e038` also balances the clock-gated branches, because the skew of
-clk_core read 79.8 ps against 80 ps. Both take effect at the next rebuild, which has not been run. The RTL is frozen
-again with P = 16 and the trigger latency assertion.
+The sign-off command refuses `--record` and `--release` in one run, because a release compares its figures with the
+committed record. The record in `eba4344` was therefore written by `signoff run ... --record` on an earlier build of a
+fresh clone of `295639b`, and the release run, which rebuilt the layout from nothing at the same thread count,
+compared its figures with it (record: 16 of 16).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, twelve runs | all pass | all pass | whole sign-off, bench |
-| Bench on the synthesized and final netlists | all pass | all pass (24 of 24) | whole sign-off, gatesim |
-| Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 | whole sign-off, goals |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.2% and 98.2%; 30 of 30 and 19 of 20 | whole sign-off |
-| Equivalence to synthesis and to the RTL | proved | pass (64 of 20,858 RTL points on random cycles) | whole sign-off, equiv and rtl |
-| Planned size | about 50,000 placed cells | 50,956 placed (50,819 synthesized) | whole sign-off, size; scripts/vt_share.tcl |
+| Bench on RTL, twelve runs | all pass | all pass | release sign-off, bench |
+| Bench on the synthesized and final netlists | all pass | all pass (24 of 24) | release sign-off, gatesim |
+| Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 | release sign-off, goals |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.2% and 98.2%; 30 of 30 and 19 of 20 | release sign-off |
+| Equivalence to synthesis and to the RTL | proved | pass (66 of 20,858 RTL points on random cycles) | release sign-off, equiv and rtl |
+| Planned size | about 50,000 placed cells | 51,096 placed (50,819 synthesized) | release sign-off, size; scripts/vt_share.tcl |
 | Die aspect | 5:1 within 1% | 5.000:1 | scripts/check_floorplan.py (CI) |
-| Die area | at most 22,500 um2 | 22,418 um2 | whole sign-off, goals |
+| Die area | at most 22,500 um2 | 22,418 um2 | release sign-off, goals |
 | Starting utilization | 54% (53.5 to 54.5) | 54.0% | scripts/utilization.tcl |
-| Setup at SS, both modes | no violation | +65.3 ps | whole sign-off, slack |
-| Hold at SS, TT, FF, both modes | no violation | +5.2 ps worst (FF) | whole sign-off, slack |
-| Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | whole sign-off, clocks |
-| Clock skew per domain | at most 80 ps | 79.8 ps (clk_core, SS) | scripts/clock_tree.tcl |
-| Clock insertion | at most 350 ps | 323.2 ps (clk_core, SS) | scripts/clock_tree.tcl |
-| clk_core and clk_half insertion match | within 30 ps | 15.2 ps (SS) | scripts/clock_tree.tcl |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 271.2 ps at FF against 320 ps | whole sign-off, electrical |
-| Clock-domain crossings | every crossing has its scheme | pass (7 of 7) | whole sign-off, crossings |
-| Hold-buffer share of cell area | under 8% | 1.64% (1,148 buffers) | scripts/hold_share.tcl |
-| SLVT share of cells | at most 28% | 1.0% | scripts/vt_share.tcl |
-| Static IR drop | 3% per rail | VDD 2.13%, VSS 2.17% | whole sign-off, ir |
-| Power on the workload | reported | 52.7 mW (38.9 mW in the macros, an estimate) | whole sign-off, power |
-| DRC (KLayout deck), LVS, routing | clean | default draw pass (48 of 238 windows); `--seed 2` found 5 V8.AUX.1 markers | whole sign-off, drc, lvs and routing |
+| Setup at SS, both modes | no violation | +59.1 ps | release sign-off, slack |
+| Hold at SS, TT, FF, both modes | no violation | +6.0 ps worst (FF) | release sign-off, slack |
+| Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | release sign-off, clocks |
+| Clock skew per domain | at most 80 ps | 51.1 ps worst (rx_clk2); clk_core 41.4 ps (SS) | scripts/clock_tree.tcl |
+| Clock insertion | at most 350 ps | 303.2 ps (clk_core, SS) | scripts/clock_tree.tcl |
+| clk_core and clk_half insertion match | within 30 ps | +1.8 ps (SS), +1.4 (TT), +1.8 (FF) | scripts/clock_tree.tcl |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass; worst slew 280.9 ps at SS against 320 ps | release sign-off, electrical |
+| Clock-domain crossings | every crossing has its scheme | pass (7 of 7) | release sign-off, crossings |
+| Hold-buffer share of cell area | under 8% | 1.88% (1,321 buffers) | scripts/hold_share.tcl |
+| SLVT share of cells | at most 28% | 1.3% | scripts/vt_share.tcl |
+| Static IR drop | 3% per rail | VDD 2.13%, VSS 2.17% | release sign-off, ir |
+| Power on the workload | reported | 52.7 mW (38.9 mW in the macros, an estimate) | release sign-off, power |
+| DRC (KLayout deck), LVS, routing | clean | pass on the sign-off's draw of 48 of 238 windows, and on draws `--seed 2` and `--seed 3` | release sign-off, drc, lvs and routing; runs/release_1_0.rst |
 | Scan shift through every chain | all chains | 8 of 8 chains of 818 and 819 flops | scripts/scan_shift.sh |
 | Four-state reset simulation | no unknown control output | pass | scripts/reset_x.sh |
 
-Closed: every target above except DRC, in both modes and at every corner that the specification names, on the sixth
-routed run. The hold-buffer share is 1.64% in that run.
+Closed: every target above, in both modes and at every corner that the specification names, on the release run. The
+pending list ([signoff/pending](signoff/pending)) is empty, as the release bars require.
 
 `scripts/hold_share.tcl` counts the cells that hold repair and the ECO inserted, by the names that they receive
 (`hold<N>`, `eco_func_hold<N>` and `eco_shift_hold<N>`), against the standard-cell area without macros, fill and taps.
 It leaves out cells that hold repair resized rather than inserted, and buffers that setup or slew repair inserted on
-paths that also needed hold. The runs table ([runs/runs.csv](runs/runs.csv)) gives the share for each routed run in
-its `hold_buffer_share_pct` column.
+paths that also needed hold. The hold-buffer share of release 1.0 is 1.88%. The runs table
+([runs/runs.csv](runs/runs.csv)) gives the share for each routed run in its `hold_buffer_share_pct` column.
 
 Open, and thin margins:
 
-- DRC: the second draw of the deck found five V8.AUX.1 markers on the sixth run's layout (see above). The fix is in
-  the flow and has not yet been through a rebuild. On a copy of that layout with the 27 narrow vias deleted, the same
-  draw passed.
-- The skew of clk_core is 0.2 ps inside its 80 ps limit, and the hold slack at FF is +5.2 ps. The gated-branch balance
-  of commit `e88e038` lowered the estimated skew from 67.4 to 42.7 ps on the sixth run's placement, but it has not been
-  routed.
+- The SRAM timing rests on typical-only views, derated by 10% at every corner, so every path through a macro, and the
+  38.9 mW of macro power, is an estimate.
 - The static IR figures rest on an assumed bump map (a 25 um checkerboard, two rows, 16 um pads; see the integration
   notes). The analysis adds the specification's macro power to each macro's Liberty power, so it takes 6.2 mW for a
   256x64 and 5.1 mW for a 64x64 where the specification gives 3 and 1.5 mW.
-- The KLayout deck ran on 48 of the die's 238 windows, as the sign-off draws them, and on one more draw of 48
-  (`--seed 2`). The draws may overlap, so some windows have not been checked.
-- The SRAM timing rests on typical-only views, so every path through a macro is an estimate.
+- The KLayout deck ran on three draws of 48 of the die's 238 windows (the sign-off's own, `--seed 2` and `--seed 3`).
+  The draws may overlap, so some windows have not been checked.
 - Mutant 104 (`tap_in_reset[0]` stuck at 0 in the tap reader) survives at P = 16 because the sign-off's proof did not
   end in time. At P = 8 the same proof showed that it changes no output, so no test can catch it.
-- The release 1.0 run with the release bars has not been made. `make handoff` built the hand-off folder from the
-  sixth run's layout, and each stand-alone SDC gave the flow's slacks within 0.05 ps.
+- Hold at FF is +6.0 ps. The block was not timed flat inside a chip here; where ASAP7 blocks have been, hold read 4
+  to 6 ps worse than on the block alone, so time the block flat at chip level or keep that margin.
+- The skew of rx_clk0 and rx_clk2 rose from 23.2 and 19.8 ps in the sixth routed run to 42.6 and 51.1 ps, inside the
+  80 ps limit; the cause was not traced.
+- Detailed routing is the longest stage: 41 minutes from 16,226 violations in the release run, and 108 minutes for
+  the same layout in the earlier build that wrote the record, on another machine; the difference was not traced.
 
 ## Tools
 
@@ -113,7 +113,8 @@ starting utilization, and the sign-off's early checks on the placed database. Th
 | `make bump-sources` | the supply feed points of the sign-off configuration, from the power grid settings |
 
 `make signoff SIGNOFF_RECORD=--record` also renews runs/signoff.csv, which the sign-off writes and its record check
-reads. `BUILD_DIR=build/NAME` builds in another folder.
+reads, and `make signoff SIGNOFF_RECORD=--release` applies the release bars. The sign-off refuses both flags in one
+run. `BUILD_DIR=build/NAME` builds in another folder.
 
 `build/` may be a link to a folder elsewhere. Each stage reruns only when the content of its inputs changes.
 
