@@ -215,3 +215,4 @@ clean-flow:
 # Tests, own checks and sign-off
 include flow/checks.mk
 include flow/handoff.mk
+include flow/capture_filter.mk

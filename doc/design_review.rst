@@ -225,3 +225,71 @@ These were found on the first P = 16 layout after it had read SIGNOFF PASS. The 
      - serious
      - After the tree, a clock gate whose registers arrive more than 20 ps ahead of the clock's mean gets a buffer on its clock input.
      - release 1.0: clk_core skew 41.4 ps at SS; on that placement no gate needed the buffer, and the cause of the lower skew was not traced
+
+Review of the capture error filter
+----------------------------------
+
+Release 1.1 adds the error filter of CAPTURE_CONTROL bit 2 as an ECO on the release 1.0 layout. Before the patch was
+written, the change was reviewed against the requirements and the specification alone, by working cases through the
+filter's edges, register writes meeting deliveries, resets, scan and hold at the new flop. Each row below was shown with
+a failing case. The specification (PCS monitor interface, section "Capture ring") carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - A start is written while a clean block that matches the selected trigger is delivered. The block may fire in the old run, whose start then clears it, or in the new run as its entry 0, and the same-cycle rule of release 1.0 names one core cycle, which the ports cannot show. A testbench cannot decide which outcome is right.
+     - serious
+     - A start has the same window as a filter write. A block delivered before ``reg_req`` rises belongs to the old run, one delivered after ``reg_ack`` to the new run, and one in between to either or to neither. A trigger counts in the run that writes its block.
+     - specification text; no run restarts a run while blocks flow (verification plan, "What is not covered")
+   * - 32
+     - With the filter on and a depth of 128, a trigger on the first error, and then one flagged block every 10 ms, the run stops only 1.28 s later, and never on a clean line. The text asked to read entries once the run had stopped and gave no way to stop it.
+     - serious
+     - The trigger entry and the entries before it are not written again once the run has triggered, so they can be read during the run. A write with bit 0 and bit 2 clear lets every block count again, so a triggered run ends within depth further blocks. No stop was added, because no register write in release 1.0 ends a run.
+     - test=registers reads entries while a run writes; the early end is not tested
+   * - 33
+     - Two flagged blocks 4.0 s apart carry timestamps 0.18 s apart, because word 3 wraps every 2^32 core cycles (3.82 s). The cycle that word 3 counts was not stated.
+     - minor
+     - Word 3 is the count in the delivery cycle, and differences are modulo 2^32.
+     - specification text; no run reaches 2^32 cycles
+   * - 34
+     - With a depth of 255 and a trigger on the first written block, 256 blocks are written and the pointer returns to 0. Whether the wrapped bit is set was not stated.
+     - minor
+     - The wrapped bit sets when the write pointer advances from 255 to 0.
+     - test=uncorrectable wraps a filtered run; the reference model's self-test
+   * - 35
+     - Two matching flagged blocks within the depth: read as "every fire", the second moves the trigger entry.
+     - minor
+     - Only the first fire of a run counts. A later match is handled as any other block.
+     - test=uncorrectable
+   * - 36
+     - A write with bit 0 clear changes the depth or the source during a run, and its outcome was not stated.
+     - minor
+     - A write with bit 0 clear never stops or restarts a run. The source takes effect as the filter bit does, and the depth only before the trigger, because it is taken when the trigger fires.
+     - specification text; no run changes the source or the depth with bit 0 clear
+   * - 37
+     - A block that leaves on the output port after ``reg_ack`` may have been delivered before it, so a testbench cannot tell which filter value applies. The text also let each block in the window take either value, which passes a design that drops one clean block and keeps a later one.
+     - minor
+     - The other trigger, armed with a zero mask on every tap, marks each delivery exactly three core cycles before its ``trig_out`` pulse. The filter value changes once inside the window.
+     - test=registers
+   * - 38
+     - A start is performed, ``half_rst_n`` falls before ``reg_ack``, and the held request is performed again, which restarts the run and loses its trigger. Which reset clears CAPTURE_CONTROL was not stated.
+     - minor
+     - A start repeated after a half reset restarts the run. CAPTURE_CONTROL, bit 2 included, is cleared by a core reset alone.
+     - test=core_reset; a start repeated after a half reset is not tested
+   * - 39
+     - Hung on a gated leaf of the capture or counter banks, the new flop would be clocked only while that bank runs, and a write with the ring stopped would be lost. A new sink on a leaf also moves the clock of every flop on it, where release 1.0 had +6.0 ps of hold at FF.
+     - serious
+     - The flop hangs on the ungated clk_core leaf of the other CAPTURE_CONTROL flops (``clknet_leaf_60_clk_core_regs``). Setup, slew and hold are repaired in both modes at SS, TT and FF on the extracted layout, and the sign-off times every path through the new cells.
+     - run record "Release 1.1: capture error filter ECO"; sign-off slack in both modes
+   * - 40
+     - The new flop changes the scan flop count and the length of one chain, which the specification gave.
+     - minor
+     - The specification gives the new count and the chain that holds the flop.
+     - scripts/scan_shift.sh on the ECO layout

@@ -112,7 +112,7 @@ Address  Name              Type Fields                                          
 0x015    TRIGGER0_MASK1    RW   block bits 63 to 32                                                 0
 0x016    TRIGGER0_MASK2    RW   [0] block bit 64, [4:1] flags                                       0
 0x018    TRIGGER1\_...     RW   as trigger 0, at 0x018 to 0x01E                                     as trigger 0
-0x020    CAPTURE_CONTROL   RW   [0] run, [1] source, [15:8] post-trigger depth                      0x00008000
+0x020    CAPTURE_CONTROL   RW   [0] run, [1] source, [2] error filter, [15:8] post-trigger depth    0x00008000
 0x021    CAPTURE_STATUS    RO   [0] running, [1] triggered, [2] wrapped, [15:8] trigger entry,      0
                                 [23:16] write pointer
 0x100    COUNTERS          RO   counter K of tap N at 0x100 + 8N + K (N = 0 to 3, K = 0 to 7)       0
@@ -167,9 +167,10 @@ Capture ring
 
 The capture ring keeps the last 256 delivered blocks. A write of 1 to CAPTURE_CONTROL bit 0 starts a run. The write
 pointer returns to 0 and the triggered and wrapped bits clear. While the run lasts, every delivered block is written at
-the write pointer, which then advances. When the trigger selected by the source bit fires, the ring records the entry
-of the block that fired, writes the post-trigger depth of further blocks and stops. The ring then holds up to
-255 - depth blocks from before the trigger.
+the write pointer, which then advances. The wrapped bit sets when the write pointer advances from 255 to 0. The first
+time in a run that the trigger selected by the source bit fires, the ring records the entry of the block that fired,
+writes the post-trigger depth of further blocks and stops. A later match in the same run is handled as any other block.
+The ring then holds up to 255 - depth blocks from before the trigger.
 
 ========= ====================================================================
 Word      Contents
@@ -180,5 +181,50 @@ Word      Contents
 3         core cycle count since the core reset, low 32 bits
 ========= ====================================================================
 
+Word 3 is the count in the core cycle in which the block was delivered. It wraps every 2^32 core cycles (3.82 s), so
+differences between entries are modulo 2^32.
+
 Read the entries once the run has stopped. A read during a run returns a consistent word, but whether it is from before
-or after a write in the same cycle is free. A start in the same cycle as a trigger restarts the run.
+or after a write in the same cycle is free. Once a run has triggered, the trigger entry and the entries before it are
+not written again in that run, so you can read them while the post-trigger blocks are still being written.
+
+A write with bit 0 set starts a new run. A block delivered before ``reg_req`` rises for that write belongs to the old
+run, and a block delivered after ``reg_ack`` to the new run. A block delivered in between belongs to the old run, to the
+new run or to neither, and a trigger that such a block fires counts in the run that writes the block, if any. A write
+with bit 0 clear never stops or restarts a run. Its source takes effect at the same point as the error filter below,
+and its depth takes effect only if the run has not triggered yet, because the depth is taken when the trigger fires. No register
+write ends a run early. To bound a long run, clear the error filter as described below.
+
+CAPTURE_CONTROL is cleared by a core reset alone, and keeps its value through a half reset and a tap reset. A start
+held across a half reset is performed again after it (section "Register port"), and so restarts the run. Read
+CAPTURE_STATUS after a half reset to see whether that happened.
+
+Error filter
+^^^^^^^^^^^^
+
+CAPTURE_CONTROL bit 2 selects which delivered blocks a run writes. With the bit clear, every delivered block is written,
+as described above. With the bit set, a run writes a delivered block only when it carries at least one flag (level-1
+uncorrectable, level-2 uncorrectable, 64B/65B error or gap). The ring then keeps the last 256 flagged blocks, and word 3
+shows how far apart they were.
+
+The block that fires the selected trigger for the first time in the run is written whether or not it carries a flag, so
+the trigger entry in CAPTURE_STATUS always holds the block that fired. The post-trigger depth counts written blocks, so
+after the trigger the ring writes that many further flagged blocks and stops. A block without flags that matches the
+selected trigger after the run has triggered is not written and does not count. The write pointer, the wrapped bit and
+the limit of 255 - depth blocks before the trigger all count written blocks. A filtered run stops only after depth
+flagged blocks, which on a clean line may take very long. Write CAPTURE_CONTROL with bit 0 and bit 2 clear to let every
+block count again, and a run that has triggered then ends within depth further delivered blocks.
+
+A block is written two core cycles after it is delivered, and the bit's value in that cycle decides whether it is
+written. A write to CAPTURE_CONTROL changes the bit from the next core cycle. A write with bit 0 set restarts the run,
+and the new value of bit 2 applies from its first block. A write with bit 0 clear changes the filter of the run in
+progress without restarting it. A block delivered before ``reg_req`` rises for such a write is filtered by the old
+value, and a block delivered after ``reg_ack`` by the new one. Among the blocks delivered in between, the value changes
+once: the earlier ones are filtered by the old value and the later ones by the new value, and where the change falls
+is free.
+
+To check this at the ports, arm the trigger that the run does not select with a zero mask and every tap selected. Its
+``trig_out`` bit then pulses for every delivered block, three core cycles after its delivery, in the order in which
+the blocks leave on the block output.
+
+The bit resets to 0 and reads back. With it clear, the ring behaves exactly as without the filter.

@@ -472,8 +472,9 @@ Timing plan
 
 The key-equation loop is one GF(2^11) multiply, an XOR and a select per cycle, and the trigger path is a compare stage,
 a qualify stage and the output register. Neither may be pipelined further. The trigger path is bound to at most four
-core cycles from a block leaving the 64B/65B decoder to ``trig_out``, the cycle of delivery included, so a matching
-block pulses ``trig_out`` in one of the three cycles after it leaves. An assertion in ``trigger_unit`` checks the
+core cycles from a block leaving the 64B/65B decoder to ``trig_out``, the cycle of delivery included. The design
+pulses ``trig_out`` exactly three cycles after the block leaves (PCS monitor interface, section "Triggers"), the last
+cycle that the bound allows. An assertion in ``trigger_unit`` checks the
 bound in every testbench run. The key equation must be placed as one
 compact cluster, because its discrepancy and scale factor fan out to every processing element.
 

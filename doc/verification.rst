@@ -170,6 +170,43 @@ test=multi_reset     Taps 0 to 2 reset together in mid-frame during a configurat
 test=random +seed=2  The random run with other clocks, errors and consumer pattern.
 ==================== ================================================================================================
 
+Error filter tests of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 patches the bench and the reference model together with the RTL (``eco/capture_filter_bench.patch``), and
+``make eco-source`` applies the patches to a copy in the ECO's build folder. The filter tests share the twelve runs
+above. The bench checks them with a capture model that follows ``capture_ring`` in the reference model, and every run
+first repeats the reference model's case ``capture_bench_case``, so the two models cannot drift apart. After a run
+stops, the bench checks the whole of CAPTURE_STATUS against the model, reads word 0 of every entry that the run wrote
+and compares it with the logged blocks, and reads all four words around the trigger entry and at both ends.
+
+==================== ================================================================================================
+Run                  Filter tests
+==================== ================================================================================================
+test=uncorrectable   Two filtered runs over the reference model's 9- and 10-error frames. Trigger 0 fires on tap 1's
+                     first block, which carries the gap flag, with a depth of 2: only flagged blocks are written,
+                     the firing block once, and a later matching gap block counts as an ordinary written block.
+                     Trigger 1 fires on a clean tagged marker with a depth of 6, in a frame that also holds blocks of
+                     an invalid type. The run writes 296 of 1,224 delivered blocks and wraps. The marker is the
+                     trigger entry, and a second clean marker after the trigger is neither written nor counted. The
+                     write pointer, the wrapped bit and the 249 entries before the trigger count written blocks
+                     (findings 34 and 35).
+test=registers       CAPTURE_CONTROL reads 0x0000FF06 after a write of 0xFFFFFFFE, and bit 2 reads back alone. A run
+                     without the filter writes exactly the delivered blocks. A restart with the filter on, with the
+                     output idle, returns the pointer to 0 and filters from its first block. Two writes with bit 0
+                     clear then turn the filter off and on again during the run without a restart, and the run
+                     stops on a clean marker with a depth of 0, while a clean marker that matches only the other
+                     trigger is dropped (findings 36 and 37).
+test=core_reset      A filtered run is running when the first core reset hits. CAPTURE_CONTROL then reads 0x00008000
+                     and CAPTURE_STATUS 0 (finding 38).
+==================== ================================================================================================
+
+The bench sees a block at the output, after it left the decoder. A block logged before ``reg_req`` rose for a filter
+write must take the old value, and one logged more than 20 core cycles after ``reg_ack`` the new one. The trigger
+check accepts pulses up to 16 core cycles from the logged block, which bounds that margin. The value changes once in
+between, so the bench tries every place for the change and passes when one place agrees with the status and with every
+entry. In the run above, each of the two windows holds 16 blocks.
+
 Throughput figure
 ~~~~~~~~~~~~~~~~~
 
@@ -191,6 +228,11 @@ What is not covered
   within 60 core cycles of a trigger write may or may not pulse.
 - The capture ring is read around the trigger entry, at the end of the post-trigger blocks and at the oldest entry,
   not all 256 entries.
+- The error filter's windows are about 16 blocks wide, so a filter change that took effect up to about 20 core cycles
+  after ``reg_ack`` would still pass. No test changes the source or the depth with bit 0 clear, and no test restarts
+  a run while blocks flow (finding 31), or starts a new run after the core reset.
+- The default mutant draw on the patched copy put no mutant into the filter logic (one in ``capture_ring``, proved
+  equivalent, and two elsewhere in ``register_file``), so the mutant figures do not measure the filter tests.
 - Rx clocks faster than 6.153846 ns. The +100 ppm end of the line tolerance is faster than the constrained period,
   so it is not simulated.
 - A tap reset that lands exactly on the last block of a frame, where the open frame may or may not have closed.

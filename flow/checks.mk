@@ -7,10 +7,11 @@ SIGNOFF_RUN     = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 SIGNOFF_RECORD ?=
 OWN_CHECKS     := $(BUILD_DIR)/own_checks
 
-.PHONY: ci model-test bump-sources bump-sources-check bench-signoff reset-x early-place own-checks own-checks-fail signoff
+.PHONY: ci model-test bump-sources bump-sources-check bench-signoff reset-x early-place own-checks own-checks-fail signoff \
+        release-signoff
 
 # CI: the README's test command
-ci: model-test bump-sources-check reset-x trigger-bound-fails bench-signoff ci-place early-place
+ci: model-test bump-sources-check reset-x trigger-bound-fails bench-signoff eco-function ci-place early-place
 	@echo "ci: every step passed"
 
 # Reference model and its cases
@@ -25,9 +26,9 @@ bump-sources:
 bump-sources-check:
 	$(PYTHON) flow/bump_sources.py --check signoff/pcs_monitor.bumps.toml
 
-# Bench, coverage and mutants on the RTL, which is frozen
+# Bench on the frozen RTL; coverage and mutants run on the ECO's patched copy (eco-function)
 bench-signoff:
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/ci_function
 
 # Four-state reset simulation
 reset-x:
@@ -54,9 +55,15 @@ own-checks-fail: $(FLOORPLAN_DB) $(BUILD_DIR)/4_place.odb
 	$(MAKE) check-clock-tree-fails
 	@echo "own-checks-fail: every own check failed on its bad input, as it must"
 
-# Whole sign-off of the final layout, then the own checks. Both always run and both verdicts are
-# kept, and the target fails if either failed.
-signoff: eco views
+# Whole sign-off of release 1.0's final layout and its own checks, then the same for the ECO layout
+# of release 1.1. Every part always runs and every verdict is kept, and the target fails if any failed.
+signoff:
+	@status=0; \
+	$(MAKE) release-signoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+release-signoff: eco views
 	@status=0; \
 	$(SIGNOFF_RUN) -D build=$(BUILD_DIR) -D stage=7_eco $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD_DIR)/signoff.log \
 	  || status=1; \

@@ -11,7 +11,9 @@ for file in "$lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" "$lib/fakeram_256x64.l
 done
 
 # Elaborate the RTL to plain Verilog, since Icarus reads only part of SystemVerilog
-mapfile -t sources < <(cd "$root" && python3 -c "import json; print('\n'.join('$root/' + f for f in json.load(open('design.json'))['files']))")
+# The design file may name a patched copy of the RTL, whose paths count from the project's root
+design="${RESET_X_DESIGN:-design.json}"
+mapfile -t sources < <(cd "$root" && python3 -c "import json, sys; print('\\n'.join('$root/' + f for f in json.load(open(sys.argv[1]))['files']))" "$design")
 echo "reset_x: elaborating ${#sources[@]} RTL files"
 cat > "$work/elaborate.ys" <<SCRIPT
 read_liberty -lib $lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $lib/fakeram_256x64.lib $lib/fakeregfile_64x64.lib
