@@ -11,7 +11,7 @@ ECO_RUN       = BUILD_DIR=$(ECO_BUILD) $(OPENROAD_RUN) flow/capture_filter_eco.t
 # Hold buffers of the flow, of release 1.0's ECO passes and of this ECO's passes
 ECO_HOLD_PATTERN := ^(eco_(func|shift)_|eco_filter_(func|shift)_)?hold[0-9]+$$
 
-.PHONY: eco-source eco-synth capture-filter capture-filter-gds eco-function eco-own-checks eco-signoff
+.PHONY: eco-source eco-synth capture-filter capture-filter-gds eco-function eco-own-checks eco-signoff eco-handoff
 
 # Patched copy of the RTL, testbench and model. Files whose content is unchanged keep their dates.
 eco-source:
@@ -75,3 +75,15 @@ eco-signoff: capture-filter-gds
 	  2) echo "eco-signoff: FAIL in the own checks"; exit 1;; \
 	  *) echo "eco-signoff: FAIL in the sign-off run and in the own checks"; exit 1;; \
 	esac
+
+# Hand-off folder of release 1.1. The hand-off rules read a build folder whose final layout is named
+# 7_eco, so the ECO layout and its verdicts are copied into a folder of that shape, and make is told
+# that its layout is up to date (-o), so that none of release 1.0's stages runs there.
+ECO_HANDOFF_BUILD := $(ECO_BUILD)/handoff_build
+eco-handoff: capture-filter-gds
+	@test -f $(ECO_BUILD)/signoff.log -a -s $(ECO_OWN)/summary.txt || { echo "eco-handoff: run make eco-signoff first"; exit 1; }
+	mkdir -p $(ECO_HANDOFF_BUILD)/own_checks
+	for extension in odb def v spef gds; do cp -p $(ECO_BUILD)/8_eco.$$extension $(ECO_HANDOFF_BUILD)/7_eco.$$extension; done
+	cp $(ECO_BUILD)/signoff.log $(ECO_HANDOFF_BUILD)/signoff.log
+	cp $(ECO_OWN)/summary.txt $(ECO_HANDOFF_BUILD)/own_checks/summary.txt
+	$(MAKE) handoff BUILD_DIR=$(ECO_HANDOFF_BUILD) -o $(ECO_HANDOFF_BUILD)/7_eco.odb -o $(ECO_HANDOFF_BUILD)/7_eco.gds

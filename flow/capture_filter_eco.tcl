@@ -170,8 +170,8 @@ if {$step eq "edit"} {
 
   # Add the filter flop on the ungated clk_core leaf of the other capture control flops
   set filter_flop [add_cell SDFHx1_ASAP7_75t_L {u_register_file.capture_filter$_SDFFE_PN0P_} $source_flop]
-  hook $filter_flop [list CLK [pin_net $source_flop CLK] SE [pin_net $source_flop SE] QN eco_filter_n D eco_filter_next]
-  set filter_n [$block findNet eco_filter_n]
+  hook $filter_flop [list CLK [pin_net $source_flop CLK] SE [pin_net $source_flop SE] QN eco_bit_n D eco_bit_next]
+  set filter_n [$block findNet eco_bit_n]
   puts "ECO: filter flop on clock leaf [[pin_net $source_flop CLK] getName]"
 
   # Stitch it into the chain right after capture_source, inside clk_core
@@ -202,27 +202,27 @@ if {$step eq "edit"} {
     [list A [pin_net $valid_flop QN] B [pin_net $write_flop QN] Y eco_write_access]
   hook [add_cell AND5x1_ASAP7_75t_L eco_filter_write_enable $near] \
     [list A eco_address_high B eco_address_middle C eco_address_low D eco_address_bit5 E eco_write_access \
-       Y eco_filter_write]
+       Y eco_bit_write]
 
   # Load the bit on a write, and clear it in reset
   set reset [nearest_copy [$block findNet core_reset_n] $source_flop]
   puts "ECO: filter reset from [$reset getName]"
-  hook [add_cell INVx1_ASAP7_75t_L eco_filter_value $source_flop] [list A $filter_n Y eco_filter]
+  hook [add_cell INVx1_ASAP7_75t_L eco_filter_value $source_flop] [list A $filter_n Y eco_bit]
   hook [add_cell NAND2x1_ASAP7_75t_L eco_filter_data $source_flop] \
-    [list A [pin_net $data_flop QN] B eco_filter_write Y eco_filter_data]
+    [list A [pin_net $data_flop QN] B eco_bit_write Y eco_bit_data]
   hook [add_cell OA211x2_ASAP7_75t_L eco_filter_next $source_flop] \
-    [list A1 eco_filter A2 eco_filter_write B eco_filter_data C $reset Y eco_filter_next]
+    [list A1 eco_bit A2 eco_bit_write B eco_bit_data C $reset Y eco_bit_next]
 
   # Read the bit back in CAPTURE_CONTROL bit 2
   # A read clears the stage when access_write is set, as the frozen read path does.
   hook [add_cell NOR2x1_ASAP7_75t_L eco_filter_read_select $near] \
-    [list A $address_n(5) B $filter_n Y eco_filter_read_select]
+    [list A $address_n(5) B $filter_n Y eco_bit_read_select]
   hook [add_cell AND5x1_ASAP7_75t_L eco_filter_read $near] \
-    [list A eco_address_high B eco_address_middle C eco_address_low D eco_filter_read_select \
-       E [pin_net $write_flop QN] Y eco_filter_read]
+    [list A eco_address_high B eco_address_middle C eco_address_low D eco_bit_read_select \
+       E [pin_net $write_flop QN] Y eco_bit_read]
   set read_net [pin_net $read_flop D]
   [$read_flop findITerm D] disconnect
-  hook [add_cell OR2x2_ASAP7_75t_L eco_filter_read_merge $read_flop] [list A $read_net B eco_filter_read Y eco_read_data_2]
+  hook [add_cell OR2x2_ASAP7_75t_L eco_filter_read_merge $read_flop] [list A $read_net B eco_bit_read Y eco_read_data_2]
   [$read_flop findITerm D] connect [$block findNet eco_read_data_2]
 
   # Keep a block when the filter is off, when it carries a flag, or when it first fires the trigger.
@@ -245,7 +245,7 @@ if {$step eq "edit"} {
     lappend moved $iterm
   }
   hook [add_cell AO31x2_ASAP7_75t_L eco_filter_keep $near] \
-    [list A1 eco_filter A2 eco_clean A3 eco_first_fire_n B $pending_n Y eco_pending_n]
+    [list A1 eco_bit A2 eco_clean A3 eco_first_fire_n B $pending_n Y eco_pending_n]
   foreach iterm $moved {
     $iterm disconnect
     $iterm connect [$block findNet eco_pending_n]
@@ -294,8 +294,25 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
+
+# Take the clock trees' non-default rules off while routing, and put them back after.
+# With them on, the router checks the untouched clock roots' wider spacing to the rails again, reports
+# markers across the die that the first route had left legal, and stops on pin access far from the change
+# (DRT-1231).
+set rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
 detailed_route -output_drc $reports/capture_filter_${step}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+puts "ECO: [dict size $rules] clock nets keep their non-default rules"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
