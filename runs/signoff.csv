@@ -13,3 +13,17 @@ pcs_monitor,setup_slack_ns,0.059143
 pcs_monitor,synth_cells,50819
 pcs_monitor,timed_endpoints,34653
 pcs_monitor,wire_length_um,308908
+pcs_monitor-capture_filter,bench_line_gbps,2.60026
+pcs_monitor-capture_filter,cell_area_um2,7168.11
+pcs_monitor-capture_filter,core_area_um2,19821.8
+pcs_monitor-capture_filter,die_area_um2,22418.2
+pcs_monitor-capture_filter,excepted_endpoints,19346
+pcs_monitor-capture_filter,exceptions,16
+pcs_monitor-capture_filter,hold_slack_ns,0.006281
+pcs_monitor-capture_filter,max_delays_ns,5.88889
+pcs_monitor-capture_filter,period_ns,0.888889
+pcs_monitor-capture_filter,power_mw,52.7089
+pcs_monitor-capture_filter,setup_slack_ns,0.059139
+pcs_monitor-capture_filter,synth_cells,50918
+pcs_monitor-capture_filter,timed_endpoints,34658
+pcs_monitor-capture_filter,wire_length_um,309253

@@ -25,14 +25,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_register_file.capture_filter*"]
 reason = "the filter bit is a new clk_core flop, so the clk_core tree gains one sink"
 
-# ECO targets: no start cell moves, and the cells added stay within the bound derived in the run record
+# ECO targets: no start cell moves, and the cells added stay within the bound that the run record
+# "Capture error filter ECO" derives (18 cells of the edit and five hold buffers at each of six endpoints)
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 48
 
 # Modes
 [[mode]]
