@@ -6,9 +6,10 @@ flat block in ASAP7 with eight SRAM macros, built with P = 16, and its core runs
 if you place the block in a chip. The ports and registers are in the PCS monitor interface, and the behaviour is in the
 PCS monitor specification.
 
-Where a figure can only come from a routed layout, these notes give the figure of release 1.0: the layout of commit
-``295639b``, rebuilt and signed off with the release bars from a fresh clone of ``eba4344`` (run record "Release 1.0").
-That run read SIGNOFF PASS with every own check passing, and ``make handoff`` built the hand-off folder from it.
+Where a figure can only come from a routed layout, these notes give the figure of release 1.1: release 1.0's layout
+with the capture error filter added as an ECO (run record "Capture error filter ECO"), signed off with the release bars
+in the run that the README names. The ECO moved no cell and changed no pin, so the outline, the pins, the power grid
+and the clock trees are release 1.0's, but for one new sink on a clk_core leaf.
 
 Block outline and pins
 ----------------------
@@ -88,7 +89,7 @@ Feed points     on the five M9 straps of the pad's net that lie under each pad, 
                 480 points for each net
 =============== ==============================================================================================
 
-On this bump map release 1.0 read a static drop of 2.13% (14.9 mV) on VDD and 2.17% (15.2 mV) on VSS, against the 3% limit, with
+On this bump map release 1.1 read a static drop of 2.13% (14.9 mV) on VDD and 2.17% (15.2 mV) on VSS, against the 3% limit, with
 the workload's 52.7 mW. If your bump map feeds fewer straps, or places the bumps of a net farther apart, the sign-off's
 analysis does not cover it, and you must check the drop again at chip level.
 
@@ -120,7 +121,7 @@ clock within 80 ps. You therefore only need to align the two clocks at the pins.
 
 The table gives the insertion of each clock at the latest register or macro clock pin, with the mean over those pins in
 parentheses. The figures are from the clock tree check on the extracted layout after the ECO, in the functional mode,
-and every figure in the SS, TT and FF columns is release 1.0's.
+and every figure in the SS, TT and FF columns is release 1.1's.
 
 ================================ =============== =============== =============== ===========
 Clock                            SS (ps)         TT (ps)         FF (ps)         Limit (ps)
@@ -249,16 +250,17 @@ Where a run would end on one, that flop trades places with the nearest earlier f
 asynchronous flops of the six reset synchronizers are not scanned.
 
 Every scan flop passes the chain on from its inverting output (QN), so a chain inverts the shifted bit once for each
-flop. A chain of 819 flops therefore delivers the complement of the bit shifted in, and a chain of 818 flops delivers it
-true.
+flop. A chain with an odd number of flops therefore delivers the complement of the bit shifted in, and a chain with an even
+number delivers it true.
 
-The table gives the chains of release 1.0, which has 5 lockup latches in all.
+The table gives the chains of release 1.1, which has 5 lockup latches in all. The ECO added the error filter's flop
+to chain 1.
 
 ====== ====== ========================================= ==============
 Chain  Flops  Clock domains, in shift order             Lockup latches
 ====== ====== ========================================= ==============
 0      818    clk_half, clk_core                        1
-1      819    clk_core                                  0
+1      820    clk_core                                  0
 2      818    clk_core                                  0
 3      819    clk_core                                  0
 4      818    clk_core                                  0
@@ -362,7 +364,7 @@ P   Synthesized cells  Standard-cell area um2 chien_search  payload_packer Place
 === ================== ====================== ============= ============== ======================================
 8   46,849             5,978                  5,230         1,656          46,928 (fifth routed run, final layout)
 12  48,481             6,195                  6,379         2,136          not placed
-16  50,827             6,477                  8,422         2,417          51,096 (release 1.0, final layout)
+16  50,827             6,477                  8,422         2,417          51,096 (release 1.0), 51,114 (1.1)
 === ================== ====================== ============= ============== ======================================
 
 The P = 8 placed count is the fifth routed run's, whose synthesis of the RTL before the trigger latency assertion gave
@@ -375,17 +377,17 @@ P = 16 are derived in the PCS monitor specification, section "Throughput and buf
 Hand-off files
 --------------
 
-``make handoff`` collects the signed-off block in ``build/pcs_monitor/handoff``. It builds every stage up to the ECO
-and the views when they are out of date, but it does not run the sign-off. Run ``make signoff`` first, because the
-target stops when the sign-off report or the own checks' summary is missing, older than the ECO layout or not
-passing. It then runs ``make sdc-check`` and writes ``SHA256SUMS`` over the files below. ``make views`` builds the
-views alone, in ``build/pcs_monitor/views``.
+``make eco-handoff`` collects the signed-off block of release 1.1 in ``build/capture_filter/handoff_build/handoff``.
+It copies the ECO layout and its sign-off verdicts into a folder that the hand-off rules of release 1.0 read, builds the
+views there, runs ``make sdc-check`` and writes ``SHA256SUMS`` over the files below. It does not run the sign-off: run
+``make signoff`` first, because the target stops when the ECO's sign-off report or its own checks' summary is missing
+or not passing. ``make handoff`` still builds release 1.0's folder in ``build/pcs_monitor/handoff``.
 
 ================================ ============================================================ ================
 File                             Contents                                                     Built by
 ================================ ============================================================ ================
-pcs_monitor.odb                  routed OpenROAD database after the ECO                       ``make eco``
-pcs_monitor.gds                  layout after the ECO                                         ``make eco``
+pcs_monitor.odb                  routed OpenROAD database after the ECO                       ``make capture-filter``
+pcs_monitor.gds                  layout after the ECO                                         ``make capture-filter-gds``
 pcs_monitor.lef                  abstract                                                     ``make views``
 pcs_monitor.v                    netlist of the ECO layout                                    ``make views``
 pcs_monitor.spef                 parasitics extracted from the ECO layout                     ``make views``

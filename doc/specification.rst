@@ -17,6 +17,10 @@ cells (PCS monitor integration notes, section "Sizing") and to add the trigger l
 needs a reason from a report, a review or a failing test. The outline that the 54% starting utilization gives in a 5:1
 die is 334.80 x 66.96 um (22,418 um2), as derived in section "Floorplan".
 
+Release 1.1 adds the capture ring's error filter (PCS monitor interface, section "Error filter") as an ECO on the
+routed layout of release 1.0. Its RTL, testbench and model changes are patches that the build applies to a copy, so
+the frozen RTL stays that of release 1.0, and the ECO's netlist change is made by hand on the routed database.
+
 Line format
 -----------
 

@@ -50,3 +50,6 @@ release_1_0,global_route,35.2,0.0,10.0,0,,7166.1,,1.88,-140.8 ps before repair; 
 release_1_0,detail_route,,,,,0,,,,router converged in six iterations from 16226 violations; 41 min
 release_1_0,eco,59.1,0.0,6.0,,0,,,,worst slew slack 12.2% of the limit; nothing to fix in either mode
 release_1_0,final,59.1,0.0,6.0,0,0,7166.1,51096,1.88,"release SIGNOFF PASS, 29 passed, with the release bars; record 16 of 16; IR 2.13/2.17%; own checks pass; hand-off folder built"
+capture_filter_eco_first,eco_edit,,,,,,,,,"edit of 18 cells on release 1.0's layout; detailed router stopped in its third iteration on DRT-1231 at a pin far from the change (283 and 115 markers, mostly clock roots against rails)"
+capture_filter_eco_second,eco_edit,59.1,0.0,6.3,,0,,,,"clock non-default rules off while routing; 195, 33, 23, 0 markers in 13 min; sign-off stopped on a cell and a net of one name"
+capture_filter_eco,eco_edit,59.1,0.0,6.3,,0,7168.1,51114,1.88,"nets named apart from cells; nothing to repair in either mode; dev-build SIGNOFF PASS with --record, 29 passed; 18 cells added, 0 moved, 85 nets rerouted"
