@@ -293,3 +293,33 @@ a failing case. The specification (PCS monitor interface, section "Capture ring"
      - minor
      - The specification gives the new count and the chain that holds the flop.
      - scripts/scan_shift.sh on the ECO layout
+
+Findings on the ECO layout
+--------------------------
+
+These were met while the ECO was built. The run record "Capture error filter ECO" covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - The ECO's detailed route rechecked the whole die, found 283 markers, most on clock roots with the tree's double-spacing rule against the rails, ripped up untouched nets far from the change and stopped on pin access (DRT-1231) at x = 308 um.
+     - serious
+     - The stage takes the non-default rules off the 34 clock nets that carry them while the router runs, and puts them back after. The router then converged in four iterations.
+     - release 1.1: routing and drc pass; the release run repeated the route
+   * - 42
+     - With the rules off, the router also rerouted 39 untouched nets, among them clk_half's root, whose new wires have single spacing. clk_half's insertion rose by 3.2 ps at SS.
+     - minor
+     - None in release 1.1. The core and half match stays at -0.8 ps against 30 ps, and the sign-off holds the root to the LEF's spacing.
+     - scripts/clock_tree.tcl on the ECO layout
+   * - 43
+     - A new cell and a new net of one name (``eco_filter_data``) made the written netlist unreadable, and equiv, rtl, structure and crossings stopped.
+     - serious
+     - The change's nets are named ``eco_bit*`` and its cells ``eco_filter_*``.
+     - release 1.1: equiv, rtl and the scan shift simulation read the ECO netlist

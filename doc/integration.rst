@@ -9,7 +9,8 @@ PCS monitor specification.
 Where a figure can only come from a routed layout, these notes give the figure of release 1.1: release 1.0's layout
 with the capture error filter added as an ECO (run record "Capture error filter ECO"), signed off with the release bars
 in the run that the README names. The ECO moved no cell and changed no pin, so the outline, the pins, the power grid
-and the clock trees are release 1.0's, but for one new sink on a clk_core leaf.
+and the clock trees' buffers are release 1.0's, with one new sink on a clk_core leaf. The ECO's route rerouted part
+of clk_half's root wire, which moved clk_half's insertion by about 3 ps.
 
 Block outline and pins
 ----------------------
@@ -126,13 +127,13 @@ and every figure in the SS, TT and FF columns is release 1.1's.
 ================================ =============== =============== =============== ===========
 Clock                            SS (ps)         TT (ps)         FF (ps)         Limit (ps)
 ================================ =============== =============== =============== ===========
-clk_core                         303.2 (278.6)   227.4 (207.4)   187.4 (167.0)   350
-clk_half                         286.2 (276.7)   213.6 (206.0)   172.2 (165.2)   350
+clk_core                         303.2 (278.7)   227.4 (207.5)   187.4 (167.0)   350
+clk_half                         289.4 (279.4)   216.1 (208.0)   174.2 (166.7)   350
 rx_clk0                          160.9 (124.6)   119.2 (93.1)    95.3 (75.4)     350
 rx_clk1                          132.8 (119.2)   98.2 (88.9)     79.0 (71.9)     350
-rx_clk2                          157.9 (116.7)   118.6 (87.0)    96.4 (70.2)     350
-rx_clk3                          130.7 (113.3)   97.8 (84.5)     79.2 (68.1)     350
-clk_core - clk_half, mean        +1.8            +1.4            +1.8            30
+rx_clk2                          157.9 (116.7)   118.6 (87.0)    96.4 (70.1)     350
+rx_clk3                          130.7 (113.4)   97.8 (84.5)     79.2 (68.1)     350
+clk_core - clk_half, mean        -0.8            -0.5            +0.3            30
 ================================ =============== =============== =============== ===========
 
 Constraints

@@ -50,8 +50,9 @@ $(ECO_BUILD)/8_eco.gds: $(ECO_FINAL_DB)
 capture-filter: $(ECO_FINAL_DB)
 capture-filter-gds: $(ECO_BUILD)/8_eco.gds eco-synth
 
-# Bench, coverage and mutants on the patched copy
+# The patched reference model's self-test, then bench, coverage and mutants on the patched copy
 eco-function: eco-source
+	$(PYTHON) $(ECO_SRC)/tests/model/pcs_model.py --self-test
 	$(SIGNOFF_ECO_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
 
 SIGNOFF_ECO_RUN = signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)

@@ -53,3 +53,4 @@ release_1_0,final,59.1,0.0,6.0,0,0,7166.1,51096,1.88,"release SIGNOFF PASS, 29 p
 capture_filter_eco_first,eco_edit,,,,,,,,,"edit of 18 cells on release 1.0's layout; detailed router stopped in its third iteration on DRT-1231 at a pin far from the change (283 and 115 markers, mostly clock roots against rails)"
 capture_filter_eco_second,eco_edit,59.1,0.0,6.3,,0,,,,"clock non-default rules off while routing; 195, 33, 23, 0 markers in 13 min; sign-off stopped on a cell and a net of one name"
 capture_filter_eco,eco_edit,59.1,0.0,6.3,,0,7168.1,51114,1.88,"nets named apart from cells; nothing to repair in either mode; dev-build SIGNOFF PASS with --record, 29 passed; 18 cells added, 0 moved, 85 nets rerouted"
+release_1_1,final,59.1,0.0,6.3,,0,7168.1,51114,1.88,"release SIGNOFF PASS, 30 passed, with the release bars; record 16 of 16; frozen 7 of 7; 18 cells added, 0 moved; own checks pass on both layouts; DRC draws reach 179 of 238 windows"

@@ -16,7 +16,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 Release 1.1 adds the capture ring's error filter (CAPTURE_CONTROL bit 2, PCS monitor interface, section "Error
 filter") to release 1.0 as a functional ECO on its routed layout. Release 1.0's RTL, testbench, constraints and flow
-are unchanged, and `make` still rebuilds its layout. The RTL, testbench and model change is a patch in eco/, which
+are unchanged, and `make signoff` still rebuilds its layout. The RTL, testbench and model change is a patch in eco/, which
 `make eco-source` applies to a copy in the ECO's build folder, and the stage `flow/capture_filter_eco.tcl` makes the
 change on release 1.0's final database: one flop and 17 gates beside the register file and the capture ring, with every
 start cell locked, the flop on the ungated clk_core leaf of the other CAPTURE_CONTROL flops and stitched into scan
@@ -28,14 +28,15 @@ includes the same locked limits, judges the patched copy and the ECO layout, and
 outline, placement and clock tree to release 1.0's database, except for the new flop on the clk_core tree. Its own
 targets are no start cell moved and at most 48 cells added.
 
-The figures of release 1.1 come from the release run: `make signoff SIGNOFF_RECORD=--release` in a clone beside the
-locked limits, at commit `23519f1`. That clone was made with an empty build folder at `857b632` and built release
-1.0's stages there (`make eco views`); it was then brought to `23519f1`, whose changes touch no input of those stages,
-so `make signoff` judged that layout again and built the ECO from it. The run read `SIGNOFF PASS pcs_monitor: 29
-passed` with the release bars (record 16 of 16) for release 1.0 and `RELEASE11_VERDICT` for release 1.1, and every own
-check passed on both layouts. The ECO configuration's record (runs/signoff.csv) was written by `signoff run ... --record`
-on an earlier build of the same ECO in the working tree, committed as `23519f1`. The release 1.0 column repeats that
-release's README; its run is the record "Release 1.0".
+The figures of release 1.1 come from the release run, `make signoff SIGNOFF_RECORD=--release` and then
+`make eco-handoff` in a clone beside the locked limits, at commit `23519f1`. That clone was made with an empty build
+folder at `857b632`, where `make eco views` built release 1.0's stages; it was then brought to `23519f1`, whose
+changes touch no input of those stages, so `make signoff` judged that layout again and built the ECO from it. The run
+read `SIGNOFF PASS pcs_monitor: 29 passed` with the release bars (record 16 of 16) for release 1.0 and `SIGNOFF PASS
+pcs_monitor-capture_filter: 30 passed` (record 16 of 16, frozen 7 of 7) for release 1.1, and every own check passed on
+both layouts. The ECO configuration's record in runs/signoff.csv was written by `signoff run ... --record` on an
+earlier build of the same ECO in the working tree. The record of the run is [runs/release_1_1.rst](runs/release_1_1.rst).
+The release 1.0 column repeats that release's figures (run record "Release 1.0").
 
 | Target (the specification's) | Limit | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
@@ -62,7 +63,7 @@ release's README; its run is the record "Release 1.0".
 | SLVT share of cells | at most 28% | 1.3% | 1.3% | scripts/vt_share.tcl |
 | Static IR drop | 3% per rail | VDD 2.13%, VSS 2.17% | VDD 2.13%, VSS 2.17% | sign-off, ir |
 | Power on the workload | reported | 52.7 mW (38.9 mW in the macros, an estimate) | 52.7 mW | sign-off, power |
-| DRC (KLayout deck), LVS, routing | clean | DRC_ROW | pass on 3 draws of 48 windows | sign-off, drc, lvs and routing |
+| DRC (KLayout deck), LVS, routing | clean | pass on the sign-off's draw and `--seed 2` to `--seed 10`: 179 of 238 windows, all 6 over the new cells | pass on 3 draws of 48 windows | sign-off, drc, lvs and routing |
 | Scan shift through every chain | all chains | 8 of 8; chain 1 has 820 flops, the others 818 and 819 | 8 of 8 (818 and 819) | scripts/scan_shift.sh |
 | Four-state reset simulation | no unknown control output | pass (patched RTL) | pass | scripts/reset_x.sh |
 
@@ -82,7 +83,10 @@ Open, and thin margins:
   macro power, is an estimate.
 - The static IR figures rest on an assumed bump map (a 25 um checkerboard, two rows, 16 um pads; see the integration
   notes). The analysis adds the specification's macro power to each macro's Liberty power.
-- DRC_PARAGRAPH
+- The KLayout deck ran on ten draws of 48 windows on release 1.1's GDS (the sign-off's own and `--seed 2` to
+  `--seed 10`), which reached 179 of the die's 238 windows by `scripts/drc_windows.py`, including the six over the new
+  cells. 59 windows were not checked by any draw. The router's checker, which the sign-off runs on the whole die,
+  found no marker.
 - The filter tests share the bench's twelve runs. Their windows around a filter write are about 16 blocks wide, no test
   restarts a run while blocks flow, changes the source or the depth during a run, or repeats a start after a half
   reset, and the default mutant draw put no mutant into the filter logic. The verification plan lists these.
@@ -116,7 +120,8 @@ The test command, which CI runs:
 
 It runs the reference model's self-test, the four-state reset simulation, the trigger latency assertion on a copy of
 the RTL with one more trigger stage (which must fail), the sign-off's lock, design and bench checks on release 1.0's
-frozen RTL, the same checks with coverage and mutants on release 1.1's patched copy (`make eco-function`), the flow
+frozen RTL, the patched reference model's self-test and the same checks with coverage and mutants on release 1.1's patched copy
+(`make eco-function`), the flow
 through global placement with its constraint, macro and supply checks, the floorplan check and the starting
 utilization, and the sign-off's early checks on the placed database. The main build steps are:
 
