@@ -196,7 +196,7 @@ and its depth takes effect only if the run has not triggered yet, because the de
 write ends a run early. To bound a long run, clear the error filter as described below.
 
 CAPTURE_CONTROL is cleared by a core reset alone, and keeps its value through a half reset and a tap reset. A start
-held across a half reset is performed again after it (section "Register port"), and so restarts the run. Read
+held across a half reset may be performed again after it (section "Register port"), and then restarts the run. Read
 CAPTURE_STATUS after a half reset to see whether that happened.
 
 Error filter

@@ -15,8 +15,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Status: release 1.1
 
 Release 1.1 adds the capture ring's error filter (CAPTURE_CONTROL bit 2, PCS monitor interface, section "Error
-filter") to release 1.0 as a functional ECO on its routed layout. Release 1.0's RTL, testbench, constraints and flow
-are unchanged, and `make signoff` still rebuilds its layout. The RTL, testbench and model change is a patch in eco/, which
+filter") to release 1.0 as a functional ECO on its routed layout. Release 1.0's RTL, testbench, constraints and stage
+scripts are unchanged, so `make signoff` still rebuilds its layout; make gained the ECO's targets, CI moved coverage
+and mutants to the patched copy, and the reset simulation can read the patched copy's design file. The RTL, testbench and model change is a patch in eco/, which
 `make eco-source` applies to a copy in the ECO's build folder, and the stage `flow/capture_filter_eco.tcl` makes the
 change on release 1.0's final database: one flop and 17 gates beside the register file and the capture ring, with every
 start cell locked, the flop on the ungated clk_core leaf of the other CAPTURE_CONTROL flops and stitched into scan
@@ -104,7 +105,7 @@ Open, and thin margins:
   SS, and the core/half match moved from +1.8 to -0.8 ps. The sign-off holds non-default nets to the LEF's spacing.
 - The release run did not start from a commit with an empty build folder in one go: the clone was made empty at
   `857b632`, built release 1.0 there, and was then brought to `23519f1`, which changed no input of release 1.0's stages,
-  before `make signoff` ran (see below).
+  before `make signoff` ran (see above).
 
 ## Tools
 
@@ -120,10 +121,11 @@ The test command, which CI runs:
 
 It runs the reference model's self-test, the four-state reset simulation, the trigger latency assertion on a copy of
 the RTL with one more trigger stage (which must fail), the sign-off's lock, design and bench checks on release 1.0's
-frozen RTL, the patched reference model's self-test and the same checks with coverage and mutants on release 1.1's patched copy
-(`make eco-function`), the flow
-through global placement with its constraint, macro and supply checks, the floorplan check and the starting
-utilization, and the sign-off's early checks on the placed database. The main build steps are:
+frozen RTL, the patched reference model's self-test and the same checks with coverage and mutants on release 1.1's
+patched copy (`make eco-function`), the flow through global placement with its constraint, macro and supply checks,
+the floorplan check and the starting utilization, and the sign-off's early checks on the placed database. In a fresh
+clone of `dc7b0b5` with an empty HOME, `.ci/run` passed in 19 minutes, before the patched model's self-test joined
+it. The main build steps are:
 
 | Command | Result |
 |---|---|
