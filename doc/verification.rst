@@ -233,6 +233,12 @@ What is not covered
   a run while blocks flow (finding 31), or starts a new run after the core reset.
 - The default mutant draw on the patched copy put no mutant into the filter logic (one in ``capture_ring``, proved
   equivalent, and two elsewhere in ``register_file``), so the mutant figures do not measure the filter tests.
+- Two more mutant draws on the patched copy (``--seed 2`` and ``--seed 3``) met the bars (27 of 30 and 17 of 20; 30 of
+  30 and 18 of 20) but left survivors that no test catches yet: in ``tap_receiver``, ``host_interface``,
+  ``block_decoder``, ``tap_reader`` (three) and ``key_equation``, and one on the capture ring's write enable
+  (``!start`` stuck at 1), which writes the block at the write stage in the cycle of a start into the old run's next
+  entry. That entry lies beyond the new run's write pointer, and the interface does not define what such an entry
+  holds, so no specified output shows it. No test was added for them in release 1.1.
 - Rx clocks faster than 6.153846 ns. The +100 ppm end of the line tolerance is faster than the constrained period,
   so it is not simulated.
 - A tap reset that lands exactly on the last block of a frame, where the open frame may or may not have closed.

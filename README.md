@@ -91,6 +91,10 @@ Open, and thin margins:
 - The filter tests share the bench's twelve runs. Their windows around a filter write are about 16 blocks wide, no test
   restarts a run while blocks flow, changes the source or the depth during a run, or repeats a start after a half
   reset, and the default mutant draw put no mutant into the filter logic. The verification plan lists these.
+- Two extra mutant draws on the patched copy (`--seed 2` and `--seed 3`) met the bars but left six and two survivors,
+  seven in release 1.0's logic and one on the capture ring's write enable in the cycle of a start, whose only effect
+  is on an entry that the new run has not written. No test was added for them (verification plan, "What is not
+  covered").
 - Mutant 104 of release 1.0 (`tap_in_reset[0]` stuck at 0 in the tap reader) survived there because the proof did not
   end in time; at P = 8 the same proof showed that it changes no output. The patched copy's draw has no survivor.
 - Hold at FF is +6.3 ps. The block was not timed flat inside a chip here; where ASAP7 blocks have been, hold read 4
