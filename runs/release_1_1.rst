@@ -68,11 +68,6 @@ that a draw wrote on the 34 x 7 grid: the ten draws reached 179 of the 238 windo
 of the six windows over the new cells unchecked, which is why four more draws were run; ``--seed 10`` reached it.
 59 windows, none over the new cells, were not checked by any draw.
 
-Not run
--------
-
-- No fresh clone went from an empty build folder to the release in one ``make signoff`` at ``23519f1``; the clone
-  built release 1.0 at ``857b632`` first, as above.
 Hand-off
 --------
 
@@ -85,3 +80,11 @@ same constraints as the flow's session (24 of 24 ``sdc-check`` lines PASS)::
     sdc-check: PASS func_ss hold WNS: flow 25.6 ps, stand-alone 25.600 ps, difference +0.000 ps
     sdc-check: PASS func_ss constraints: the same 736 commands as in the flow's session
     handoff: 19 files and SHA256SUMS in build/capture_filter/handoff_build/handoff
+
+Not run
+-------
+
+- No fresh clone went from an empty build folder to the release in one ``make signoff`` at ``23519f1``; the clone
+  built release 1.0 at ``857b632`` first, as above.
+- Two extra mutant draws (``--seed 2`` and ``--seed 3``) were run after the release run, on the working tree's patched
+  copy. They met the bars and left eight survivors, listed in the verification plan.
