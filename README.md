@@ -128,8 +128,7 @@ the RTL with one more trigger stage (which must fail), the sign-off's lock, desi
 frozen RTL, the patched reference model's self-test and the same checks with coverage and mutants on release 1.1's
 patched copy (`make eco-function`), the flow through global placement with its constraint, macro and supply checks,
 the floorplan check and the starting utilization, and the sign-off's early checks on the placed database. In a fresh
-clone of `dc7b0b5` with an empty HOME, `.ci/run` passed in 19 minutes, before the patched model's self-test joined
-it. The main build steps are:
+clone of `6613746` with an empty HOME, `.ci/run` passed in 18 minutes. The main build steps are:
 
 | Command | Result |
 |---|---|
