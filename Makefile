@@ -215,4 +215,3 @@ clean-flow:
 # Tests, own checks and sign-off
 include flow/checks.mk
 include flow/handoff.mk
-include flow/capture_filter.mk

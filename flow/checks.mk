@@ -11,7 +11,7 @@ OWN_CHECKS     := $(BUILD_DIR)/own_checks
         release-signoff
 
 # CI: the README's test command
-ci: model-test bump-sources-check reset-x trigger-bound-fails bench-signoff eco-function ci-place early-place
+ci: model-test bump-sources-check reset-x trigger-bound-fails bench-signoff ci-place early-place
 	@echo "ci: every step passed"
 
 # Reference model and its cases
@@ -26,9 +26,9 @@ bump-sources:
 bump-sources-check:
 	$(PYTHON) flow/bump_sources.py --check signoff/pcs_monitor.bumps.toml
 
-# Bench on the frozen RTL; coverage and mutants run on the ECO's patched copy (eco-function)
+# Bench, coverage and mutants on the RTL
 bench-signoff:
-	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/ci_function
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Four-state reset simulation
 reset-x:
@@ -55,13 +55,8 @@ own-checks-fail: $(FLOORPLAN_DB) $(BUILD_DIR)/4_place.odb
 	$(MAKE) check-clock-tree-fails
 	@echo "own-checks-fail: every own check failed on its bad input, as it must"
 
-# Whole sign-off of release 1.0's final layout and its own checks, then the same for the ECO layout
-# of release 1.1. Every part always runs and every verdict is kept, and the target fails if any failed.
-signoff:
-	@status=0; \
-	$(MAKE) release-signoff || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	exit $$status
+# Whole sign-off of the final layout, then the own checks. Both always run and both verdicts are kept.
+signoff: release-signoff
 
 release-signoff: eco views
 	@status=0; \

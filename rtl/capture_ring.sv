@@ -14,6 +14,7 @@ module capture_ring
   input  logic                  start,
   input  logic [7:0]            post_depth,
   input  logic                  source,
+  input  logic                  filter,
   output logic                  running,
   output logic                  triggered,
   output logic                  wrapped,
@@ -37,6 +38,7 @@ module capture_ring
   entry_t [1:0]                 pending;
   entry_t                       entry;
   logic                         fire;
+  logic                         keep;
   logic                         write_enable;
   logic [7:0]                   remaining;
   logic                         read_pending;
@@ -82,7 +84,11 @@ module capture_ring
 
   assign entry        = pending[1];
   assign fire         = trigger_fired[source];
-  assign write_enable = pending_valid[1] & running & !start;
+
+  // Skip clean blocks under the error filter.
+  // The block that fires the trigger is kept, so that the trigger entry holds it.
+  assign keep         = !filter || (|entry.flags) || (fire && !triggered);
+  assign write_enable = pending_valid[1] & running & !start & keep;
 
   // Run control
   always_ff @(posedge clock) begin

@@ -500,6 +500,7 @@ module pcs_monitor
   logic                    capture_start;
   logic [7:0]              capture_post_depth;
   logic                    capture_source;
+  logic                    capture_filter;
   logic                    capture_running;
   logic                    capture_triggered;
   logic                    capture_wrapped;
@@ -522,6 +523,7 @@ module pcs_monitor
     .start            (capture_start),
     .post_depth       (capture_post_depth),
     .source           (capture_source),
+    .filter           (capture_filter),
     .running          (capture_running),
     .triggered        (capture_triggered),
     .wrapped          (capture_wrapped),
@@ -568,6 +570,7 @@ module pcs_monitor
     .capture_start         (capture_start),
     .capture_post_depth    (capture_post_depth),
     .capture_source        (capture_source),
+    .capture_filter        (capture_filter),
     .capture_running       (capture_running),
     .capture_triggered     (capture_triggered),
     .capture_wrapped       (capture_wrapped),

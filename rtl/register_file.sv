@@ -39,6 +39,7 @@ module register_file
   output logic                                 capture_start,
   output logic [7:0]                           capture_post_depth,
   output logic                                 capture_source,
+  output logic                                 capture_filter,
   input  logic                                 capture_running,
   input  logic                                 capture_triggered,
   input  logic                                 capture_wrapped,
@@ -250,6 +251,7 @@ module register_file
     if (!reset_n) begin
       capture_run        <= 1'b0;
       capture_source     <= 1'b0;
+      capture_filter     <= 1'b0;
       capture_post_depth <= 8'h80;
       capture_start      <= 1'b0;
     end else begin
@@ -257,6 +259,7 @@ module register_file
       if (access_local_write && access_address == ADDRESS_CAPTURE_CONTROL) begin
         capture_run        <= access_data[0];
         capture_source     <= access_data[1];
+        capture_filter     <= access_data[2];
         capture_post_depth <= access_data[15:8];
         capture_start      <= access_data[0];
       end
@@ -332,7 +335,8 @@ module register_file
         ADDRESS_CONTROL:         local_read_data = 32'(tap_enable);
         ADDRESS_LOCK_COUNTS:     local_read_data = {24'd0, unlock_count, lock_count};
         ADDRESS_STATUS:          local_read_data = {15'd0, decoder_busy, 4'd0, config_loaded, tap_in_reset, tap_locked};
-        ADDRESS_CAPTURE_CONTROL: local_read_data = {16'd0, capture_post_depth, 6'd0, capture_source, capture_run};
+        ADDRESS_CAPTURE_CONTROL: local_read_data = {16'd0, capture_post_depth, 5'd0, capture_filter, capture_source,
+                                                    capture_run};
         ADDRESS_CAPTURE_STATUS:  local_read_data = {8'd0, capture_write_pointer, capture_trigger_index, 5'd0,
                                                     capture_wrapped, capture_triggered, capture_running};
         default:                 local_read_data = '0;

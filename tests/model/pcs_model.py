@@ -676,6 +676,80 @@ def decode_symbols(symbols, pilot_errors=None):
     return decode_frame([stage1(v) for v in deinterleave(symbols)], pilot_errors)
 
 
+# Capture ring
+
+CAPTURE_ENTRIES = 256
+
+
+@dataclass
+class CaptureResult:
+    written: list
+    entries: dict
+    trigger_entry: object
+    write_pointer: int
+    wrapped: bool
+    triggered: bool
+    running: bool
+
+
+def capture_ring(flags, matches, source, depth, filter_bit):
+    # Run the capture ring over the blocks delivered since a run started. flags[i] holds the four flags of block
+    # i and matches[i] the triggers that match it (bit n for trigger n). filter_bit is CAPTURE_CONTROL bit 2, or
+    # a list with its value for each block when a write with bit 0 clear changes it during the run. written
+    # lists the blocks in write order and entries maps each ring entry to the block that it holds last.
+    filters = filter_bit if isinstance(filter_bit, list) else [filter_bit] * len(flags)
+    written = []
+    entries = {}
+    trigger_entry = None
+    pointer = 0
+    wrapped = False
+    remaining = 0
+    for index, (block_flags, block_matches) in enumerate(zip(flags, matches)):
+        # The block that fires the selected trigger before the run has triggered is written even if clean
+        fires = trigger_entry is None and (block_matches >> source) & 1
+        if not (fires or block_flags or not filters[index]):
+            continue
+        if fires:
+            trigger_entry = pointer
+            remaining = depth
+        elif trigger_entry is not None:
+            remaining -= 1
+        written.append(index)
+        entries[pointer] = index
+        pointer = (pointer + 1) % CAPTURE_ENTRIES
+        wrapped = wrapped or pointer == 0
+        if trigger_entry is not None and remaining == 0:
+            return CaptureResult(written, entries, trigger_entry, pointer, wrapped, True, False)
+    return CaptureResult(written, entries, trigger_entry, pointer, wrapped, trigger_entry is not None, True)
+
+
+def capture_switch_outcomes(flags, matches, source, depth, old, new, first, last):
+    # A write with bit 0 clear changes the filter from old to new during a run. Blocks before index first were
+    # delivered before reg_req rose and take the old value, blocks after index last were delivered after
+    # reg_ack and take the new one. The bit changes in one core cycle, so the change falls before one of the
+    # blocks in between or after the last of them: one outcome for each place.
+    outcomes = []
+    for switch in range(first, last + 2):
+        filters = [old if index < switch else new for index in range(len(flags))]
+        outcomes.append(capture_ring(flags, matches, source, depth, filters))
+    return outcomes
+
+
+def capture_bench_case():
+    # The case that the testbench's capture model must also reproduce at the start of every run: 48 blocks,
+    # 64B/65B errors on every sixth block from block 1 and a level-1 flag on block 20, trigger 1 matching the
+    # clean blocks 13 and 30, trigger 0 the clean block 5, and the filter off for blocks 9 to 11
+    flags = [(FLAG_BLOCK_TYPE if index % 6 == 1 else 0) | (FLAG_LEVEL1 if index == 20 else 0) for index in range(48)]
+    matches = [(2 if index in (13, 30) else 0) | (1 if index == 5 else 0) for index in range(48)]
+    filters = [0 if 9 <= index < 12 else 1 for index in range(48)]
+    return capture_ring(flags, matches, 1, 4, filters)
+
+
+CAPTURE_BENCH_WRITTEN = [1, 7, 9, 10, 11, 13, 19, 20, 25, 31]
+CAPTURE_BENCH_TRIGGER_ENTRY = 5
+CAPTURE_BENCH_POINTER = 10
+
+
 # Self-test
 
 class SelfTest:
@@ -983,6 +1057,96 @@ def test_header_search(test):
     test.check("lock count 0 acts as 1", receiver.locked_events == [31] and len(results) == 3)
 
 
+def plain_ring(count, trigger, depth):
+    # Without the filter every block is written, so the ring stops depth blocks after the trigger
+    last = min(count, trigger + depth + 1)
+    return list(range(last)), trigger % CAPTURE_ENTRIES, last % CAPTURE_ENTRIES
+
+
+def test_capture_ring(test):
+    print("-- capture ring and error filter")
+    rng = random.Random(256)
+    flags = [rng.choice([0, 0, 0, FLAG_BLOCK_TYPE, FLAG_LEVEL2, FLAG_GAP]) for _ in range(120)]
+    matches = [0] * 120
+    matches[50] = 1
+    matches[70] = 1
+    result = capture_ring(flags, matches, 0, 12, 0)
+    written, trigger_entry, pointer = plain_ring(120, 50, 12)
+    test.check("filter off writes every delivered block",
+               result.written == written and result.trigger_entry == trigger_entry and
+               result.write_pointer == pointer and not result.running and not result.wrapped)
+
+    # A clean block fires the trigger: it is written, and the depth counts flagged blocks only
+    flags = [0, FLAG_BLOCK_TYPE, 0, 0, 0, 0, FLAG_LEVEL1, 0, 0, FLAG_GAP, 0, FLAG_LEVEL2, FLAG_BLOCK_TYPE, 0]
+    matches = [0, 0, 0, 1, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0]
+    result = capture_ring(flags, matches, 0, 3, 1)
+    test.check("clean firing block is written with the filter on",
+               result.written == [1, 3, 6, 9, 11] and result.trigger_entry == 1 and
+               result.write_pointer == 5 and result.triggered and not result.running,
+               "written %s, trigger entry %s" % (result.written, result.trigger_entry))
+    test.check("clean match after the trigger is neither written nor counted", 8 not in result.written)
+
+    # A flagged block fires: written once, and the flagged matches after it count as post-trigger blocks
+    matches = [0, 0, 0, 0, 0, 0, 1, 0, 0, 1, 0, 1, 1, 0]
+    result = capture_ring(flags, matches, 0, 2, 1)
+    test.check("flagged firing block is written once",
+               result.written == [1, 6, 9, 11] and result.trigger_entry == 1 and result.write_pointer == 4 and
+               not result.running, "written %s" % result.written)
+
+    # Depth 0 stops at the firing block, clean or flagged
+    result = capture_ring(flags, [0, 0, 0, 1] + [0] * 10, 0, 0, 1)
+    clean_ok = result.written == [1, 3] and result.trigger_entry == 1 and result.write_pointer == 2
+    result = capture_ring(flags, [0, 0, 0, 0, 0, 0, 1] + [0] * 7, 0, 0, 1)
+    flagged_ok = result.written == [1, 6] and result.trigger_entry == 1 and result.write_pointer == 2
+    test.check("depth 0 stops at the firing block", clean_ok and flagged_ok and not result.running)
+
+    # Only the selected trigger fires, and a clean match of the other one is filtered like any clean block
+    result = capture_ring(flags, [0, 0, 0, 1, 0, 0, 0, 0, 2, 0, 0, 0, 0, 0], 1, 1, 1)
+    test.check("the other trigger's match does not fire",
+               result.written == [1, 6, 8, 9] and result.trigger_entry == 2 and not result.running,
+               "written %s" % result.written)
+
+    # Wrap: the pointer, the wrapped bit and the 255 - depth limit count written blocks
+    count = 700
+    flags = [FLAG_LEVEL1 if index % 2 else 0 for index in range(count)]
+    matches = [1 if index == 600 else 0 for index in range(count)]
+    result = capture_ring(flags, matches, 0, 5, 1)
+    before = [index for index in range(600) if flags[index]]
+    after = [index for index in range(601, count) if flags[index]][:5]
+    kept = set(result.entries.values())
+    test.check("wrap counts written blocks",
+               result.written == before + [600] + after and result.wrapped and
+               result.trigger_entry == len(before) % CAPTURE_ENTRIES and
+               result.write_pointer == (len(before) + 6) % CAPTURE_ENTRIES and
+               len(kept) == CAPTURE_ENTRIES and len([i for i in kept if i < 600]) == 255 - 5)
+    flags = [FLAG_GAP] * 256
+    result = capture_ring(flags[:255], [0] * 255, 0, 0, 1)
+    wrapped_255 = result.wrapped
+    result = capture_ring(flags, [0] * 256, 0, 0, 1)
+    test.check("wrapped sets at the 256th written block", not wrapped_255 and result.wrapped and
+               result.write_pointer == 0 and result.running and not result.triggered)
+
+    # A write with bit 0 clear during the run: every place of the change, no block written twice
+    flags = [FLAG_BLOCK_TYPE if index % 4 == 0 else 0 for index in range(40)]
+    matches = [1 if index == 33 else 0 for index in range(40)]
+    outcomes = capture_switch_outcomes(flags, matches, 0, 2, 1, 0, 10, 14)
+    all_old = capture_ring(flags, matches, 0, 2, [1] * 10 + [1] * 5 + [0] * 25)
+    all_new = capture_ring(flags, matches, 0, 2, [1] * 10 + [0] * 30)
+    test.check("filter change window: the outcomes run from the old value to the new one",
+               len(outcomes) == 6 and outcomes[0].written == all_new.written and
+               outcomes[-1].written == all_old.written and
+               all(len(set(o.written)) == len(o.written) for o in outcomes) and
+               all(o.written == sorted(o.written) for o in outcomes) and
+               [o.write_pointer for o in outcomes] == [29, 28, 27, 27, 26, 25])
+
+    result = capture_bench_case()
+    test.check("the testbench's capture case", result.written == CAPTURE_BENCH_WRITTEN and
+               result.trigger_entry == CAPTURE_BENCH_TRIGGER_ENTRY and
+               result.write_pointer == CAPTURE_BENCH_POINTER and not result.running,
+               "written %s, trigger entry %s, pointer %d" % (result.written, result.trigger_entry,
+                                                            result.write_pointer))
+
+
 def run_self_test():
     test = SelfTest()
     test_field_and_code(test)
@@ -994,6 +1158,7 @@ def run_self_test():
     test_beyond_capability(test)
     test_frame_round_trip(test)
     test_header_search(test)
+    test_capture_ring(test)
     print("%d passed, %d failed" % (test.passed, test.failed))
     return 0 if test.failed == 0 else 1
 
