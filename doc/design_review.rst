@@ -323,3 +323,50 @@ These were met while the ECO was built. The run record "Capture error filter ECO
      - serious
      - The change's nets are named ``eco_bit*`` and its cells ``eco_filter_*``.
      - release 1.1: equiv, rtl and the scan shift simulation read the ECO netlist
+
+Review of the clock gating plan
+-------------------------------
+
+The plan for release 1.2 (PCS monitor specification, section "Clock gating and power") was reviewed before its RTL by
+reading the requirements, the specification and the interface alone. The reviewer worked the cases by hand from the
+plan and the memory models and ran no simulation, so the picosecond figures in the cases are examples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - The pass engine's enable "a pass in progress, or its start" ends before its pipeline drains. The last store word of a level-1 pass returns one edge after the last read, so a gate that closes with the reads loses positions 1140 to 1151, and an error there is not counted. A syndrome gate that follows the buffer read enable loses row 7 of a block, which accumulates one cycle after the read. The key equation runs 12 cycles for 8 iterations, so "an iteration in progress" misses its last writes.
+     - serious
+     - Each gate's enable is the OR of every condition under which a register behind it can change, taken from the register's own always block: the returning word and every pipeline stage's valid bit in the pass engine, the delayed read in the syndrome unit, and start or any state but IDLE in the key equation.
+     - every locked run against the model; mutants on the enables are proved or caught (run record "Release 1.2 power")
+   * - 45
+     - The store's read data is said to hold while the clock is stopped, but taps 0 and 1 share one memory. If the pass engine stalled with a word unread, a write for the other tap would reload the memory's read register with that tap's data.
+     - serious in the plan, none in the RTL
+     - The pass engine takes every read word into its record buffer in the cycle after the read, whatever the stall, and reads only while the buffer has room. The text now says so.
+     - test=stall, test=random
+   * - 46
+     - A gate enabled by a register write alone misses the configuration handshake: the acknowledge from the rx domain, the reload after a core or tap reset, and trigger fired bits all change registers with no write in progress.
+     - serious
+     - Only registers that change on a write to their own address, or on the core reset, go behind the configuration gate. The handshake, status and fired flops stay on the free clock.
+     - test=registers, test=tap_reset, test=multi_reset
+   * - 47
+     - The enables include only each register's own reset. A half reset sets every tap's gap flag, and a tap reset clears that tap's open syndrome bank, with no arrival row to open those gates.
+     - serious
+     - Every reset or reset status that a gated register reads is in its gate's enable.
+     - test=half_reset, test=tap_reset, test=multi_reset
+   * - 48
+     - The tap buffer's write gate is a sink of the rx tree, so the write clock reaches the macro one gate delay after the receiver flops that drive its 135 inputs, and their 50 ps hold grows by that delay. The saving is only 0.4 mW for the four taps.
+     - serious
+     - The gate is kept, because every memory clock is gated to its accesses. Hold at the write pins is repaired at every corner, and the rx domains' slack (6.15 ns period) leaves room for the buffers. The hold-buffer share is reported for every routed run.
+     - sign-off hold at SS, TT and FF; scripts/hold_share.tcl
+   * - 49
+     - "Bank event" in the syndrome gate's enable was not defined. A job start that releases a closed bank without an edge would leave it closed, and the tap would drop every later frame.
+     - minor
+     - The syndrome gate of a tap is enabled by the tap's arrival rows, its frame open, close and discard, the release of its bank at a job start, its tap reset and the core reset.
+     - test=workload (counter 2 zero on every tap), test=aligned

@@ -17,9 +17,10 @@ cells (PCS monitor integration notes, section "Sizing") and to add the trigger l
 needs a reason from a report, a review or a failing test. The outline that the 54% starting utilization gives in a 5:1
 die is 334.80 x 66.96 um (22,418 um2), as derived in section "Floorplan".
 
-Release 1.1 adds the capture ring's error filter (PCS monitor interface, section "Error filter") as an ECO on the
-routed layout of release 1.0. Its RTL, testbench and model changes are patches that the build applies to a copy, so
-the frozen RTL stays that of release 1.0, and the ECO's netlist change is made by hand on the routed database.
+Release 1.1 added the capture ring's error filter (PCS monitor interface, section "Error filter") as an ECO on the
+routed layout of release 1.0. Release 1.2 takes the filter into the RTL and is a new implementation from RTL with the
+same function, ports, clocks and die. It adds clock gates to lower the power on the workload to at most 40 mW (section
+"Clock gating and power").
 
 Line format
 -----------
@@ -401,6 +402,58 @@ Modes
 clock and ``scan_en`` and ``test_mode`` are 1. Scan is full, with eight chains stitched by placement. A chain that changes
 clock domain has a lockup latch (DLLx1) at the change, and no chain ends on a synchronizer's first stage. Clock gates take
 ``scan_en`` on their test enable, and ``test_mode`` holds the reset synchronizers released.
+
+Clock gating and power
+----------------------
+
+Release 1.1 draws 52.7 mW on the workload at TT. The macros take 38.9 mW of it. Of that, 18 mW is the fixed memory
+figure for IR analysis (3 mW for each 256 x 64 and 1.5 mW for each 64 x 64), which no change in the design can lower.
+Most of the rest is clock energy: the memory views charge 1.345 pJ on every edge of every clock pin, whatever the
+enables, so a memory clocked on every ``clk_core`` cycle draws 3.03 mW. The split, the access duties and the savings
+below come from the release 1.1 power analysis (run record "Power analysis of release 1.1").
+
+Release 1.2 gates every memory clock to the cycles with an access, and the clocks of the decoder stages and other
+register banks to the cycles in which they can change. Each gate is a ``clock_gate`` wrapper (ICGx2) with ``scan_en`` on
+its test enable, so every gated flop shifts in ``shift`` mode. A gate's enable is the exact condition under which its
+registers or its memory port can change, so the gated design behaves cycle for cycle like the free-running one.
+
+=====================  ==================  ========================================  =============  ===========
+Gate                   Clock               Enable                                    Duty (1.1)     Saving (mW)
+=====================  ==================  ========================================  =============  ===========
+tap buffer N read      ``clk_core``        the buffer's read enable                  2.8%           11.8 (four)
+tap buffer N write     ``rx_clkN``         the buffer's write enable                 76%            0.4 (four)
+store RAM M            ``clk_core``        the store's chip enable                   11%            5.4 (two)
+capture RAMs           ``clk_core``        capture write or register read (1.0)      0%             none new
+key equation cells     ``clk_core``        start, or an iteration in progress        4%             0.5
+pass engine            ``clk_core``        a pass in progress, or its start          24%            1.0
+syndrome banks, tap N  ``clk_core``        an arrival row or a bank event of tap N   under 10%      0.9
+configuration          ``clk_core``        a register write                          under 1%       0.6
+=====================  ==================  ========================================  =============  ===========
+
+The leaf buffers behind the gates stop with their flops, which should save about 0.8 mW more of the 5.8 mW clock
+tree. The estimate for release 1.2 is 52.7 - 21 = 32 mW, against the target of 40 mW. The saving is as the memory
+views model it. A memory that gated its own clock internally would show less.
+
+A memory gate's enable is the same signal as the memory's enable pin, so the memory sees the same accesses as before
+and its read data holds while the clock is stopped, as the memory's read register does with the enable low. No reader
+relies on that hold across another access: the pass engine takes each store word into its record buffer in the cycle
+after the read, stalled or not, and reads only while the buffer has room, because a write for the other tap of the
+same memory reloads the read register. The gate
+opens for the edge that ends the cycle in which the enable is high. The enable must settle before that edge reaches
+the gate's latch, which is earlier than the edge at the flops when the tree places the gate above the leaves, so the
+enables are driven by short paths from flops.
+
+A memory clock behind a gate arrives one gate delay after the gate's input. The macro input pins need 50 ps of hold,
+so the tree places each memory gate so that the memory clock pin still arrives no later than the flops that drive the
+memory. The write gate of a tap buffer is a sink of the ``rx_clkN`` tree when the tree is built, so the write clock is
+balanced with the receiver's flops.
+
+A gate's enable is the OR of every condition under which a register behind it can change, taken from that register's
+own logic: every pipeline stage's valid bit and the returning store word in the pass engine, the read of the cycle
+before in the syndrome unit, and every reset or reset status that a gated register reads. Registers that change on
+their own, such as the configuration handshake, the status and the trigger fired bits, stay on the free clock. After
+each reset the enables are low until the unit has work, which leaves the gated registers as the reset left them. In
+``shift`` mode ``scan_en`` opens every gate.
 
 Floorplan
 ---------

@@ -77,3 +77,13 @@ release-signoff: eco views
 .PHONY: trigger-bound-fails
 trigger-bound-fails:
 	scripts/trigger_bound_fails.sh
+
+# Workload power by unit and kind, from a sign-off run's activity and typical parasitics
+POWER_DB       ?= $(FINAL_DB)
+POWER_SIGNOFF  ?= build/signoff/pcs_monitor
+POWER_REPORT   ?= $(REPORTS)/power_split.txt
+.PHONY: power-split
+power-split: $(POWER_DB)
+	@mkdir -p $(dir $(POWER_REPORT))
+	DATABASE=$(POWER_DB) SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+	  OUTPUT=$(POWER_REPORT) $(OPENROAD_RUN) flow/power_split.tcl 2>&1 | tee $(LOGS)/power_split.log
