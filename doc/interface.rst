@@ -2,7 +2,8 @@ PCS monitor interface
 =====================
 
 This document gives what you see at the ports and registers of ``pcs_monitor``. The line format, the decoding rules and
-the reset behaviour are in the PCS monitor specification.
+the reset behaviour are in the PCS monitor specification. Release 1.2 adds clock gates inside the block and changes
+nothing that you see at the ports or in the registers, in any cycle.
 
 Ports
 -----

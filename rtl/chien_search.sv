@@ -7,6 +7,7 @@ module chien_search
 ) (
   input  logic                                  clock,
   input  logic                                  reset_n,
+  input  logic                                  test_enable,
 
   // Pass control
   input  logic                                  pass_start,
@@ -105,6 +106,7 @@ module chien_search
   logic                 advance;
   logic                 fire;
   logic                 finishing;
+  logic                 evaluated_valid;
 
   // Store read requests
   logic [6:0] words_left;
@@ -138,7 +140,22 @@ module chien_search
   assign request = active && words_left != '0
                    && ({1'b0, held_next} + {3'b0, store_read_valid} < 4'(DEPTH));
 
-  always_ff @(posedge clock) begin
+  // Clock the engine only while a pass runs or drains.
+  // The enable takes in the reset, because the control registers reset synchronously.
+  logic engine_enable;
+  logic engine_clock;
+
+  assign engine_enable = !reset_n || pass_start || active || beats_pending || store_read_valid || returning
+                         || evaluated_valid || payload_valid || pass_done;
+
+  clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (engine_enable),
+    .test_enable (test_enable),
+    .gated_clock (engine_clock)
+  );
+
+  always_ff @(posedge engine_clock) begin
     if (!reset_n) begin
       store_read_valid <= 1'b0;
       returning        <= 1'b0;
@@ -156,7 +173,7 @@ module chien_search
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge engine_clock) begin
     if (pass_start) begin
       store_read_tap <= pass_tap;
       next_address   <= pass_ring_start;
@@ -169,7 +186,7 @@ module chien_search
   // Shift out the words that the beat used up and land the returning word behind the rest
   assign words_extended = {{2 * WORD_BITS{1'b0}}, words};
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge engine_clock) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (returning && 3'(slot) == held - {1'b0, pops}) begin
         words[slot] <= store_read_data[WORD_BITS-1:0];
@@ -179,7 +196,7 @@ module chien_search
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge engine_clock) begin
     if (!reset_n || pass_start) begin
       held   <= '0;
       offset <= '0;
@@ -233,7 +250,7 @@ module chien_search
     );
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge engine_clock) begin
     for (int term = 0; term <= CORRECTION; term++) begin
       if (pass_start) begin
         scaled[term] <= scaled_start[term];
@@ -289,7 +306,7 @@ module chien_search
   end
 
   // Beat sequence
-  always_ff @(posedge clock) begin
+  always_ff @(posedge engine_clock) begin
     if (!reset_n) begin
       active        <= 1'b0;
       beats_pending <= 1'b0;
@@ -317,7 +334,6 @@ module chien_search
   end
 
   // Evaluation register
-  logic                 evaluated_valid;
   logic                 evaluated_first;
   logic                 evaluated_last;
   logic                 evaluated_message;
@@ -327,7 +343,7 @@ module chien_search
   logic [LANES-1:0]     evaluated_listed;
   record_t              evaluated_records [LANES];
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge engine_clock) begin
     if (!reset_n || pass_start) begin
       evaluated_valid <= 1'b0;
     end else if (advance) begin
@@ -335,7 +351,7 @@ module chien_search
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge engine_clock) begin
     if (fire) begin
       evaluated_first   <= beat == '0;
       evaluated_last    <= beat == BEAT_BITS'(BEATS - 1);
@@ -369,7 +385,7 @@ module chien_search
   end
 
   // Count roots and keep the level-1 list
-  always_ff @(posedge clock) begin
+  always_ff @(posedge engine_clock) begin
     if (pass_start) begin
       pass_roots <= '0;
       if (pass_kind == 2'(KIND_LEVEL1)) begin
@@ -416,7 +432,7 @@ module chien_search
       end
     end
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge engine_clock) begin
       if (pass_start && pass_kind == 2'(KIND_LEVEL1)) begin
         level2_syndromes[index] <= '0;
       end else if (taken && kind == 2'(KIND_LEVEL1)) begin
@@ -448,7 +464,7 @@ module chien_search
   // Payload register
   logic payload_last;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge engine_clock) begin
     if (!reset_n || pass_start) begin
       payload_valid <= 1'b0;
     end else if (advance) begin
@@ -456,7 +472,7 @@ module chien_search
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge engine_clock) begin
     if (taken) begin
       payload_frame_start <= evaluated_first;
       payload_last        <= evaluated_last;

@@ -5,6 +5,7 @@ module key_equation
 (
   input  logic                                  clock,
   input  logic                                  reset_n,
+  input  logic                                  test_enable,
   input  logic                                  start,
   input  logic [CORRECTION-1:0][FIELD_BITS-1:0] syndromes,
   output logic                                  done,
@@ -173,8 +174,21 @@ module key_equation
     end
   end
 
+  // Clock the cells only while solving
+  logic cells_enable;
+  logic cells_clock;
+
+  assign cells_enable = start || state != IDLE;
+
+  clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (cells_enable),
+    .test_enable (test_enable),
+    .gated_clock (cells_clock)
+  );
+
   // Cells
-  always_ff @(posedge clock) begin
+  always_ff @(posedge cells_clock) begin
     if (start) begin
       iteration       <= '0;
       length          <= '0;

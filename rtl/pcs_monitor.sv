@@ -142,6 +142,7 @@ module pcs_monitor
     );
 
     tap_buffer u_tap_buffer (
+      .test_enable   (scan_en),
       .write_clock   (rx_clock[tap]),
       .write_enable  (write_enable),
       .write_address (write_address),
@@ -233,6 +234,7 @@ module pcs_monitor
   syndrome_unit u_syndrome_unit (
     .clock            (clk_core),
     .reset_n          (core_reset_n),
+    .test_enable      (scan_en),
     .row_valid        (row_valid),
     .row_bank         (row_bank),
     .row_clear        (row_clear),
@@ -251,6 +253,7 @@ module pcs_monitor
   for (genvar store = 0; store < 2; store++) begin : g_store
     store_ram u_store (
       .clock        (clk_core),
+      .test_enable  (scan_en),
       .enable       (store_enable[store]),
       .write_enable (store_write_enable[store]),
       .address      (store_address[store]),
@@ -328,13 +331,14 @@ module pcs_monitor
   );
 
   key_equation u_key_equation (
-    .clock     (clk_core),
-    .reset_n   (core_reset_n),
-    .start     (key_start),
-    .syndromes (key_syndromes),
-    .done      (key_done),
-    .locator   (key_locator),
-    .degree    (key_degree)
+    .clock       (clk_core),
+    .reset_n     (core_reset_n),
+    .test_enable (scan_en),
+    .start       (key_start),
+    .syndromes   (key_syndromes),
+    .done        (key_done),
+    .locator     (key_locator),
+    .degree      (key_degree)
   );
 
   chien_search #(
@@ -342,6 +346,7 @@ module pcs_monitor
   ) u_chien_search (
     .clock               (clk_core),
     .reset_n             (core_reset_n),
+    .test_enable         (scan_en),
     .pass_start          (pass_start),
     .pass_kind           (pass_kind),
     .pass_tap            (pass_tap),
@@ -546,6 +551,7 @@ module pcs_monitor
   register_file u_register_file (
     .clock                 (clk_core),
     .reset_n               (core_reset_n),
+    .test_enable           (scan_en),
     .half_in_reset         (half_in_reset_core),
     .request_valid         (request_valid),
     .request_write         (request_write),

@@ -5,6 +5,7 @@ module register_file
 (
   input  logic                                 clock,
   input  logic                                 reset_n,
+  input  logic                                 test_enable,
   input  logic                                 half_in_reset,
 
   // Host requests
@@ -154,11 +155,21 @@ module register_file
   assign trigger_select       = access_address[3];
   assign counter_read_address = access_address[4:0];
 
+  // Clock the settings only for writes and reset
+  logic settings_clock;
+
+  clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (access_local_write || !reset_n),
+    .test_enable (test_enable),
+    .gated_clock (settings_clock)
+  );
+
   // Write the tap configuration
   assign config_write = access_local_write
                         && (access_address == ADDRESS_CONTROL || access_address == ADDRESS_LOCK_COUNTS);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge settings_clock) begin
     if (!reset_n) begin
       tap_enable   <= '1;
       lock_count   <= 4'd4;
@@ -192,7 +203,7 @@ module register_file
 
     assign write_trigger = access_local_write && access_trigger[trigger];
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge settings_clock) begin
       if (!reset_n) begin
         trigger_arm[trigger]     <= 1'b0;
         trigger_taps[trigger]    <= '1;
@@ -247,21 +258,30 @@ module register_file
   end
 
   // Write the capture control
-  always_ff @(posedge clock) begin
+  always_ff @(posedge settings_clock) begin
     if (!reset_n) begin
       capture_run        <= 1'b0;
       capture_source     <= 1'b0;
       capture_filter     <= 1'b0;
       capture_post_depth <= 8'h80;
-      capture_start      <= 1'b0;
     end else begin
-      capture_start <= 1'b0;
       if (access_local_write && access_address == ADDRESS_CAPTURE_CONTROL) begin
         capture_run        <= access_data[0];
         capture_source     <= access_data[1];
         capture_filter     <= access_data[2];
         capture_post_depth <= access_data[15:8];
-        capture_start      <= access_data[0];
+      end
+    end
+  end
+
+  // Pulse the capture start on the free clock, because it falls without a write
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      capture_start <= 1'b0;
+    end else begin
+      capture_start <= 1'b0;
+      if (access_local_write && access_address == ADDRESS_CAPTURE_CONTROL) begin
+        capture_start <= access_data[0];
       end
     end
   end

@@ -5,6 +5,7 @@ module syndrome_unit
 (
   input  logic                                  clock,
   input  logic                                  reset_n,
+  input  logic                                  test_enable,
   input  logic                                  row_valid,
   input  logic [2:0]                            row_bank,
   input  logic                                  row_clear,
@@ -113,12 +114,27 @@ module syndrome_unit
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (input_write[b]) begin
-        bank[b] <= updated;
+  // Clock the two banks of a tap only for its rows
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_bank
+    logic                                        gated_clock;
+    logic [1:0][CORRECTION-1:0][FIELD_BITS-1:0] tap_bank;
+
+    clock_gate u_clock_gate (
+      .clock       (clock),
+      .enable      (|input_write[2 * tap +: 2]),
+      .test_enable (test_enable),
+      .gated_clock (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      for (int b = 0; b < 2; b++) begin
+        if (input_write[2 * tap + b]) begin
+          tap_bank[b] <= updated;
+        end
       end
     end
+
+    assign bank[2 * tap +: 2] = tap_bank;
   end
 
   // Hand the closed bank to the job queue

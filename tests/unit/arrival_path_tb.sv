@@ -159,6 +159,7 @@ module arrival_path_tb;
     );
 
     tap_buffer u_tap_buffer (
+      .test_enable   (1'b0),
       .write_clock   (rx_clock[tap]),
       .write_enable  (write_enable),
       .write_address (write_address),
@@ -250,6 +251,7 @@ module arrival_path_tb;
   syndrome_unit u_syndrome_unit (
     .clock            (clk_core),
     .reset_n          (core_reset_n),
+    .test_enable      (1'b0),
     .row_valid        (row_valid),
     .row_bank         (row_bank),
     .row_clear        (row_clear),
@@ -268,6 +270,7 @@ module arrival_path_tb;
   for (genvar store = 0; store < 2; store++) begin : g_store
     store_ram u_store (
       .clock        (clk_core),
+      .test_enable  (1'b0),
       .enable       (store_enable[store]),
       .write_enable (store_write_enable[store]),
       .address      (store_address[store]),

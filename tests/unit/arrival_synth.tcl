@@ -6,8 +6,9 @@ set rtl $::env(RTL_DIR)
 set libs $::env(LIB_DIR)
 set out $::env(OUT_DIR)
 
-# Read the unit
-read_slang $rtl/pcs_pkg.sv $rtl/sync_cell.sv $rtl/$unit.sv --top $unit
+# Read the unit, with the ICG cell as a black box
+read_liberty -lib $libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_slang $rtl/pcs_pkg.sv $rtl/sync_cell.sv $rtl/clock_gate.sv $rtl/$unit.sv --top $unit
 
 # Count generic cells
 synth -flatten -top $unit

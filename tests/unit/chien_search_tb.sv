@@ -43,6 +43,7 @@ module chien_search_tb;
   ) u_dut (
     .clock               (clock),
     .reset_n             (reset_n),
+    .test_enable         (1'b0),
     .pass_start          (pass_start),
     .pass_kind           (pass_kind),
     .pass_tap            (pass_tap),

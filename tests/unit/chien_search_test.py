@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "model"))
 import pcs_model as model  # noqa: E402
 
 FRAMES = 24
-SOURCES = ["rtl/pcs_pkg.sv", "rtl/gf_constant_multiplier.sv", "rtl/chien_search.sv",
-           "tests/unit/chien_search_tb.sv"]
+SOURCES = ["rtl/pcs_pkg.sv", "rtl/clock_gate.sv", "tests/unit/icg_cell_model.sv", "rtl/gf_constant_multiplier.sv",
+           "rtl/chien_search.sv", "tests/unit/chien_search_tb.sv"]
 
 
 def hardware_locator(syndrome_list, rng):

@@ -75,11 +75,11 @@ module decoder_core_tb;
   decoder_control u_control (.clock(clock), .reset_n(reset_n), .*);
 
   key_equation u_key (
-    .clock (clock), .reset_n (reset_n), .start (key_start), .syndromes (key_syndromes),
+    .clock (clock), .reset_n (reset_n), .test_enable (1'b0), .start (key_start), .syndromes (key_syndromes),
     .done (key_done), .locator (key_locator), .degree (key_degree)
   );
 
-  chien_search #(.LANES (LANES)) u_search (.clock(clock), .reset_n(reset_n), .*);
+  chien_search #(.LANES (LANES)) u_search (.clock(clock), .reset_n(reset_n), .test_enable(1'b0), .*);
 
   payload_packer #(.LANES (LANES)) u_packer (.clock(clock), .reset_n(reset_n), .*);
 

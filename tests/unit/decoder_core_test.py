@@ -15,9 +15,9 @@ from chien_search_test import make_frame  # noqa: E402
 
 ROUNDS = 4
 TAPS = 4
-SOURCES = ["rtl/pcs_pkg.sv", "rtl/gf_multiplier.sv", "rtl/gf_constant_multiplier.sv", "rtl/key_equation.sv",
-           "rtl/chien_search.sv", "rtl/decoder_control.sv", "rtl/payload_packer.sv",
-           "tests/unit/decoder_core_tb.sv"]
+SOURCES = ["rtl/pcs_pkg.sv", "rtl/clock_gate.sv", "tests/unit/icg_cell_model.sv", "rtl/gf_multiplier.sv",
+           "rtl/gf_constant_multiplier.sv", "rtl/key_equation.sv", "rtl/chien_search.sv", "rtl/decoder_control.sv",
+           "rtl/payload_packer.sv", "tests/unit/decoder_core_tb.sv"]
 
 
 def raw_blocks(labels):

@@ -8,7 +8,10 @@ set out $::env(OUT_DIR)
 set libs [glob $::env(LIB_DIR)/*.lib]
 file mkdir $out
 
-# Generic cells
+# Generic cells, with the ICG cell as a black box
+foreach lib $libs {
+  read_liberty -lib $lib
+}
 read_slang --ignore-assertions --top $unit {*}$::env(FILES)
 synth -flatten -top $unit
 tee -q -o $out/${unit}_generic.txt stat

@@ -104,6 +104,7 @@ module host_interface_tb;
   register_file u_register_file (
     .clock                 (clk_core),
     .reset_n               (core_reset_n),
+    .test_enable           (1'b0),
     .half_in_reset         (half_in_reset_core),
     .request_valid         (request_valid),
     .request_write         (request_write),

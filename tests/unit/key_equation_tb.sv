@@ -16,13 +16,14 @@ module key_equation_tb;
   logic [CORRECTION*FIELD_BITS-1:0] vectors [VECTORS];
 
   key_equation u_dut (
-    .clock     (clock),
-    .reset_n   (reset_n),
-    .start     (start),
-    .syndromes (syndromes),
-    .done      (done),
-    .locator   (locator),
-    .degree    (degree)
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .test_enable (1'b0),
+    .start       (start),
+    .syndromes   (syndromes),
+    .done        (done),
+    .locator     (locator),
+    .degree      (degree)
   );
 
   always #5 clock = ~clock;

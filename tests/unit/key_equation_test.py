@@ -12,8 +12,8 @@ import pcs_model as model  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "decoder_unit", "key_equation")
 VECTORS = 4000
-SOURCES = ["rtl/pcs_pkg.sv", "rtl/gf_multiplier.sv", "rtl/key_equation.sv",
-           "tests/unit/key_equation_tb.sv"]
+SOURCES = ["rtl/pcs_pkg.sv", "rtl/clock_gate.sv", "tests/unit/icg_cell_model.sv", "rtl/gf_multiplier.sv",
+           "rtl/key_equation.sv", "tests/unit/key_equation_tb.sv"]
 
 
 def full_syndromes(odd):

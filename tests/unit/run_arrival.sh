@@ -14,8 +14,8 @@ status=0
 # Lint each unit alone; warnings are shown, and anything else that stops the lint fails it
 for unit in $units; do
   echo "lint $unit"
-  if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM "$rtl/pcs_pkg.sv" "$rtl/sync_cell.sv" "$rtl/$unit.sv" \
-       --top-module "$unit" > "lint_$unit.log" 2>&1; then
+  if ! verilator --lint-only -Wall -Wno-UNUSEDPARAM "$rtl/pcs_pkg.sv" "$rtl/sync_cell.sv" "$rtl/clock_gate.sv" \
+       "$root/tests/unit/icg_cell_model.sv" "$rtl/$unit.sv" --top-module "$unit" > "lint_$unit.log" 2>&1; then
     grep -E '^%Warning' "lint_$unit.log" || true
     if ! grep -q '^%Warning' "lint_$unit.log" || grep -E '^%Error' "lint_$unit.log" | grep -qv 'Exiting due to'; then
       cat "lint_$unit.log"
@@ -26,8 +26,9 @@ for unit in $units; do
 done
 
 # Build and run each testbench
-sources="$rtl/pcs_pkg.sv $rtl/sync_cell.sv $rtl/tap_receiver.sv $rtl/tap_reader.sv $rtl/syndrome_unit.sv
-         $rtl/tap_buffer.sv $rtl/store_ram.sv $root/models/fakeregfile_64x64.v $root/models/fakeram_256x64.v"
+sources="$rtl/pcs_pkg.sv $rtl/sync_cell.sv $rtl/clock_gate.sv $root/tests/unit/icg_cell_model.sv
+         $rtl/tap_receiver.sv $rtl/tap_reader.sv $rtl/syndrome_unit.sv $rtl/tap_buffer.sv $rtl/store_ram.sv
+         $root/models/fakeregfile_64x64.v $root/models/fakeram_256x64.v"
 for bench in ${BENCHES:-tap_receiver_tb arrival_path_tb}; do
   echo "build $bench"
   rm -rf "obj_$bench"

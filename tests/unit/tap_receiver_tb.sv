@@ -108,6 +108,7 @@ module tap_receiver_tb;
   );
 
   tap_buffer u_tap_buffer (
+    .test_enable   (1'b0),
     .write_clock   (clock),
     .write_enable  (write_enable),
     .write_address (write_address),
