@@ -53,7 +53,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call write_stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),DESIGN RTL_FILES RTL_INCLUDES RTL_DEFINES $(SYNTH_VARS))
 
 $(STAMPS)/floorplan.sha: $(BUILD_DIR)/1_synth.v FORCE
-	$(call write_stamp,flow/floorplan.tcl flow/common.tcl $(SDC_FUNC) $< $(REPORTS)/synth_units.txt,$(FLOORPLAN_VARS))
+	$(call write_stamp,flow/floorplan.tcl flow/common.tcl $(SDC_FUNC) $< $(REPORTS)/synth_units.txt $(HELD_PINS),$(FLOORPLAN_VARS))
 
 $(STAMPS)/pdn.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call write_stamp,flow/pdn.tcl flow/pdn_tap_buffers.tcl flow/common.tcl $<,$(PDN_VARS))

@@ -53,6 +53,8 @@ own-checks-fail: $(FLOORPLAN_DB) $(BUILD_DIR)/4_place.odb
 	! scripts/scan_shift.sh --break-chain 3 $(BUILD_DIR)/4_place.odb
 	! scripts/reset_x.sh +check_from_start
 	$(MAKE) check-clock-tree-fails
+	! DATABASE=$(FINAL_DB) OUT_DIR=$(OWN_CHECKS)/route_markers_fails RULE_ON_EVERY_CLOCK=1 $(OPENROAD) -exit -no_init \
+	  -no_splash -threads 4 scripts/route_markers.tcl
 	@echo "own-checks-fail: every own check failed on its bad input, as it must"
 
 # Whole sign-off of the final layout, then the own checks. Both always run and both verdicts are kept.

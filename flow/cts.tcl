@@ -8,92 +8,51 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_repair_cells
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the port nets
-# The tree builder gives the macros of a net a tree of their own, which clocks them far from their
-# registers. Their pins are hung on the register tree below instead.
+# Check that every memory clock is gated
+# Each memory clock pin sits behind its own clock gate, whose clock pin is a sink of the tree when it is
+# built, so the write clocks of the tap buffers are balanced with their receivers' flops.
 set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports {*}[get_property [get_property $clock sources] full_name]
 }
-set macro_clock_pins {}
 foreach inst [macro_instances] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ni $clock_ports} continue
-    lappend macro_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    if {[$net getName] in $clock_ports} {
+      puts "Error: [$inst getName]/[[$iterm getMTerm] getName] is on the port net [$net getName], not behind a gate"
+      exit 1
+    }
   }
 }
-puts "Clock tree: [llength $macro_clock_pins] macro clock pins taken off the port nets"
 
 # Build the tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets
 
-# Port at the root of a clock net, traced up through buffers and clock gates
-proc clock_root {net} {
-  for {set depth 0} {$depth < 20} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+# Remove the delay buffers at the root of the register tree
+# The tree builder gives the clock gates a tree of their own and then delays the whole register tree
+# to match it, with a chain of buffers between the port and the register tree's root buffer. At the
+# first placement of release 1.2 that chain added 35 ps and took clk_core's insertion to 376 ps, while
+# the gated registers arrived inside the spread of the others, so the chain is removed. The clock gate
+# check below then pads any gate whose registers arrive early.
+set chain {}
+foreach iterm [[$block findNet clk_core] getITerms] {
+  set inst [$iterm getInst]
+  while {[string match delaybuf_* [$inst getName]]} {
+    lappend chain [$inst getName]
+    set next ""
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} { set next [$load getInst] }
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    set input ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input [$iterm getNet] }
-    }
-    if {$input eq "" || $input eq "NULL"} { return "" }
-    set net $input
+    if {$next eq ""} break
+    set inst $next
   }
-  return ""
 }
-
-# Leaf nets of the tree: driven by a buffer, with a register among their loads
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-  set driver ""
-  set registers 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$master isSequential]} {
-      incr registers
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $registers == 0} continue
-  lappend leaf_nets [list $net [clock_root $net] [$driver getLocation]]
+if {[llength $chain] > 0} {
+  remove_buffers {*}$chain
 }
-
-# Hang each macro clock pin on the nearest leaf net of its clock
-foreach entry $macro_clock_pins {
-  lassign $entry iterm port
-  set pin [$iterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaf_nets {
-    lassign $leaf net root location
-    if {$root ne $port} continue
-    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    puts "Error: no leaf net of $port for [[$iterm getInst] getName]"
-    exit 1
-  }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
-}
+puts "Clock tree: [llength $chain] delay buffers removed at the root of the register tree"
 
 # Propagate the clocks and refer the port budgets to the tree
 set ::clock_tree_built 1
@@ -114,10 +73,22 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set count 0
+set slow_gates {}
 foreach name [dict keys $slow_nets] {
   set loads {}
   foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
     lappend loads [list {*}[[[sta::sta_to_db_pin $pin] getInst] getLocation] $pin]
+  }
+
+  # Size up a memory's own clock gate instead, since its single sink can't be split
+  if {[llength $loads] < 2} {
+    set driver [[sta::sta_to_db_pin [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]] getInst]
+    if {![string match ICG* [[$driver getMaster] getName]]} {
+      puts "Error: $name has one sink and is driven by [[$driver getMaster] getName], not a clock gate"
+      exit 1
+    }
+    lappend slow_gates [list $driver $name]
+    continue
   }
   set loads [lsort -integer -index 0 $loads]
   set half [expr {[llength $loads] / 2}]
@@ -129,6 +100,11 @@ foreach name [dict keys $slow_nets] {
     incr count
   }
   puts "Clock tree: $name split in two, [llength $loads] sinks"
+}
+foreach entry $slow_gates {
+  lassign $entry driver name
+  $driver swapMaster [[ord::get_db] findMaster $::env(CTS_MEMORY_GATE)]
+  puts "Clock tree: [$driver getName] sized to $::env(CTS_MEMORY_GATE) for its single sink on $name"
 }
 estimate_parasitics -placement
 

@@ -85,6 +85,13 @@ set die_width [expr {$core_width + 2 * $side_margin}]
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1)" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 
+# Hold a released outline where one is given, so that macros and pins keep their places
+if {$::env(HELD_OUTLINE) ne ""} {
+  lassign $::env(HELD_OUTLINE) die_width die_height side_margin margin core_width core_height
+  puts [format "Outline: held at core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1)" \
+    $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+}
+
 set core_lx $side_margin
 set core_ly $margin
 set core_ux [expr {$side_margin + $core_width}]
@@ -157,6 +164,15 @@ dict for {region cells} $region_cells {
 }
 close $report
 puts [read [open $build/reports/floorplan_regions.txt]]
+if {$::env(HELD_REGIONS) ne ""} {
+  dict for {region edges} $::env(HELD_REGIONS) {
+    lassign $edges x width
+    dict set region_x $region $x
+    dict set region_width $region $width
+    puts [format "Region %s held at x %.4f um, width %.4f um, density %.3f" $region $x $width \
+      [expr {[dict get $region_cells $region] / ($width * $core_height - [dict get $region_macro_area $region])}]]
+  }
+}
 
 # Place macros flush with the core edge. Each pin edge faces its logic across a channel.
 set channel $::env(MACRO_CHANNEL)
@@ -242,8 +258,13 @@ foreach span $tap_span tap {0 1 2 3} {
 set_io_pin_constraint -pin_names [port_names {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]
   core_rst_n half_rst_n scan_en test_mode scan_in[*]}] -region left:*
 set_io_pin_constraint -pin_names [port_names {scan_out[*]}] -region right:*
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+if {$::env(HELD_PINS) eq ""} {
+  place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+} else {
+  source $::env(HELD_PINS)
+  puts "Pins: held at the places in $::env(HELD_PINS)"
+}
 
 # Insert well taps. Rows beside a macro keep their own taps, and short rows are not dropped.
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \

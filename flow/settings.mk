@@ -53,7 +53,14 @@ PIN_LAYER_HORIZONTAL := M4
 PIN_LAYER_VERTICAL   := M5
 SCAN_FLOPS       := DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
                     DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
-FLOORPLAN_VARS   := CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE \
+# Release 1.2 keeps release 1.0's die, core and region edges (die width and height, side and north-south
+# margins, core width and height; region x and width), so that every macro keeps its place, and its pin
+# places, which flow/held_pins.tcl wrote from release 1.0's floorplan. The floorplan still derives the
+# outline and regions from the synthesized areas and reports both.
+HELD_OUTLINE     := 334.80 66.96 9.18 2.16 316.44 62.64
+HELD_REGIONS     := west {9.18 87.99} output {97.17 9.44} decoder {106.61 131.60} taps {238.21 87.41}
+HELD_PINS        := flow/held_pins_1_0.tcl
+FLOORPLAN_VARS   := HELD_OUTLINE HELD_REGIONS HELD_PINS CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE \
                     PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_FLOPS
 
 # Power grid
@@ -92,20 +99,24 @@ REPAIR_VARS       := SLVT_MAX_PERCENT
 # Clock tree and timing repair
 # Hold is repaired at the fast corner and setup at the slow one, in one session, and then again
 # in shift mode in a session of its own. A leaf net whose clock-pin slew at the slow corner exceeds
-# CTS_SPLIT_SLEW (ps) is split, to keep the typical corner under the specification's 60 ps. Setup
+# CTS_SPLIT_SLEW (ps) is split, to keep the typical corner under the specification's 60 ps. A
+# memory's own clock gate drives one pin of 25 fF, so it is sized up to CTS_MEMORY_GATE instead. Setup
 # repair works to SETUP_MARGIN (ps) above zero, because routing takes some slack back from the Chien
-# search and payload packer paths, which leave little at P = 16.
+# search and payload packer paths, which leave little at P = 16. Hold repair works to HOLD_MARGIN (ps),
+# because the routed hold at FF of release 1.2 came out 5 ps under the tree stage's, which left the ECO
+# stage buffers to add and a detailed route to run.
 CELL_LIBS_TT      := $(subst _SS_,_TT_,$(CELL_LIBS))
 CELL_LIBS_FF      := $(subst _SS_,_FF_,$(CELL_LIBS))
 CTS_ROOT_BUFFER   := BUFx12_ASAP7_75t_L
 CTS_BUFFERS       := BUFx12_ASAP7_75t_L
 CTS_PAD_BUFFER    := BUFx4_ASAP7_75t_L
 CTS_SPLIT_SLEW    := 60
+CTS_MEMORY_GATE   := ICGx5_ASAP7_75t_L
 CTS_GATE_EARLY    := 20
 SETUP_MARGIN      := 35
-HOLD_MARGIN       := 10
-SHIFT_HOLD_MARGIN := 10
-CTS_VARS          := CELL_LIBS_TT CELL_LIBS_FF CTS_ROOT_BUFFER CTS_BUFFERS CTS_PAD_BUFFER CTS_SPLIT_SLEW CTS_GATE_EARLY \
+HOLD_MARGIN       := 15
+SHIFT_HOLD_MARGIN := 15
+CTS_VARS          := CELL_LIBS_TT CELL_LIBS_FF CTS_ROOT_BUFFER CTS_BUFFERS CTS_PAD_BUFFER CTS_SPLIT_SLEW CTS_MEMORY_GATE CTS_GATE_EARLY \
                      SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN
 
 # Routing

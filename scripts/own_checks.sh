@@ -22,7 +22,7 @@ run_check() {
     echo "$name FAIL" >> "$summary"
     failed=1
   fi
-  grep -E "^(utilization|vt_share|hold_share|clock_tree|scan_shift|reset_x):" "$out/$name.log" | tail -4
+  grep -E "^(utilization|vt_share|hold_share|clock_tree|scan_shift|reset_x|route_markers):" "$out/$name.log" | tail -4
 }
 
 for file in "$final" "$floorplan"; do
@@ -42,6 +42,7 @@ clock_tree_corners() {
 run_check clock_tree clock_tree_corners
 run_check scan_shift "$root/scripts/scan_shift.sh" "$final"
 run_check reset_x "$root/scripts/reset_x.sh"
+run_check route_markers env DATABASE="$final" OUT_DIR="$out/route_markers" $openroad_run -threads 4 "$root/scripts/route_markers.tcl"
 
 echo "own_checks: summary"
 cat "$summary"

@@ -66,6 +66,11 @@ reason = "DLLx1 lockup latches where a scan chain changes clock domain"
 [power]
 workload = "test=workload"
 
+# Release 1.2: the workload's power, the specification's fixed memory figure included
+[[goal]]
+figure = "power_mw"
+max = 40
+
 [[allow]]
 what = "unread_input"
 names = ["tap*_sym0*", "tap*_sym1*"]
@@ -98,3 +103,9 @@ reason = "reset inputs, asserted asynchronously into reset_sync and released thr
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held low in mission mode and changes only when the tester switches between test and mission"
+
+# Capture restarts and mid-run changes, half resets around capture, receiver start, block types and round robin
+[[extra_bench]]
+top = "pcs_monitor_extra_tb"
+files = ["tb/pcs_line_pkg.sv", "tests/extra/pcs_monitor_extra_tb.sv"]
+plusargs = ["+test=receiver", "+test=restart", "+test=switch", "+test=half_reset"]
