@@ -344,7 +344,7 @@ plan and the memory models and ran no simulation, so the picosecond figures in t
      - The pass engine's enable "a pass in progress, or its start" ends before its pipeline drains. The last store word of a level-1 pass returns one edge after the last read, so a gate that closes with the reads loses positions 1140 to 1151, and an error there is not counted. A syndrome gate that follows the buffer read enable loses row 7 of a block, which accumulates one cycle after the read. The key equation runs 12 cycles for 8 iterations, so "an iteration in progress" misses its last writes.
      - serious
      - Each gate's enable is the OR of every condition under which a register behind it can change, taken from the register's own always block: the returning word and every pipeline stage's valid bit in the pass engine, the delayed read in the syndrome unit, and start or any state but IDLE in the key equation.
-     - every locked run against the model; mutants on the enables are proved or caught (run record "Release 1.2 power")
+     - every locked run against the model; one trace comparison of all signals against release 1.1 (PCS monitor verification, section "Clock gates of release 1.2")
    * - 45
      - The store's read data is said to hold while the clock is stopped, but taps 0 and 1 share one memory. If the pass engine stalled with a word unread, a write for the other tap would reload the memory's read register with that tap's data.
      - serious in the plan, none in the RTL
@@ -370,3 +370,23 @@ plan and the memory models and ran no simulation, so the picosecond figures in t
      - minor
      - The syndrome gate of a tap is enabled by the tap's arrival rows, its frame open, close and discard, the release of its bank at a job start, its tap reset and the core reset.
      - test=workload (counter 2 zero on every tap), test=aligned
+   * - 50
+     - Found at the first placement of release 1.2. The tree builder gives the clock gates a tree of their own and delays the whole register tree to match it, with two delay buffers between ``clk_core`` and the register tree's root, and ``clk_core``'s insertion rose from 324 to 376 ps against 350.
+     - serious
+     - The clock tree stage removes that chain. The gated registers already arrived inside the spread of the others (insertion 344 ps and skew 75 ps at placement). Copying the large gates into groups of 24 and hanging the gates above the leaves were tried and were worse (run record "Clock tree with clock gates").
+     - scripts/clock_tree.tcl at SS, TT and FF on every routed run
+   * - 51
+     - A memory's own gate drives one clock pin of 25 fF. The step that splits slow leaf nets found such a net too slow and failed, since one sink can't be split.
+     - minor
+     - A gate with a single slow sink is sized up to ICGx5 instead.
+     - the clock tree stage's log; the sign-off's clock-pin slew
+   * - 52
+     - The extra bench found that the gap flag of a half reset reaches the output but not the trigger unit, the capture ring or the filter, where the specification's text could be read either way.
+     - minor
+     - The specification now says that the flag is added at the output boundary.
+     - test=half_reset of the extra bench
+   * - 53
+     - The first routed layout of release 1.2 met hold at FF by 4.8 ps, under the ECO stage's 5 ps margin, so the ECO added three hold buffers and routed with the clock rules on. The router stopped on a pin it had not touched (DRT-1231), as in release 1.1.
+     - serious
+     - Hold is repaired to 15 ps at the tree stage, so that the ECO stage finds nothing to route. An ECO that must route with the rules on can still stop this way, which stays open.
+     - the ECO stage's log on every routed run

@@ -6,11 +6,9 @@ flat block in ASAP7 with eight SRAM macros, built with P = 16, and its core runs
 if you place the block in a chip. The ports and registers are in the PCS monitor interface, and the behaviour is in the
 PCS monitor specification.
 
-Where a figure can only come from a routed layout, these notes give the figure of release 1.1: release 1.0's layout
-with the capture error filter added as an ECO (run record "Capture error filter ECO"), signed off with the release bars
-in the run that the README names. The ECO moved no cell and changed no pin, so the outline, the pins, the power grid
-and the clock trees' buffers are release 1.0's, with one new sink on a clk_core leaf. The ECO's route rerouted part
-of clk_half's root wire, which moved clk_half's insertion by about 3 ps.
+Where a figure can only come from a routed layout, these notes give the figure of release 1.2, from the release run
+that the README names. Release 1.2 is built from RTL in release 1.0's outline, with release 1.0's pin places and macro
+places, so everything that you see at the block's edge is as in releases 1.0 and 1.1.
 
 Block outline and pins
 ----------------------
@@ -94,6 +92,33 @@ On this bump map release 1.1 read a static drop of 2.13% (14.9 mV) on VDD and 2.
 the workload's 52.7 mW. If your bump map feeds fewer straps, or places the bumps of a net farther apart, the sign-off's
 analysis does not cover it, and you must check the drop again at chip level.
 
+Clock gates and power
+---------------------
+
+Release 1.2 gates every memory clock to its accesses, and the registers of the key equation, the pass engine, the
+syndrome banks and the configuration to the cycles in which they can change (PCS monitor specification, section
+"Clock gating and power"). Every gate is an integrated clock gate with ``scan_en`` on its test enable, so in shift
+mode every gate is open and you see no difference at the scan ports. Nothing changes at the functional ports.
+
+=============================== ================ ============================================================
+Gate                            Clock            Placed
+=============================== ================ ============================================================
+tap buffer N read, write        clk_core, rx_clkN beside the buffer's clock pins; the read gate is ICGx5
+store RAM M                     clk_core         beside the RAM's clock pin, ICGx5
+capture RAMs                    clk_core         among the capture ring's registers (since release 1.0)
+key equation, pass engine,      clk_core         among their registers; each is a sink of the clock tree
+syndrome banks, configuration,
+counter banks
+=============================== ================ ============================================================
+
+POWER_TABLE
+
+The figures are the sign-off's power on the workload at TT, which adds the specification's fixed memory figure for
+IR analysis (18 mW in all) to the power of the cells. The memory views charge 1.345 pJ on every edge of a clock pin,
+whatever the enables, so most of the saving is clock energy that these views charge and that a memory which gates its
+own clock inside would not draw in the first place. Against such a memory the saving is smaller. The static IR drop
+follows the same power, so it fell with it (section "Supply and bump map").
+
 Clocks
 ------
 
@@ -113,8 +138,8 @@ register in the half domain, so it needs no phase signal from the clock generato
 core only through the tap buffers, the Gray-coded block counts, the synchronized status and the configuration handshake.
 
 Both clocks enter at the middle of the north edge, and the block balances them itself. The clock trees are built of
-BUFx12_ASAP7_75t_L (LVT) buffers, and the clock pins of the macros hang on leaf nets of their clock's register tree
-instead of a tree of their own. A leaf net whose sink slew exceeds 60 ps at SS is split between two buffers. The tree of
+BUFx12_ASAP7_75t_L (LVT) buffers. Each macro clock pin is driven by its own clock gate, and every clock gate is a sink
+of its clock's tree when the tree is built, the tap buffers' write gates on their rx clocks included. A leaf net whose sink slew exceeds 60 ps at SS is split between two buffers. The tree of
 ``clk_half`` is far smaller, so BUFx4_ASAP7_75t_L pad buffers are inserted at its root, beside the ``clk_half`` pin,
 until its mean insertion matches that of ``clk_core``. The project's own clock tree check requires the mean insertions
 of the two clocks to match within 30 ps at every corner, every insertion to stay within 350 ps and the skew of each

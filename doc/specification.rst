@@ -257,6 +257,9 @@ Flag  Meaning
 ===== ===================================================================================================
 
 After a core or a half reset, the next block delivered for every tap carries the gap flag, even in the middle of a frame.
+The gap flag of a half reset is added at the output boundary, because only the half domain was reset. The trigger
+unit, the capture ring and the error filter see that block without it, so a trigger on the gap flag does not fire on
+a half reset, and a capture entry of that block has flag 3 clear.
 
 Units
 -----
@@ -544,5 +547,7 @@ limit of 350 ps. ``clk_half`` is padded to match ``clk_core`` within 30 ps.
 
 Hold is the main risk. The 50 ps hold time of the macro inputs at every corner, the core-to-half crossings, the tap
 inputs and the domain changes on the scan chains all need hold repair, while hold buffers must stay under 8% of the
-standard-cell area. Each macro clock pin therefore arrives a little ahead of the flops that drive it, inside the 80 ps
-skew limit, and the HB delay cells, which the platform bars by default, are left free for hold repair.
+standard-cell area. In releases 1.0 and 1.1 each macro clock pin hung on a leaf of its clock's tree. From release 1.2
+each is driven by its own clock gate, a sink of the tree, so it arrives about one gate delay after the leaf flops, and
+hold repair at the macro inputs takes up that delay. The HB delay cells, which the platform bars by default, are left
+free for hold repair.

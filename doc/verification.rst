@@ -217,6 +217,109 @@ four whole frame periods on every tap and has no edge bias. The four taps are su
 6.153231 ns the figure is 2.60026 Gb/s, which is the line rate at that period. A dropped or wrong frame fails the run
 as well as lowering the figure.
 
+Clock gates of release 1.2
+--------------------------
+
+The clock gates change no port in any cycle, so the locked testbench is their test. Its twelve runs pass unchanged on
+the gated RTL (bench 20 of 20), and the coverage and mutant bars hold (99.3% of lines, 97.9% of branches, 30 of 30 and
+20 of 20 mutants). No mutant of the default draw landed on a gate enable, and one that held a write gate's output high
+was caught. Two branches can no longer be reached: the "no change" arms of the key equation's cells and of the
+configuration registers, whose conditions are exactly their gates' enables, so the clock never runs in those cycles.
+
+Once, during the work, every signal of all twelve runs was compared cycle by cycle between the release 1.1 RTL and the
+gated RTL, in Verilator traces with unknown initial values: none of 3,738 common signals differed. That comparison
+was a one-off script outside the repository and is not repeated by any target.
+
+The gates' enables are checked in three places: the bench against the model, the scan shift simulation through every
+chain on the final netlist, in which ``scan_en`` opens every gate, and the sign-off's timing of each gate's enable
+against its clock.
+
+Extra bench
+-----------
+
+The extra bench ``pcs_monitor_extra_tb`` (``tests/extra/pcs_monitor_extra_tb.sv``) drives the same top with the line
+transmitter of ``tb/pcs_line_pkg.sv``. It covers the capture ring around restarts, mid-run writes and half resets,
+the receiver's first header after reset, the block type check and the tap reader's round robin. The sign-off
+configuration lists it as an extra bench, so its runs count for coverage and mutants but not for the bench check.
+
+Every expected value comes from the PCS monitor interface and the PCS monitor specification. To know when a block
+left the block decoder, the bench arms the trigger that the run does not select with a zero mask and every tap. That
+trigger pulses ``trig_out`` three core cycles after each delivery, and the bench pairs the pulses with the blocks that
+it logs at the output. It then sorts the blocks against the register access window, which runs from the first core
+cycle with ``reg_req`` high to the last one with ``reg_ack`` high. A capture run that must meet no block starts right
+after the last block of a frame leaves, because the next job needs its key equations and two passes before its first
+block.
+
+After a run stops, the bench reads word 0 of all 256 entries and all four words of the entries around the trigger
+entry and at both ends. The block, tap and flags must equal the logged block. Word 3 must differ from the delivery
+cycle by one constant in the whole run, within 8 core cycles of the core reset release.
+
+Runs
+~~~~
+
+=================== ===================================================================================================
+Run                 What it does and checks
+=================== ===================================================================================================
+test=receiver       Every ``tapN_valid`` stays low from reset until the lines start 2 symbols into a frame, so the
+                    first header has only 30 received signs and must not be found. The next frame must lock, with
+                    the gap flag. Tap 0 then sends a control block of every type 0x00 to 0xFF, and each must carry
+                    the 64B/65B error flag exactly when its type is not valid. Taps 1 to 3 share one clock. Taps 2
+                    and 3 finish every block in the same cycle and tap 1 one pair later, while the first of the two
+                    is read. Round robin then reads the second of taps 2 and 3 before tap 1 whenever tap 2 went
+                    first, and the bench checks the order in which their frames leave. All 32 counters are
+                    compared at the end.
+test=restart        A run with depth 255 wraps without triggering and is restarted with depth 4 among marker
+                    blocks while blocks flow. Later a run that has triggered is restarted while it writes its
+                    post-trigger blocks. In each case the new run must hold, from entry 0, some of the window
+                    blocks in order and then every block delivered after ``reg_ack``. CAPTURE_STATUS must agree
+                    with that list (pointer, trigger entry, wrapped clear). Every entry beyond the new run's
+                    pointer must hold what the old run left there, or a window block that the old run wrote at its
+                    pointer. No window block may be in both runs.
+test=switch         Three writes with bit 0 clear during a run. A depth of 40 becomes 10 while the run waits for
+                    its trigger, and a depth of 60 becomes 5 after the run has triggered, so 60 must hold. Then
+                    the source goes from trigger 0 to trigger 1 and the depth from 8 to 3, while the blocks
+                    alternate between markers of both triggers. The bench tries every place of each change among
+                    the window blocks that match a trigger. Blocks before ``reg_req`` take the old value and blocks
+                    after ``reg_ack`` the new one. One place must agree with CAPTURE_STATUS and every written entry.
+test=half_reset     A capture read is in flight when a half reset comes, and another one is raised during a
+                    half reset. Both must return the entry. CAPTURE_CONTROL and CAPTURE_STATUS must be unchanged
+                    afterwards. After a 1 us half reset, a run is started while the blocks held in the core leave.
+                    Then a start is held across a half reset in the middle of a frame, so it may be performed
+                    twice. Both runs are checked as restarts, and every counter is compared at the end.
+=================== ===================================================================================================
+
+The four runs take about 2 s together.
+
+Gap flag of a half reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gap flag of a half reset is added at the output boundary, so the first block that each tap puts out after the
+reset carries it, while the trigger unit, the capture ring and the error filter see that block without it. The
+specification states this (section "Output"), and the bench counts the entries that differ only in this flag and
+prints the count. In the half reset run, 3 entries differ.
+
+What the extra bench does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The error filter with restarts or half resets. The extra runs keep bit 2 clear.
+- In the second restart the new run overwrites the entries where the old run would put window blocks, so only the
+  first restart shows which window blocks the old run kept. A new run that wraps is not checked, because the
+  restart check needs it to stay under 256 entries.
+- The trigger entry field of CAPTURE_STATUS before a new run triggers. The interface doesn't define it.
+- Entries beyond a new run's pointer are taken to keep what was last written to them. The interface says that the
+  capture entries are not reset, but it doesn't state this outright.
+- A start in the same cycle as a trigger write.
+- Two survivors of the ``--seed 2`` and ``--seed 3`` mutant draws that no port can show. The capture write enable
+  with ``!start`` stuck at 1 writes a start-window block into the old run, which the interface allows. The inverted
+  update of the tap reader's ``active_baseline_valid`` shows only when a frame's first row waits an odd number of
+  cycles on a full store write queue while the receiver's lost count has changed. In 40 random loss patterns with
+  465 detected losses, no such row waited at all.
+- Three more survivors of those draws change no output, although the sign-off could not prove it in its time.
+  ``request_valid`` without its core reset differs only in the first cycle of a core reset, while the register
+  file is itself in reset. ``close_ring_start`` with its load enable inverted still takes the closing frame's ring
+  start in the issue and fetch cycles before the block's first row. ``degree`` updated in every idle cycle of the key
+  equation is recomputed from registers that do not change there, and is read only after the next FINISH.
+
 What is not covered
 -------------------
 
@@ -229,16 +332,14 @@ What is not covered
 - The capture ring is read around the trigger entry, at the end of the post-trigger blocks and at the oldest entry,
   not all 256 entries.
 - The error filter's windows are about 16 blocks wide, so a filter change that took effect up to about 20 core cycles
-  after ``reg_ack`` would still pass. No test changes the source or the depth with bit 0 clear, and no test restarts
-  a run while blocks flow (finding 31), or starts a new run after the core reset.
-- The default mutant draw on the patched copy put no mutant into the filter logic (one in ``capture_ring``, proved
-  equivalent, and two elsewhere in ``register_file``), so the mutant figures do not measure the filter tests.
-- Two more mutant draws on the patched copy (``--seed 2`` and ``--seed 3``) met the bars (27 of 30 and 17 of 20; 30 of
-  30 and 18 of 20) but left survivors that no test catches yet: in ``tap_receiver``, ``host_interface``,
-  ``block_decoder``, ``tap_reader`` (three) and ``key_equation``, and one on the capture ring's write enable
-  (``!start`` stuck at 1), which writes the block at the write stage in the cycle of a start into the old run's next
-  entry. That entry lies beyond the new run's write pointer, and the interface does not define what such an entry
-  holds, so no specified output shows it. No test was added for them in release 1.1.
+  after ``reg_ack`` would still pass. The extra bench restarts runs while blocks flow and changes the source and the
+  depth with bit 0 clear, but with the filter off.
+- The default mutant draw put no mutant into the filter logic, so the mutant figures do not measure the filter tests.
+- Of the eight survivors of the ``--seed 2`` and ``--seed 3`` draws of release 1.1, the extra bench catches three
+  (``tap_receiver``, ``block_decoder`` and the round robin of ``tap_reader``). With it, ``--seed 2`` catches 29 of 30
+  and 17 of 20, and ``--seed 3`` 30 of 30 and 19 of 20. The other five are listed in section "What the extra bench
+  does not cover". At a release the extra bench does not count, so the release's mutant figures come from the locked
+  testbench alone.
 - Rx clocks faster than 6.153846 ns. The +100 ppm end of the line tolerance is faster than the constrained period,
   so it is not simulated.
 - A tap reset that lands exactly on the last block of a frame, where the open frame may or may not have closed.
