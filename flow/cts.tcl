@@ -73,23 +73,14 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set count 0
-set slow_gates {}
 foreach name [dict keys $slow_nets] {
   set loads {}
   foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
     lappend loads [list {*}[[[sta::sta_to_db_pin $pin] getInst] getLocation] $pin]
   }
 
-  # Size up a memory's own clock gate instead, since its single sink can't be split
-  if {[llength $loads] < 2} {
-    set driver [[sta::sta_to_db_pin [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]] getInst]
-    if {![string match ICG* [[$driver getMaster] getName]]} {
-      puts "Error: $name has one sink and is driven by [[$driver getMaster] getName], not a clock gate"
-      exit 1
-    }
-    lappend slow_gates [list $driver $name]
-    continue
-  }
+  # A memory's own clock gate has a single sink, which can't be split
+  if {[llength $loads] < 2} continue
   set loads [lsort -integer -index 0 $loads]
   set half [expr {[llength $loads] / 2}]
   foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
@@ -101,11 +92,21 @@ foreach name [dict keys $slow_nets] {
   }
   puts "Clock tree: $name split in two, [llength $loads] sinks"
 }
-foreach entry $slow_gates {
-  lassign $entry driver name
-  $driver swapMaster [[ord::get_db] findMaster $::env(CTS_MEMORY_GATE)]
-  puts "Clock tree: [$driver getName] sized to $::env(CTS_MEMORY_GATE) for its single sink on $name"
+# Size up every memory's own clock gate
+# Each drives one macro clock pin of 25 fF, which an ICGx2 drives with a slow edge. The split above
+# missed the write gates on the rx clocks, whose pins then read 78 ps at TT, so every gate whose only
+# load is a macro clock pin is sized, whatever its slew.
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set loads [lsearch -all -inline -not [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] isBlock] : "driver"}
+  }] driver]
+  if {$loads ne "1"} continue
+  $inst swapMaster [[ord::get_db] findMaster $::env(CTS_MEMORY_GATE)]
+  incr sized
 }
+puts "Clock tree: $sized memory clock gates sized to $::env(CTS_MEMORY_GATE)"
 estimate_parasitics -placement
 
 # Mean late arrival at the register clock pins of one clock; clock gates are no sinks

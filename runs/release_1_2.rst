@@ -1,0 +1,113 @@
+Release 1.2 run
+===============
+
+The release run was started in a fresh clone of ``90926c0`` beside the locked limits, with an empty build folder, as
+``make signoff SIGNOFF_RECORD=--record`` at 8 threads. It built every stage from synthesis to the views in about 90 minutes,
+and the sign-off then failed on one hold path in shift mode. Release 1.2 is therefore not signed off. This record gives
+what the run showed, the two faults that it found in the flow, and their fixes.
+
+The layout
+----------
+
+Synthesis, floorplan, placement, the clock tree, routing and the ECO stage ran without a stop. The floorplan held
+release 1.0's outline, macro places and pin places (``Outline: held at core 316.44 x 62.64 um, die 334.80 x 66.96 um``,
+``Pins: held at the places in flow/held_pins_1_0.tcl``). The tree stage removed the two delay buffers at the register
+tree's root, and the detailed router ended with no violation::
+
+    Clock tree: 2 delay buffers removed at the root of the register tree
+    [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage found nothing to repair in the functional mode (setup 54.0 ps, hold 8.0 ps at FF, worst slew slack 9.3%
+of the limit). In shift mode it found 1.6 ps of hold at FF, under its 5 ps margin, inserted one hold buffer and routed
+with the clock trees' rules on. The router went from 147 markers to none in a few iterations, without the DRT-1231
+stop of the first layout. It rewrote the wires of 74 nets, 72 of which the ECO had not touched, among them 39 clock
+nets that carry the double-spacing rule. Those kept their rule, because it was on, but the ECO did not keep to the
+nets that it touched, which stays open.
+
+Sign-off
+--------
+
+The sign-off run was stopped after 21 of its checks had ended, because its result was already a failure and a rerun
+was due. Every check that ended passed except one::
+
+    FAIL  slack        36 of 39 items passed, 214 s
+            fail hold/shift/SS: -0.039137 ns (at least 0), scan_in[1] to u_register_file.trigger_mask[84]$_SDFFE_PN0P_/SI; 1 of 13854 endpoints miss, by 0.03914 ns in all
+    PASS  equiv        6 of 6 items passed, 728 s
+    PASS  clocks       31 of 31 items passed, 823 s
+    PASS  bench        20 of 20 items passed, 976 s
+    PASS  power        8 of 8 items passed, 1157 s
+    PASS  routing      6 of 6 items passed, 1289 s
+
+The checks that passed were lock, size, structure, design, grid, lvs, crossings, parasitics, electrical, corners,
+placement, equiv, clocks, sdc, exceptions, constrained, macros, bench, power and routing. Coverage, mutants, gatesim,
+rtl, ir and drc had not ended. The power check read 30.34 mW on the workload, against 52.7 mW in release 1.1 and the
+target of 40 mW.
+
+Fault 1: gated registers untimed in the flow's shift mode
+---------------------------------------------------------
+
+The failing flop is the first of scan chain 1 and sits behind the configuration gate, whose clock reaches it 58 ps
+after the register that the port budget refers to. The flow never saw the path: in its shift-mode sessions the timer
+reported ``No paths found`` to that pin, and with ``-unconstrained`` the flop showed no clock. With ``scan_en`` held at
+1 by case analysis, the timer passes no edge through an ICG whose SE is constant, so every register behind a gate,
+half of all registers in release 1.2, was left untimed in shift mode, and hold repair in shift mode never reached them.
+The sign-off times them.
+
+Fix (``906cbc7``): the ECO stage's shift pass sets SE to 0 on every clock gate in its own session, so the clock passes
+as a gated clock. On the routed layout that session then read::
+
+    ss  setup WNS   2118.9 ps   hold WNS    -57.3 ps
+    ff  setup WNS   2223.1 ps   hold WNS    -39.0 ps
+
+The tree stage's shift repair (``flow/cts_shift.tcl``) does not yet do the same, so it still leaves these paths to the
+ECO stage.
+
+Fault 2: write clock slew at TT
+-------------------------------
+
+The own clock tree check (``scripts/clock_tree.tcl``), run by hand on the sign-off's copy of this layout with the
+sign-off's parasitics of each corner, passed at SS and FF and failed at TT on the clock-pin slew of every rx clock::
+
+    clock_tree: rx_clk0    176 sinks  insertion  121.1 ps (mean  110.2, least  105.7)  skew  15.4 ps  slew  78.5 ps  FAIL
+    clock_tree: FAIL rx_clk0 clock-pin slew 78.5 ps over 60 ps
+
+The worst pin is each tap buffer's write clock, driven by its own ICGx2. The tree stage sizes a memory's gate up only
+when the split step finds its net slow, and that step found the read gates and the store gates but not the write
+gates. Fix (committed after ``906cbc7``): the tree stage sizes every gate whose only load is a macro clock pin to
+ICGx5. It was run on a placed database only, and needs the flow to be run again from the tree stage.
+
+Figures
+-------
+
+These figures come from the run above, on the layout of ``90926c0``, and are not signed off.
+
+====================================  ================================  ===================
+Figure                                Release 1.2 run                   Release 1.1
+====================================  ================================  ===================
+Power on the workload (TT)            30.34 mW                          52.7 mW
+Cells' share of it                    12.33 mW                          34.70 mW
+Registers behind a clock gate         3,268 of 6,565 (49.8%)            1,024 of 6,566
+clk_core insertion, skew (SS)         323.6 ps, 74.8 ps                 303.2 ps, 41.4 ps
+clk_core - clk_half mean (SS/TT/FF)   -2.7, -4.2, -4.1 ps               -0.8, -0.5, +0.3 ps
+rx skew (SS), worst                   18.9 ps (rx_clk2)                 51.1 ps (rx_clk2)
+Setup at SS, functional mode          +54.0 ps (ECO stage's session)    +59.1 ps
+Hold at FF, functional mode           +8.0 ps (ECO stage's session)     +6.3 ps
+Hold in shift mode                    -39.1 ps at SS (sign-off)         +6.3 ps
+====================================  ================================  ===================
+
+Rerun
+-----
+
+After ``906cbc7`` the same clone was brought to that commit, whose change touches only the ECO stage, and ``make
+signoff SIGNOFF_RECORD=--record`` was started again, so that only the ECO stage, the GDS and the views were rebuilt.
+It had not finished when this record was written, and its result is not recorded here.
+
+Not done
+--------
+
+- No run with ``--release``, no hand-off folder, and no own checks through ``make signoff`` on this layout.
+- The DRC draws on the GDS of release 1.2: three draws were started on this layout and stopped with the run, so no
+  window of release 1.2 has been checked by the KLayout deck here.
+- The router's own check on the final database (``scripts/route_markers.tcl``) was not run on this layout. On
+  release 1.0's it found 497 markers, none on a net with a non-default rule or a supply, while the router had ended
+  with none.
