@@ -6,9 +6,10 @@ flat block in ASAP7 with eight SRAM macros, built with P = 16, and its core runs
 if you place the block in a chip. The ports and registers are in the PCS monitor interface, and the behaviour is in the
 PCS monitor specification.
 
-Where a figure can only come from a routed layout, these notes give the figure of release 1.2, from the release run
-that the README names. Release 1.2 is built from RTL in release 1.0's outline, with release 1.0's pin places and macro
-places, so everything that you see at the block's edge is as in releases 1.0 and 1.1.
+Where a figure can only come from a routed layout, these notes give the figure of release 1.1, signed off in the run
+that the README names, except in section "Clock gates and power", which gives release 1.2's figures from its release
+run. That run is not signed off. Release 1.2 is built from RTL in release 1.0's outline, with release 1.0's pin places
+and macro places, so everything that you see at the block's edge is as in releases 1.0 and 1.1.
 
 Block outline and pins
 ----------------------
@@ -111,7 +112,21 @@ syndrome banks, configuration,
 counter banks
 =============================== ================ ============================================================
 
-POWER_TABLE
+=============================== ============== ============== =====================================
+Power on the workload (TT)      Release 1.1    Release 1.2    Source
+=============================== ============== ============== =====================================
+memory clock pins               19.91 mW       2.34 mW        edge rate times 1.345 pJ
+rest of the memories            1.04 mW        1.04 mW        memory views
+clock tree and gates            5.85 mW        3.83 mW        cells that drive a clock net
+registers                       6.84 mW        4.14 mW        flops and latches
+logic                           1.07 mW        0.99 mW        every other cell
+fixed memory figure             18.00 mW       18.00 mW       the specification's, for IR
+total                           52.7 mW        30.3 mW        the sign-off's power check
+=============================== ============== ============== =====================================
+
+The release 1.2 column is from the release run that the README names, which is not signed off, and the split is from
+``make power-split`` on that run's layout and activity (run records "Power analysis of release 1.1" and "Release 1.2
+run"). Half of the registers (3,268 of 6,565) now sit behind a clock gate, against 1,024 in release 1.1.
 
 The figures are the sign-off's power on the workload at TT, which adds the specification's fixed memory figure for
 IR analysis (18 mW in all) to the power of the cells. The memory views charge 1.345 pJ on every edge of a clock pin,

@@ -527,8 +527,9 @@ A chain never hands over to another domain right after a synchronizer's first st
 one, that flop trades places with the nearest earlier flop of the run. The twelve asynchronous flops of the reset
 synchronizers are not scanned.
 
-Release 1.1 adds the error filter's flop to chain 1, between ``capture_source`` and ``trigger_arm[0]`` in clk_core, so
-the block has 6,549 scan flops and chain 1 has 820.
+Release 1.1 added the error filter's flop to chain 1 by its ECO, which gave 6,549 scan flops. Release 1.2 synthesizes
+the filter from the RTL, and its placement stitches 6,548 scan flops into eight chains of 818 and 819 flops with five
+lockup latches.
 
 Timing plan
 -----------

@@ -73,7 +73,7 @@ sign-off's parasitics of each corner, passed at SS and FF and failed at TT on th
 
 The worst pin is each tap buffer's write clock, driven by its own ICGx2. The tree stage sizes a memory's gate up only
 when the split step finds its net slow, and that step found the read gates and the store gates but not the write
-gates. Fix (committed after ``906cbc7``): the tree stage sizes every gate whose only load is a macro clock pin to
+gates. Fix (``ce16cbb``): the tree stage sizes every gate whose only load is a macro clock pin to
 ICGx5. It was run on a placed database only, and needs the flow to be run again from the tree stage.
 
 Figures
@@ -105,7 +105,10 @@ It had not finished when this record was written, and its result is not recorded
 Not done
 --------
 
-- No run with ``--release``, no hand-off folder, and no own checks through ``make signoff`` on this layout.
+- No run with ``--release``, no hand-off folder, and no own checks through ``make signoff`` on this layout. By hand,
+  on the sign-off's copy of the layout: the scan shift simulation passed on all eight chains (818 and 819 flops),
+  the hold-buffer share was 3.47% (2,490 buffers), the SLVT share 1.3% of 52,444 cells, and the floorplan's
+  utilization 54.2%.
 - The DRC draws on the GDS of release 1.2: three draws were started on this layout and stopped with the run, so no
   window of release 1.2 has been checked by the KLayout deck here.
 - The router's own check on the final database (``scripts/route_markers.tcl``) was not run on this layout. On

@@ -54,3 +54,8 @@ capture_filter_eco_first,eco_edit,,,,,,,,,"edit of 18 cells on release 1.0's lay
 capture_filter_eco_second,eco_edit,59.1,0.0,6.3,,0,,,,"clock non-default rules off while routing; 195, 33, 23, 0 markers in 13 min; sign-off stopped on a cell and a net of one name"
 capture_filter_eco,eco_edit,59.1,0.0,6.3,,0,7168.1,51114,1.88,"nets named apart from cells; nothing to repair in either mode; dev-build SIGNOFF PASS with --record, 29 passed; 18 cells added, 0 moved, 85 nets rerouted"
 release_1_1,final,59.1,0.0,6.3,,0,7168.1,51114,1.88,"release SIGNOFF PASS, 30 passed, with the release bars; record 16 of 16; frozen 7 of 7; 18 cells added, 0 moved; own checks pass on both layouts; DRC draws reach 179 of 238 windows"
+gating_first,cts,43.3,0.0,8.9,,,,,,"clock gates as tree sinks; two stops first (empty split of a single-sink gate net, EST-0104 after a master swap); clk_core insertion 376.1 ps at placement, over 350, from two delay buffers at the register root"
+gating_first,final,50.4,0.0,4.8,,0,7240.1,,2.25,"routed; clk_core insertion 352.2 ps, skew 66.8 ps; rx skew 14.4 to 18.8 ps; power 30.355 mW (sign-off power check on 6_final)"
+gating_first,eco,,,,,,,,,"hold 4.8 ps at FF under the 5 ps ECO margin; three hold buffers; detailed route with the clock rules on stopped on DRT-1231 at an untouched pin"
+clock_tree_trials,cts,,,,,,,,,"on the first placement: delay derate 0 no change; gate copies 387.0 ps, skew 79.9; copies hung above leaves 405.9, 170.7; copies with the root chain removed 387.3, 114.7; root chain removed 344.1, 74.8 (taken)"
+release_1_2_run,final,54.0,0.0,7.9,,0,7330.4,52444,3.47,"fresh clone of 90926c0, empty build; routed with 0 violations; shift ECO added 1 hold buffer and the router rewrote 74 nets with the clock rules on; sign-off stopped after 21 checks: all pass but slack (shift hold -39.1 ps at SS, a gated register the flow left untimed); power 30.34 mW; own clock tree check fails rx clock-pin slew 78.5 ps at TT; not signed off"

@@ -14,8 +14,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status: release 1.2
 
-Release 1.2 lowers the power on the workload from 52.7 to POWER mW (target 40 mW) and holds everything else that
-release 1.1 signed off. It is a new implementation from RTL with the same function, ports, clocks and die. The capture
+Release 1.2 lowers the power on the workload from 52.7 to 30.3 mW (target 40 mW). It is not signed off yet: its release
+run failed on one hold path in shift mode, and the own clock tree check failed on the rx clock-pin slew at TT. It is a new implementation from RTL with the same function, ports, clocks and die. The capture
 error filter of release 1.1 is now part of the RTL, so release 1.1's testbench is the project's locked testbench. Clock
 gates, each behind the `clock_gate` wrapper with `scan_en` on its test enable, stop every memory clock outside its
 accesses and the registers of the key equation, the pass engine, the syndrome banks and the configuration outside the
@@ -24,13 +24,68 @@ outline, region edges, macro places and pin places. The run records are
 [runs/power_analysis.rst](runs/power_analysis.rst), [runs/clock_tree_gates.rst](runs/clock_tree_gates.rst) and
 [runs/release_1_2.rst](runs/release_1_2.rst).
 
-RELEASE_RUN
+The figures of release 1.2 come from the release run at commit `90926c0`: `make signoff SIGNOFF_RECORD=--record` in a
+fresh clone beside the locked limits, with an empty build folder. It built every stage, and the sign-off's checks that
+ended all passed but one, `slack`, on the path from `scan_in[1]` to the first flop of scan chain 1 (-39.1 ps of hold at
+SS in shift mode). The run was stopped there. The flow had left every register behind a clock gate untimed in shift
+mode, because the timer passes no edge through a gate whose test enable is held at 1; the ECO stage now times them
+(`906cbc7`). Run by hand on the same layout, the own clock tree check failed at TT on the write clocks of the tap
+buffers (78.5 ps of slew against 60 ps), whose gates the tree stage had not sized up; the tree stage now sizes every
+memory gate (`ce16cbb`). Both fixes need another release run, which has not been made. The run record is
+[runs/release_1_2.rst](runs/release_1_2.rst). The columns of releases 1.1 and 1.0 repeat their release runs' figures.
 
 | Target (the specification's) | Limit | Release 1.2 | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|---|
-TABLE_ROWS
+| Bench on RTL, twelve runs | all pass | all pass, the locked bench unchanged | all pass, with the filter tests | all pass | sign-off, bench |
+| Bench on the synthesized and final netlists | all pass | not ended in the release run | all pass (24 of 24) | all pass (24 of 24) | sign-off, gatesim |
+| Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 (CI at `690d3a7`) | 2.6003 | 2.6003 | sign-off, goals |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.3% and 97.9%; 30 of 30 and 20 of 20 (RTL at `c948fcb`) | 99.3% and 98.2%; 30 of 30 and 20 of 20 | 99.2% and 98.2%; 30 of 30 and 19 of 20 | sign-off |
+| Equivalence to synthesis | proved | pass (6 of 6) | pass | pass | sign-off, equiv |
+| Outline, pins, macros | release 1.0's | die 334.80 x 66.96 um, every pin and macro at release 1.0's place | as release 1.0 | 334.80 x 66.96 um | flow/floorplan.tcl; scripts/check_floorplan.py (CI) |
+| Starting utilization | 54% (53.5 to 54.5) | 54.2% (release 1.0's core) | 54.0% | 54.0% | scripts/utilization.tcl |
+| Planned size | about 50,000 placed cells | 52,444 cells | 51,114 placed | 51,096 | scripts/vt_share.tcl |
+| Setup at SS, both modes | no violation | +54.0 ps (ECO stage's session, functional) | +59.1 ps | +59.1 ps | sign-off, slack |
+| Hold at SS, TT, FF, both modes | no violation | **-39.1 ps in shift mode at SS**; +7.9 ps functional at FF | +6.3 ps (FF) | +6.0 ps (FF) | sign-off, slack |
+| Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | pass (31 of 31) | pass (31 of 31) | sign-off, clocks |
+| Clock skew per domain | at most 80 ps | 74.8 ps (clk_core, SS); rx 18.9 ps worst | 51.1 ps (rx_clk2); clk_core 41.4 ps | 51.1 ps; 41.4 ps | scripts/clock_tree.tcl |
+| Clock insertion | at most 350 ps | 323.6 ps (clk_core, SS) | 303.2 ps | 303.2 ps | scripts/clock_tree.tcl |
+| clk_core and clk_half insertion match | within 30 ps | -2.7 (SS), -4.2 (TT), -4.1 (FF) ps | -0.8, -0.5, +0.3 ps | +1.8, +1.4, +1.8 | scripts/clock_tree.tcl |
+| Clock-pin slew at TT | at most 60 ps | **78.5 ps (rx_clk0, a tap buffer's write clock)** | under 60 ps | under 60 ps | scripts/clock_tree.tcl |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass (13 of 13) | pass | pass | sign-off, electrical |
+| Clock-domain crossings | every crossing has its scheme | pass (7 of 7) | pass (7 of 7) | pass (7 of 7) | sign-off, crossings |
+| Hold-buffer share of cell area | under 8% | 3.47% (2,490 buffers) | 1.88% (1,321) | 1.88% (1,321) | scripts/hold_share.tcl |
+| SLVT share of cells | at most 28% | 1.3% | 1.3% | 1.3% | scripts/vt_share.tcl |
+| Static IR drop | 3% per rail | not ended in the release run | VDD 2.13%, VSS 2.17% | VDD 2.13%, VSS 2.17% | sign-off, ir |
+| Power on the workload (TT) | at most 40 mW (release 1.2's goal) | **30.34 mW**: memory clock pins 2.34, other memory 1.04, clock tree 3.83, registers 4.14, logic 0.99, fixed memory figure 18.0 | 52.7 mW: 19.91, 1.04, 5.85, 6.84, 1.07, 18.0 | 52.7 mW | sign-off, power; make power-split |
+| Registers behind a clock gate | reported | 3,268 of 6,565 (49.8%) | 1,024 of 6,566 (15.6%) | 1,024 | make power-split |
+| DRC (KLayout deck), LVS, routing | clean | LVS and routing pass; DRC not ended | pass on ten draws, 179 of 238 windows | pass on 3 draws | sign-off, drc, lvs and routing |
+| Scan shift through every chain | all chains | 8 of 8 (818 and 819 flops), on the sign-off's copy of the layout | 8 of 8 | 8 of 8 | scripts/scan_shift.sh |
+| Four-state reset simulation | no unknown control output | pass (CI at `690d3a7`) | pass | pass | scripts/reset_x.sh |
 
-CLOSED_OPEN
+Closed in release 1.2: the power goal (30.3 mW against 40 mW), the rx skew that release 1.1 traced (the tap buffers'
+write gates are sinks of their rx trees when the trees are built), and the held outline, pins and macro places.
+
+Open:
+
+- Release 1.2 is not signed off. Its release run failed on shift-mode hold and on the rx clock-pin slew at TT, as
+  above. The two fixes are committed and were each run on part of the flow only: the ECO stage's shift pass on the
+  release run's routed layout, and the tree stage on a placed database. The sign-off's gatesim, coverage, mutants,
+  rtl, ir and drc checks did not end in that run. There is no hand-off folder for release 1.2 yet; releases 1.0 and
+  1.1 have theirs.
+- The tree stage's own shift repair does not time the gated registers, so it leaves their shift paths to the ECO stage.
+- An ECO that routes rewrites more than the nets it touches: with the clock rules on, the release run's shift pass
+  routed one new buffer and the router rewrote 74 nets, 39 of them clock nets with the double-spacing rule, which
+  kept it. The first layout's ECO stopped on DRT-1231 at an untouched pin instead (run record "Clock tree with clock
+  gates").
+- The router's own check on a final database finds markers that the router did not report when it finished: 497 on
+  release 1.0's, none on a net with a non-default rule or a supply (`scripts/route_markers.tcl`, an own check from
+  release 1.2). The same happens on the platform's stock `gcd` design (5 markers after a route that ended with none).
+- No DRC draw ran on release 1.2's GDS, so `scripts/drc_windows.py` has no windows to count for it.
+- The SRAM timing and power rest on typical-only views, and the memory clock saving is as those views charge clock
+  energy (1.345 pJ on every edge, whatever the enables). The IR figures rest on an assumed bump map.
+- Five survivors of the `--seed 2` and `--seed 3` mutant draws stay uncaught; the verification plan gives each one's
+  reason. The extra bench caught the other three. At a release only the locked bench counts for mutants.
+- Hold at FF is thin (+7.9 ps functional); the block was not timed flat inside a chip.
 
 ## Releases
 
@@ -38,7 +93,7 @@ Each release is built from its own commit in a fresh clone with `make signoff`:
 
 | Release | Commit | Contents |
 |---|---|---|
-| 1.2 | COMMIT12 | clock gates for power, from RTL in release 1.0's outline |
+| 1.2 | not released | clock gates for power, from RTL in release 1.0's outline; the release run was made at `90926c0` |
 | 1.1 | `23519f1` | release 1.0's layout with the capture error filter added as an ECO (`make signoff`, then `make eco-handoff`) |
 | 1.0 | `eba4344` | the first signed-off layout (`make signoff`, then `make handoff`) |
 
@@ -58,7 +113,7 @@ It runs the reference model's self-test, the four-state reset simulation, the tr
 the RTL with one more trigger stage (which must fail), the sign-off's lock, design, bench, coverage and mutant checks
 (the mutant and coverage checks also run the extra bench of tests/extra), the flow through global placement with its
 constraint, macro and supply checks, the floorplan check and the starting utilization, and the sign-off's early
-checks on the placed database. CI_RUN The main build steps are:
+checks on the placed database. In a fresh clone of `690d3a7` with an empty HOME, `.ci/run` passed in 22 minutes. The main build steps are:
 
 | Command | Result |
 |---|---|
