@@ -9,6 +9,9 @@ capture and host block, configured over a request and acknowledge register port.
 
 ![Routed layout](runs/routed.png)
 
+The picture is release 1.1's signed-off layout. Release 1.2's routed layout, from its second release run, is
+[runs/routed_1_2.png](runs/routed_1_2.png); its outline, macros and pins are the same.
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
