@@ -98,9 +98,35 @@ Hold in shift mode                    -39.1 ps at SS (sign-off)         +6.3 ps
 Rerun
 -----
 
-After ``906cbc7`` the same clone was brought to that commit, whose change touches only the ECO stage, and ``make
-signoff SIGNOFF_RECORD=--record`` was started again, so that only the ECO stage, the GDS and the views were rebuilt.
-It had not finished when this record was written, and its result is not recorded here.
+The same clone was then brought to ``906cbc7``, whose change touches only the ECO stage, and ``make signoff
+SIGNOFF_RECORD=--record`` was started again. The content stamps rebuilt only the ECO stage, the GDS and the views, so
+the rerun's layout has the first run's tree, with the write gates unsized. Its ECO stage read, in shift mode with the
+gates timed::
+
+    Before the ECO (shift mode)
+      ss  setup WNS   2119.1 ps   hold WNS    -56.9 ps
+      ff  setup WNS   2223.1 ps   hold WNS    -38.8 ps
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    After the ECO (shift mode)
+      ss  setup WNS   2118.9 ps   hold WNS     19.5 ps
+      ff  setup WNS   2223.1 ps   hold WNS      2.6 ps
+
+and routed with no violation. The sign-off then passed every check::
+
+    PASS  slack        39 of 39 items passed, 239 s
+    PASS  ir           2 of 2 items passed, 954 s
+    PASS  drc          3 of 3 items passed, 1300 s
+    PASS  mutants      2 of 2 items passed, 1396 s
+    PASS  rtl          7 of 7 items passed, 1492 s
+    figures: bench_line_gbps=2.6003 synth_cells=50797 die_area_um2=22418 core_area_um2=19822 cell_area_um2=7330.5 wire_length_um=3.1322e+05 power_mw=30.336 period_ns=0.88889 setup_slack_ns=0.053964 hold_slack_ns=0.003588 timed_endpoints=34704 exceptions=16 excepted_endpoints=19380 max_delays_ns=5.8889
+    SIGNOFF PASS pcs_monitor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This was the ``--record`` run, so runs/signoff.csv now holds its figures. It is not release 1.2's sign-off: it was
+not one run from an empty folder at a single commit, it ran without the release bars, its layout still has the rx
+clock-pin slew of fault 2 (which only the own clock tree check judges), and the own checks of ``make signoff`` had
+not ended when this record was written. Hold is +3.6 ps, setup +54.0 ps. Two more DRC draws (``--seed 2`` and
+``--seed 3``) passed on its GDS, and with the sign-off's own draw they reach 108 of the 238 windows by
+``scripts/drc_windows.py``.
 
 Not done
 --------
@@ -109,8 +135,8 @@ Not done
   on the sign-off's copy of the layout: the scan shift simulation passed on all eight chains (818 and 819 flops),
   the hold-buffer share was 3.47% (2,490 buffers), the SLVT share 1.3% of 52,444 cells, and the floorplan's
   utilization 54.2%.
-- The DRC draws on the GDS of release 1.2: three draws were started on this layout and stopped with the run, so no
-  window of release 1.2 has been checked by the KLayout deck here.
+- DRC draws: three draws on the first layout were stopped with its run. On the rerun's GDS the sign-off's draw and
+  two more passed, 108 of 238 windows; 130 windows were not checked by any draw.
 - The router's own check on the final database (``scripts/route_markers.tcl``) was not run on this layout. On
   release 1.0's it found 497 markers, none on a net with a non-default rule or a supply, while the router had ended
   with none.

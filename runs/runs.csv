@@ -59,3 +59,4 @@ gating_first,final,50.4,0.0,4.8,,0,7240.1,,2.25,"routed; clk_core insertion 352.
 gating_first,eco,,,,,,,,,"hold 4.8 ps at FF under the 5 ps ECO margin; three hold buffers; detailed route with the clock rules on stopped on DRT-1231 at an untouched pin"
 clock_tree_trials,cts,,,,,,,,,"on the first placement: delay derate 0 no change; gate copies 387.0 ps, skew 79.9; copies hung above leaves 405.9, 170.7; copies with the root chain removed 387.3, 114.7; root chain removed 344.1, 74.8 (taken)"
 release_1_2_run,final,54.0,0.0,7.9,,0,7330.4,52444,3.47,"fresh clone of 90926c0, empty build; routed with 0 violations; shift ECO added 1 hold buffer and the router rewrote 74 nets with the clock rules on; sign-off stopped after 21 checks: all pass but slack (shift hold -39.1 ps at SS, a gated register the flow left untimed); power 30.34 mW; own clock tree check fails rx clock-pin slew 78.5 ps at TT; not signed off"
+release_1_2_rerun,final,54.0,0.0,3.6,,0,7330.5,,,"same clone at 906cbc7, ECO stage, GDS and views rebuilt; shift ECO timed the gated registers (-56.9 to +19.5 ps at SS), 2 hold buffers; SIGNOFF PASS 28 passed with --record; power 30.336 mW; rx clock-pin slew at TT still over 60 ps (tree unchanged); DRC draws reach 108 of 238 windows"

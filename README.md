@@ -34,13 +34,16 @@ SS in shift mode). The run was stopped there. The flow had left every register b
 mode, because the timer passes no edge through a gate whose test enable is held at 1; the ECO stage now times them
 (`906cbc7`). Run by hand on the same layout, the own clock tree check failed at TT on the write clocks of the tap
 buffers (78.5 ps of slew against 60 ps), whose gates the tree stage had not sized up; the tree stage now sizes every
-memory gate (`ce16cbb`). Both fixes need another release run, which has not been made. The run record is
+memory gate (`ce16cbb`). A rerun in the same clone at `906cbc7`, which rebuilt only the ECO stage, the GDS and the views, read `SIGNOFF PASS
+pcs_monitor: 28 passed` with `--record` (setup +54.0 ps, hold +3.6 ps, power 30.336 mW); that layout still has the rx
+clock-pin slew, and its own checks had not ended at the time of writing. The tree stage's fix needs another release
+run, in one go from a fresh clone with `--record` and then `--release`, which has not been made. The run record is
 [runs/release_1_2.rst](runs/release_1_2.rst). The columns of releases 1.1 and 1.0 repeat their release runs' figures.
 
 | Target (the specification's) | Limit | Release 1.2 | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|---|
 | Bench on RTL, twelve runs | all pass | all pass, the locked bench unchanged | all pass, with the filter tests | all pass | sign-off, bench |
-| Bench on the synthesized and final netlists | all pass | not ended in the release run | all pass (24 of 24) | all pass (24 of 24) | sign-off, gatesim |
+| Bench on the synthesized and final netlists | all pass | all pass (24 of 24) in the rerun | all pass (24 of 24) | all pass (24 of 24) | sign-off, gatesim |
 | Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 (CI at `690d3a7`) | 2.6003 | 2.6003 | sign-off, goals |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.3% and 97.9%; 30 of 30 and 20 of 20 (RTL at `c948fcb`) | 99.3% and 98.2%; 30 of 30 and 20 of 20 | 99.2% and 98.2%; 30 of 30 and 19 of 20 | sign-off |
 | Equivalence to synthesis | proved | pass (6 of 6) | pass | pass | sign-off, equiv |
@@ -48,7 +51,7 @@ memory gate (`ce16cbb`). Both fixes need another release run, which has not been
 | Starting utilization | 54% (53.5 to 54.5) | 54.2% (release 1.0's core) | 54.0% | 54.0% | scripts/utilization.tcl |
 | Planned size | about 50,000 placed cells | 52,444 cells | 51,114 placed | 51,096 | scripts/vt_share.tcl |
 | Setup at SS, both modes | no violation | +54.0 ps (ECO stage's session, functional) | +59.1 ps | +59.1 ps | sign-off, slack |
-| Hold at SS, TT, FF, both modes | no violation | **-39.1 ps in shift mode at SS**; +7.9 ps functional at FF | +6.3 ps (FF) | +6.0 ps (FF) | sign-off, slack |
+| Hold at SS, TT, FF, both modes | no violation | **-39.1 ps in shift mode at SS**; +3.6 ps in the rerun at `906cbc7` | +6.3 ps (FF) | +6.0 ps (FF) | sign-off, slack |
 | Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | pass (31 of 31) | pass (31 of 31) | sign-off, clocks |
 | Clock skew per domain | at most 80 ps | 74.8 ps (clk_core, SS); rx 18.9 ps worst | 51.1 ps (rx_clk2); clk_core 41.4 ps | 51.1 ps; 41.4 ps | scripts/clock_tree.tcl |
 | Clock insertion | at most 350 ps | 323.6 ps (clk_core, SS) | 303.2 ps | 303.2 ps | scripts/clock_tree.tcl |
@@ -58,10 +61,10 @@ memory gate (`ce16cbb`). Both fixes need another release run, which has not been
 | Clock-domain crossings | every crossing has its scheme | pass (7 of 7) | pass (7 of 7) | pass (7 of 7) | sign-off, crossings |
 | Hold-buffer share of cell area | under 8% | 3.47% (2,490 buffers) | 1.88% (1,321) | 1.88% (1,321) | scripts/hold_share.tcl |
 | SLVT share of cells | at most 28% | 1.3% | 1.3% | 1.3% | scripts/vt_share.tcl |
-| Static IR drop | 3% per rail | not ended in the release run | VDD 2.13%, VSS 2.17% | VDD 2.13%, VSS 2.17% | sign-off, ir |
+| Static IR drop | 3% per rail | pass (2 of 2) in the rerun | VDD 2.13%, VSS 2.17% | VDD 2.13%, VSS 2.17% | sign-off, ir |
 | Power on the workload (TT) | at most 40 mW (release 1.2's goal) | **30.34 mW**: memory clock pins 2.34, other memory 1.04, clock tree 3.83, registers 4.14, logic 0.99, fixed memory figure 18.0 | 52.7 mW: 19.91, 1.04, 5.85, 6.84, 1.07, 18.0 | 52.7 mW | sign-off, power; make power-split |
 | Registers behind a clock gate | reported | 3,268 of 6,565 (49.8%) | 1,024 of 6,566 (15.6%) | 1,024 | make power-split |
-| DRC (KLayout deck), LVS, routing | clean | LVS and routing pass; DRC not ended | pass on ten draws, 179 of 238 windows | pass on 3 draws | sign-off, drc, lvs and routing |
+| DRC (KLayout deck), LVS, routing | clean | pass in the rerun; three draws, 108 of 238 windows | pass on ten draws, 179 of 238 windows | pass on 3 draws | sign-off, drc, lvs and routing |
 | Scan shift through every chain | all chains | 8 of 8 (818 and 819 flops), on the sign-off's copy of the layout | 8 of 8 | 8 of 8 | scripts/scan_shift.sh |
 | Four-state reset simulation | no unknown control output | pass (CI at `690d3a7`) | pass | pass | scripts/reset_x.sh |
 
@@ -70,11 +73,10 @@ write gates are sinks of their rx trees when the trees are built), and the held 
 
 Open:
 
-- Release 1.2 is not signed off. Its release run failed on shift-mode hold and on the rx clock-pin slew at TT, as
-  above. The two fixes are committed and were each run on part of the flow only: the ECO stage's shift pass on the
-  release run's routed layout, and the tree stage on a placed database. The sign-off's gatesim, coverage, mutants,
-  rtl, ir and drc checks did not end in that run. There is no hand-off folder for release 1.2 yet; releases 1.0 and
-  1.1 have theirs.
+- Release 1.2 is not signed off. Its release run failed on shift-mode hold and its layout on the rx clock-pin slew at
+  TT, as above. The ECO fix passed the sign-off in the rerun; the tree stage's fix was run on a placed database only.
+  There is no hand-off folder for release 1.2 yet; releases 1.0 and 1.1 have theirs. The pending list
+  ([signoff/pending](signoff/pending)) holds the clock-pin slew at TT with its figure.
 - The tree stage's own shift repair does not time the gated registers, so it leaves their shift paths to the ECO stage.
 - An ECO that routes rewrites more than the nets it touches: with the clock rules on, the release run's shift pass
   routed one new buffer and the router rewrote 74 nets, 39 of them clock nets with the double-spacing rule, which
@@ -83,12 +85,12 @@ Open:
 - The router's own check on a final database finds markers that the router did not report when it finished: 497 on
   release 1.0's, none on a net with a non-default rule or a supply (`scripts/route_markers.tcl`, an own check from
   release 1.2). The same happens on the platform's stock `gcd` design (5 markers after a route that ended with none).
-- No DRC draw ran on release 1.2's GDS, so `scripts/drc_windows.py` has no windows to count for it.
+- Three DRC draws passed on the rerun's GDS; they reach 108 of the die's 238 windows, and 130 were not checked.
 - The SRAM timing and power rest on typical-only views, and the memory clock saving is as those views charge clock
   energy (1.345 pJ on every edge, whatever the enables). The IR figures rest on an assumed bump map.
 - Five survivors of the `--seed 2` and `--seed 3` mutant draws stay uncaught; the verification plan gives each one's
   reason. The extra bench caught the other three. At a release only the locked bench counts for mutants.
-- Hold at FF is thin (+7.9 ps functional); the block was not timed flat inside a chip.
+- Hold is thin (+3.6 ps in the rerun); the block was not timed flat inside a chip.
 
 ## Releases
 
