@@ -123,8 +123,11 @@ and routed with no violation. The sign-off then passed every check::
 
 This was the ``--record`` run, so runs/signoff.csv now holds its figures. It is not release 1.2's sign-off: it was
 not one run from an empty folder at a single commit, it ran without the release bars, its layout still has the rx
-clock-pin slew of fault 2 (which only the own clock tree check judges), and the own checks of ``make signoff`` had
-not ended when this record was written. Hold is +3.6 ps, setup +54.0 ps. Two more DRC draws (``--seed 2`` and
+clock-pin slew of fault 2 (which only the own clock tree check judges). The own checks of ``make signoff`` then ran on
+that layout: utilization, hold share (3.47%, 2,491 buffers), SLVT share, scan shift, the reset simulation and the
+router markers passed, and the clock tree check failed on the rx clock-pin slew at TT (78.5 ps), so ``make signoff``
+ended with ``signoff: FAIL in the own checks``. The router's own check found 591 markers on the final database, none
+on a net with a non-default rule or a supply. Hold is +3.6 ps, setup +54.0 ps. Two more DRC draws (``--seed 2`` and
 ``--seed 3``) passed on its GDS, and with the sign-off's own draw they reach 108 of the 238 windows by
 ``scripts/drc_windows.py``.
 
@@ -137,6 +140,6 @@ Not done
   utilization 54.2%.
 - DRC draws: three draws on the first layout were stopped with its run. On the rerun's GDS the sign-off's draw and
   two more passed, 108 of 238 windows; 130 windows were not checked by any draw.
-- The router's own check on the final database (``scripts/route_markers.tcl``) was not run on this layout. On
-  release 1.0's it found 497 markers, none on a net with a non-default rule or a supply, while the router had ended
-  with none.
+- The router's own check finds markers on the final database that the router did not report when it finished (591
+  on the rerun's, 497 on release 1.0's), none on a net with a non-default rule or a supply, so the bar of no marker at
+  all is not met.

@@ -36,7 +36,8 @@ mode, because the timer passes no edge through a gate whose test enable is held 
 buffers (78.5 ps of slew against 60 ps), whose gates the tree stage had not sized up; the tree stage now sizes every
 memory gate (`ce16cbb`). A rerun in the same clone at `906cbc7`, which rebuilt only the ECO stage, the GDS and the views, read `SIGNOFF PASS
 pcs_monitor: 28 passed` with `--record` (setup +54.0 ps, hold +3.6 ps, power 30.336 mW); that layout still has the rx
-clock-pin slew, and its own checks had not ended at the time of writing. The tree stage's fix needs another release
+clock-pin slew, and its own checks passed but for the clock tree check, which failed on that slew, so `make signoff`
+ended with `signoff: FAIL in the own checks`. The tree stage's fix needs another release
 run, in one go from a fresh clone with `--record` and then `--release`, which has not been made. The run record is
 [runs/release_1_2.rst](runs/release_1_2.rst). The columns of releases 1.1 and 1.0 repeat their release runs' figures.
 
@@ -82,8 +83,8 @@ Open:
   routed one new buffer and the router rewrote 74 nets, 39 of them clock nets with the double-spacing rule, which
   kept it. The first layout's ECO stopped on DRT-1231 at an untouched pin instead (run record "Clock tree with clock
   gates").
-- The router's own check on a final database finds markers that the router did not report when it finished: 497 on
-  release 1.0's, none on a net with a non-default rule or a supply (`scripts/route_markers.tcl`, an own check from
+- The router's own check on a final database finds markers that the router did not report when it finished: 591 on
+  the rerun's and 497 on release 1.0's, none on a net with a non-default rule or a supply (`scripts/route_markers.tcl`, an own check from
   release 1.2). The same happens on the platform's stock `gcd` design (5 markers after a route that ended with none).
 - Three DRC draws passed on the rerun's GDS; they reach 108 of the die's 238 windows, and 130 were not checked.
 - The SRAM timing and power rest on typical-only views, and the memory clock saving is as those views charge clock
