@@ -6,9 +6,8 @@ flat block in ASAP7 with eight SRAM macros, built with P = 16, and its core runs
 if you place the block in a chip. The ports and registers are in the PCS monitor interface, and the behaviour is in the
 PCS monitor specification.
 
-Where a figure can only come from a routed layout, these notes give the figure of release 1.1, signed off in the run
-that the README names, except in section "Clock gates and power", which gives release 1.2's figures from its release
-run. That run is not signed off. Release 1.2 is built from RTL in release 1.0's outline, with release 1.0's pin places
+Where a figure can only come from a routed layout, these notes give the figure of release 1.2, signed off in the
+release run that the README names. Release 1.2 is built from RTL in release 1.0's outline, with release 1.0's pin places
 and macro places, so everything that you see at the block's edge is as in releases 1.0 and 1.1.
 
 Block outline and pins
@@ -89,8 +88,8 @@ Feed points     on the five M9 straps of the pad's net that lie under each pad, 
                 480 points for each net
 =============== ==============================================================================================
 
-On this bump map release 1.1 read a static drop of 2.13% (14.9 mV) on VDD and 2.17% (15.2 mV) on VSS, against the 3% limit, with
-the workload's 52.7 mW. If your bump map feeds fewer straps, or places the bumps of a net farther apart, the sign-off's
+On this bump map release 1.2 reads a static drop of 0.97% (6.8 mV) on VDD and 0.88% (6.2 mV) on VSS, against the 3%
+limit, with the workload's 30.3 mW. Release 1.1, at 52.7 mW, read 2.13% and 2.17%. If your bump map feeds fewer straps, or places the bumps of a net farther apart, the sign-off's
 analysis does not cover it, and you must check the drop again at chip level.
 
 Clock gates and power
@@ -104,7 +103,7 @@ mode every gate is open and you see no difference at the scan ports. Nothing cha
 =============================== ================ ============================================================
 Gate                            Clock            Placed
 =============================== ================ ============================================================
-tap buffer N read, write        clk_core, rx_clkN beside the buffer's clock pins; the read gate is ICGx5
+tap buffer N read, write        clk_core, rx_clkN beside the buffer's clock pins, ICGx5
 store RAM M                     clk_core         beside the RAM's clock pin, ICGx5
 capture RAMs                    clk_core         among the capture ring's registers (since release 1.0)
 key equation, pass engine,      clk_core         among their registers; each is a sink of the clock tree
@@ -124,9 +123,8 @@ fixed memory figure             18.00 mW       18.00 mW       the specification'
 total                           52.7 mW        30.3 mW        the sign-off's power check
 =============================== ============== ============== =====================================
 
-The release 1.2 column is from the release run that the README names, which is not signed off, and the split is from
-``make power-split`` on that run's layout and activity (run records "Power analysis of release 1.1" and "Release 1.2
-run"). Half of the registers (3,268 of 6,565) now sit behind a clock gate, against 1,024 in release 1.1.
+The release 1.2 column is from the release run that the README names, and the split is from ``make power-split`` on
+that layout and the sign-off's activity (run records "Power analysis of release 1.1" and "Release 1.2 run"). Half of the registers (3,268 of 6,565) now sit behind a clock gate, against 1,024 in release 1.1.
 
 The figures are the sign-off's power on the workload at TT, which adds the specification's fixed memory figure for
 IR analysis (18 mW in all) to the power of the cells. The memory views charge 1.345 pJ on every edge of a clock pin,
@@ -162,18 +160,18 @@ clock within 80 ps. You therefore only need to align the two clocks at the pins.
 
 The table gives the insertion of each clock at the latest register or macro clock pin, with the mean over those pins in
 parentheses. The figures are from the clock tree check on the extracted layout after the ECO, in the functional mode,
-and every figure in the SS, TT and FF columns is release 1.1's.
+and every figure in the SS, TT and FF columns is release 1.2's.
 
 ================================ =============== =============== =============== ===========
 Clock                            SS (ps)         TT (ps)         FF (ps)         Limit (ps)
 ================================ =============== =============== =============== ===========
-clk_core                         303.2 (278.7)   227.4 (207.5)   187.4 (167.0)   350
-clk_half                         289.4 (279.4)   216.1 (208.0)   174.2 (166.7)   350
-rx_clk0                          160.9 (124.6)   119.2 (93.1)    95.3 (75.4)     350
-rx_clk1                          132.8 (119.2)   98.2 (88.9)     79.0 (71.9)     350
-rx_clk2                          157.9 (116.7)   118.6 (87.0)    96.4 (70.1)     350
-rx_clk3                          130.7 (113.4)   97.8 (84.5)     79.2 (68.1)     350
-clk_core - clk_half, mean        -0.8            -0.5            +0.3            30
+clk_core                         323.4 (287.0)   245.9 (214.2)   201.8 (172.8)   350
+clk_half                         322.0 (289.5)   244.1 (218.2)   198.5 (176.8)   350
+rx_clk0                          161.5 (148.4)   123.0 (110.5)   102.1 (89.4)    350
+rx_clk1                          153.3 (148.3)   114.2 (109.9)   92.7 (88.6)     350
+rx_clk2                          147.9 (141.2)   111.0 (105.1)   90.6 (85.0)     350
+rx_clk3                          148.6 (143.0)   111.0 (106.3)   90.0 (85.7)     350
+clk_core - clk_half, mean        -2.5            -4.1            -3.9            30
 ================================ =============== =============== =============== ===========
 
 Constraints
@@ -294,14 +292,13 @@ Every scan flop passes the chain on from its inverting output (QN), so a chain i
 flop. A chain with an odd number of flops therefore delivers the complement of the bit shifted in, and a chain with an even
 number delivers it true.
 
-The table gives the chains of release 1.1, which has 5 lockup latches in all. The ECO added the error filter's flop
-to chain 1.
+The table gives the chains of release 1.2, which has 5 lockup latches in all.
 
 ====== ====== ========================================= ==============
 Chain  Flops  Clock domains, in shift order             Lockup latches
 ====== ====== ========================================= ==============
 0      818    clk_half, clk_core                        1
-1      820    clk_core                                  0
+1      819    clk_core                                  0
 2      818    clk_core                                  0
 3      819    clk_core                                  0
 4      818    clk_core                                  0
@@ -405,7 +402,7 @@ P   Synthesized cells  Standard-cell area um2 chien_search  payload_packer Place
 === ================== ====================== ============= ============== ======================================
 8   46,849             5,978                  5,230         1,656          46,928 (fifth routed run, final layout)
 12  48,481             6,195                  6,379         2,136          not placed
-16  50,827             6,477                  8,422         2,417          51,096 (release 1.0), 51,114 (1.1)
+16  50,827             6,477                  8,422         2,417          51,096 (1.0), 51,114 (1.1), 52,406 (1.2)
 === ================== ====================== ============= ============== ======================================
 
 The P = 8 placed count is the fifth routed run's, whose synthesis of the RTL before the trigger latency assertion gave
@@ -418,17 +415,17 @@ P = 16 are derived in the PCS monitor specification, section "Throughput and buf
 Hand-off files
 --------------
 
-``make eco-handoff`` collects the signed-off block of release 1.1 in ``build/capture_filter/handoff_build/handoff``.
-It copies the ECO layout and its sign-off verdicts into a folder that the hand-off rules of release 1.0 read, builds the
-views there, runs ``make sdc-check`` and writes ``SHA256SUMS`` over the files below. It does not run the sign-off: run
-``make signoff`` first, because the target stops when the ECO's sign-off report or its own checks' summary is missing
-or not passing. ``make handoff`` still builds release 1.0's folder in ``build/pcs_monitor/handoff``.
+``make handoff`` collects the signed-off block of release 1.2 in ``build/pcs_monitor/handoff``. It copies the ECO
+layout and its sign-off verdicts, builds the views, runs ``make sdc-check`` and writes ``SHA256SUMS`` over the files
+below. It does not run the sign-off: run ``make signoff`` first, because the target stops when the sign-off report or
+the own checks' summary is missing, older than the layout or not passing. The folders of releases 1.0 and 1.1 are
+built from their own release commits, with the targets that the README names.
 
 ================================ ============================================================ ================
 File                             Contents                                                     Built by
 ================================ ============================================================ ================
-pcs_monitor.odb                  routed OpenROAD database after the ECO                       ``make capture-filter``
-pcs_monitor.gds                  layout after the ECO                                         ``make capture-filter-gds``
+pcs_monitor.odb                  routed OpenROAD database after the ECO                       ``make eco``
+pcs_monitor.gds                  layout after the ECO                                         ``make eco``
 pcs_monitor.lef                  abstract                                                     ``make views``
 pcs_monitor.v                    netlist of the ECO layout                                    ``make views``
 pcs_monitor.spef                 parasitics extracted from the ECO layout                     ``make views``

@@ -1,13 +1,17 @@
-Release 1.2 run
-===============
+Release 1.2 runs
+================
 
-The release run was started in a fresh clone of ``90926c0`` beside the locked limits, with an empty build folder, as
-``make signoff SIGNOFF_RECORD=--record`` at 8 threads. It built every stage from synthesis to the views in about 90 minutes,
-and the sign-off then failed on one hold path in shift mode. Release 1.2 is therefore not signed off. This record gives
-what the run showed, the two faults that it found in the flow, and their fixes.
+Release 1.2 took three runs. The first release run, in a fresh clone of ``90926c0``, failed the sign-off on one hold
+path in shift mode and the own clock tree check on the rx clock-pin slew at TT. A rerun of its ECO stage passed the
+sign-off but kept the slew. After the tree stage's fix, the record run in a fresh clone of ``61e7ccd`` and the release
+run in a fresh clone of ``a620e5c`` both passed the sign-off and every own check, and the release run is release 1.2's
+sign-off. This record gives what each run showed, the two faults that the first one found, and their fixes.
 
-The layout
-----------
+First release run
+-----------------
+
+The run was started in a fresh clone of ``90926c0`` beside the locked limits, with an empty build folder, as ``make
+signoff SIGNOFF_RECORD=--record`` at 8 threads. It built every stage from synthesis to the views in about 90 minutes.
 
 Synthesis, floorplan, placement, the clock tree, routing and the ECO stage ran without a stop. The floorplan held
 release 1.0's outline, macro places and pin places (``Outline: held at core 316.44 x 62.64 um, die 334.80 x 66.96 um``,
@@ -23,9 +27,6 @@ with the clock trees' rules on. The router went from 147 markers to none in a fe
 stop of the first layout. It rewrote the wires of 74 nets, 72 of which the ECO had not touched, among them 39 clock
 nets that carry the double-spacing rule. Those kept their rule, because it was on, but the ECO did not keep to the
 nets that it touched, which stays open.
-
-Sign-off
---------
 
 The sign-off run was stopped after 21 of its checks had ended, because its result was already a failure and a rerun
 was due. Every check that ended passed except one::
@@ -76,10 +77,10 @@ when the split step finds its net slow, and that step found the read gates and t
 gates. Fix (``ce16cbb``): the tree stage sizes every gate whose only load is a macro clock pin to
 ICGx5. It was run on a placed database only, and needs the flow to be run again from the tree stage.
 
-Figures
--------
+Figures of the first run
+------------------------
 
-These figures come from the run above, on the layout of ``90926c0``, and are not signed off.
+These figures come from the first run, on the layout of ``90926c0``, and are not signed off.
 
 ====================================  ================================  ===================
 Figure                                Release 1.2 run                   Release 1.1
@@ -95,8 +96,8 @@ Hold at FF, functional mode           +8.0 ps (ECO stage's session)     +6.3 ps
 Hold in shift mode                    -39.1 ps at SS (sign-off)         +6.3 ps
 ====================================  ================================  ===================
 
-Rerun
------
+Rerun of the ECO stage
+----------------------
 
 The same clone was then brought to ``906cbc7``, whose change touches only the ECO stage, and ``make signoff
 SIGNOFF_RECORD=--record`` was started again. The content stamps rebuilt only the ECO stage, the GDS and the views, so
@@ -121,8 +122,8 @@ and routed with no violation. The sign-off then passed every check::
     figures: bench_line_gbps=2.6003 synth_cells=50797 die_area_um2=22418 core_area_um2=19822 cell_area_um2=7330.5 wire_length_um=3.1322e+05 power_mw=30.336 period_ns=0.88889 setup_slack_ns=0.053964 hold_slack_ns=0.003588 timed_endpoints=34704 exceptions=16 excepted_endpoints=19380 max_delays_ns=5.8889
     SIGNOFF PASS pcs_monitor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-This was the ``--record`` run, so runs/signoff.csv now holds its figures. It is not release 1.2's sign-off: it was
-not one run from an empty folder at a single commit, it ran without the release bars, its layout still has the rx
+This was a ``--record`` run, so runs/signoff.csv held its figures until the record run below renewed them. It is not release 1.2's sign-off: it was
+not one run from an empty folder at a single commit, it ran without the release bars, and its layout still has the rx
 clock-pin slew of fault 2 (which only the own clock tree check judges). The own checks of ``make signoff`` then ran on
 that layout: utilization, hold share (3.47%, 2,491 buffers), SLVT share, scan shift, the reset simulation and the
 router markers passed, and the clock tree check failed on the rx clock-pin slew at TT (78.5 ps), so ``make signoff``
@@ -131,15 +132,99 @@ on a net with a non-default rule or a supply. Hold is +3.6 ps, setup +54.0 ps. T
 ``--seed 3``) passed on its GDS, and with the sign-off's own draw they reach 108 of the 238 windows by
 ``scripts/drc_windows.py``.
 
+
+Record run
+----------
+
+With the tree stage's fix in (``ce16cbb``), ``make signoff SIGNOFF_RECORD=--record`` was run in a fresh clone of
+``61e7ccd`` beside the locked limits, with an empty build folder, at 8 threads. It built every stage in about 80
+minutes. The tree stage sized the memory gates and split two slow leaves::
+
+    Clock tree: 2 delay buffers removed at the root of the register tree
+    Clock tree: 10 memory clock gates sized to ICGx5_ASAP7_75t_L
+    Clock tree: 5 pad buffers on clk_half
+    [INFO RSZ-0032] Inserted 2272 hold buffers.
+
+The detailed router ended with no violation. The ECO stage found nothing to repair in the functional mode, and in
+shift mode, with the gated registers timed, it repaired hold::
+
+    Before the ECO (shift mode)
+      ss  setup WNS   2119.8 ps   hold WNS    -57.7 ps
+      ff  setup WNS   2223.7 ps   hold WNS    -39.6 ps
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    ECO: 6 nets to route again
+    After the ECO (shift mode)
+      ss  setup WNS   2119.8 ps   hold WNS     20.1 ps
+      ff  setup WNS   2223.7 ps   hold WNS      7.7 ps
+
+The sign-off and every own check passed::
+
+    figures: bench_line_gbps=2.6003 synth_cells=50797 die_area_um2=22418 core_area_um2=19822 cell_area_um2=7326.7 wire_length_um=3.131e+05 power_mw=30.337 period_ns=0.88889 setup_slack_ns=0.04778 hold_slack_ns=0.003828 timed_endpoints=34704 exceptions=16 excepted_endpoints=19380 max_delays_ns=5.8889
+    SIGNOFF PASS pcs_monitor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    clock_tree: rx_clk0    176 sinks  insertion  123.0 ps (mean  110.5, least   90.7)  skew  32.2 ps  slew  55.8 ps  PASS
+    hold_share: 3.42% (limit under 8.0%)
+    route_markers: 610 markers in all, 0 on a net with a non-default rule or a supply
+    signoff: sign-off and own checks passed
+
+The fix of fault 2 took the worst rx clock-pin slew at TT from 78.5 to 55.8 ps, and that pin is now a register's, not
+a tap buffer's write clock. The larger write gates moved the rx trees' latest sinks, so the worst rx skew rose from
+18.9 to 35.1 ps (rx_clk0 at SS), still under 80 ps and under release 1.1's 51.1 ps. The run renewed
+runs/signoff.csv (``e84d585``), and the pending list was emptied (``a620e5c``). The sign-off with ``--release`` on
+the same layout, in a folder of its own, also passed (``SIGNOFF PASS pcs_monitor: 29 passed``).
+
+The ECO's shift pass routed six nets again, and the router rewrote more than those. Between the routed database
+(6_final.def) and the ECO's (7_eco.def), three nets are new and the routing of 76 others differs, 57 of them clock
+nets, 54 of which carry the double-spacing rule and kept it::
+
+    routed_nets_diff: 3 new, 0 removed, 76 changed of 52600 nets; 57 changed clock nets, 54 with a non-default rule
+
+The count is from ``scripts/routed_nets_diff.py 6_final.def 7_eco.def``, which compares each net's whole statement,
+routing included. It reports and judges nothing, and ``make signoff`` does not run it.
+
+Release run
+-----------
+
+The record and the pending list were then committed, and ``make signoff SIGNOFF_RECORD=--release`` was run in a fresh
+clone of ``a620e5c`` beside the locked limits, with an empty build folder, at 8 threads. Its routed database and its
+ECO database are byte for byte those of the record run (6_final.odb and 7_eco.odb compared with ``cmp``), and its GDS
+differs only in 1,542 bytes of the stream's date records. It read::
+
+    figures: bench_line_gbps=2.6003 synth_cells=50797 die_area_um2=22418 core_area_um2=19822 cell_area_um2=7326.7 wire_length_um=3.131e+05 power_mw=30.337 period_ns=0.88889 setup_slack_ns=0.04778 hold_slack_ns=0.003828 timed_endpoints=34704 exceptions=16 excepted_endpoints=19380 max_delays_ns=5.8889
+    SIGNOFF PASS pcs_monitor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: sign-off and own checks passed
+
+This run is release 1.2's sign-off. The own checks' figures are those of the record run above.
+
+Figures
+-------
+
+========================================  ===========================  ===========================  ==============
+Figure                                    First run (``90926c0``)      Release run (``a620e5c``)    Release 1.1
+========================================  ===========================  ===========================  ==============
+Power on the workload (TT)                30.34 mW                     30.34 mW                     52.7 mW
+Setup at SS                               +54.0 ps (ECO's session)     +47.8 ps                     +59.1 ps
+Hold, worst of both modes and corners     -39.1 ps (shift, SS)         +3.8 ps (shift, FF)          +6.3 ps
+Clock-pin slew at TT, worst               78.5 ps (rx_clk0 write)      55.8 ps (rx_clk0 register)   under 60 ps
+rx skew, worst                            18.9 ps (rx_clk2)            35.1 ps (rx_clk0, SS)        51.1 ps
+clk_core insertion and skew (SS)          323.6 ps, 74.8 ps            323.4 ps, 75.1 ps            303.2, 41.4 ps
+clk_core - clk_half mean (SS/TT/FF)       -2.7, -4.2, -4.1 ps          -2.5, -4.1, -3.9 ps          -0.8, -0.5, +0.3
+Hold buffers, share of cell area          2,490, 3.47%                 2,452, 3.42%                 1,321, 1.88%
+Static IR drop, VDD and VSS               not run                      0.97%, 0.88%                 2.13%, 2.17%
+Router's own check, markers               591 (rerun)                  610, none on ruled nets      497 (1.0)
+DRC windows checked                       108 of 238 (rerun)           183 of 238                  179 of 238
+========================================  ===========================  ===========================  ==============
+
 Not done
 --------
 
-- No run with ``--release``, no hand-off folder, and no own checks through ``make signoff`` on this layout. By hand,
-  on the sign-off's copy of the layout: the scan shift simulation passed on all eight chains (818 and 819 flops),
-  the hold-buffer share was 3.47% (2,490 buffers), the SLVT share 1.3% of 52,444 cells, and the floorplan's
-  utilization 54.2%.
-- DRC draws: three draws on the first layout were stopped with its run. On the rerun's GDS the sign-off's draw and
-  two more passed, 108 of 238 windows; 130 windows were not checked by any draw.
-- The router's own check finds markers on the final database that the router did not report when it finished (591
-  on the rerun's, 497 on release 1.0's), none on a net with a non-default rule or a supply, so the bar of no marker at
-  all is not met.
+- The ECO does not keep to the nets that it touches, as above.
+- The router's own check finds markers on the final database that the router did not report when it finished (610),
+  none on a net with a non-default rule or a supply, so the bar of no marker at all is not met. Run on the detailed
+  router's own database (5_2_route.odb), written after ``Number of violations = 0``, the same check found the same
+  610 markers (``route_markers: 610 markers in all, 0 on a net with a non-default rule or a supply``), so the ECO
+  added none. Their cause inside the router was not traced.
+- DRC: the sign-off's own draw and ten more (``--seed 2`` to ``--seed 11``, each ``--only drc`` with its own
+  ``--out``) passed on the record run's GDS, whose database equals the release run's. ``scripts/drc_windows.py`` counts
+  183 of the 238 windows reached; the other 55 were not checked by any draw.
+- ``make handoff`` was started in the release run's clone after the sign-off; its result is not recorded here.
+- The tree stage's shift repair does not time the gated registers, so it leaves their shift paths to the ECO stage.

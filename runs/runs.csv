@@ -60,3 +60,5 @@ gating_first,eco,,,,,,,,,"hold 4.8 ps at FF under the 5 ps ECO margin; three hol
 clock_tree_trials,cts,,,,,,,,,"on the first placement: delay derate 0 no change; gate copies 387.0 ps, skew 79.9; copies hung above leaves 405.9, 170.7; copies with the root chain removed 387.3, 114.7; root chain removed 344.1, 74.8 (taken)"
 release_1_2_run,final,54.0,0.0,7.9,,0,7330.4,52444,3.47,"fresh clone of 90926c0, empty build; routed with 0 violations; shift ECO added 1 hold buffer and the router rewrote 74 nets with the clock rules on; sign-off stopped after 21 checks: all pass but slack (shift hold -39.1 ps at SS, a gated register the flow left untimed); power 30.34 mW; own clock tree check fails rx clock-pin slew 78.5 ps at TT; not signed off"
 release_1_2_rerun,final,54.0,0.0,3.6,,0,7330.5,,,"same clone at 906cbc7, ECO stage, GDS and views rebuilt; shift ECO timed the gated registers (-56.9 to +19.5 ps at SS), 2 hold buffers; SIGNOFF PASS 28 passed with --record; power 30.336 mW; rx clock-pin slew at TT still over 60 ps (tree unchanged); DRC draws reach 108 of 238 windows"
+release_1_2_record,final,47.8,0.0,3.8,,0,7326.7,52406,3.42,"fresh clone of 61e7ccd, empty build, --record; memory gates ICGx5; routed 0 violations; shift ECO 3 hold buffers, 76 other nets rewritten; SIGNOFF PASS 28 passed; every own check passed; rx clock-pin slew 55.8 ps at TT; power 30.337 mW; IR 0.97%/0.88%; router markers 610 (also 610 on 5_2_route.odb)"
+release_1_2_release,final,47.8,0.0,3.8,,0,7326.7,52406,3.42,"fresh clone of a620e5c, empty build, --release; databases equal to the record run's; SIGNOFF PASS 29 passed; signoff: sign-off and own checks passed; release 1.2; eleven DRC draws reach 183 of 238 windows"

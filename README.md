@@ -9,89 +9,86 @@ capture and host block, configured over a request and acknowledge register port.
 
 ![Routed layout](runs/routed.png)
 
-The picture is release 1.1's signed-off layout. Release 1.2's routed layout, from its second release run, is
-[runs/routed_1_2.png](runs/routed_1_2.png); its outline, macros and pins are the same.
+The picture is release 1.2's signed-off layout, streamed from the GDS of its release run. Its outline, macros and pins
+are those of releases 1.0 and 1.1.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
 ## Status: release 1.2
 
-Release 1.2 lowers the power on the workload from 52.7 to 30.3 mW (target 40 mW). It is not signed off yet: its release
-run failed on one hold path in shift mode, and the own clock tree check failed on the rx clock-pin slew at TT. It is a new implementation from RTL with the same function, ports, clocks and die. The capture
-error filter of release 1.1 is now part of the RTL, so release 1.1's testbench is the project's locked testbench. Clock
-gates, each behind the `clock_gate` wrapper with `scan_en` on its test enable, stop every memory clock outside its
-accesses and the registers of the key equation, the pass engine, the syndrome banks and the configuration outside the
-cycles in which they can change (specification, section "Clock gating and power"). The floorplan holds release 1.0's
-outline, region edges, macro places and pin places. The run records are
-[runs/power_analysis.rst](runs/power_analysis.rst), [runs/clock_tree_gates.rst](runs/clock_tree_gates.rst) and
-[runs/release_1_2.rst](runs/release_1_2.rst).
+Release 1.2 is signed off. It lowers the power on the workload from 52.7 to 30.3 mW (goal 40 mW), as a new
+implementation from RTL with the same function, ports, clocks and die. The capture error filter of release 1.1 is part
+of the RTL, so release 1.1's testbench is the project's locked testbench. Clock gates, each behind the `clock_gate`
+wrapper with `scan_en` on its test enable, stop every memory clock outside its accesses and the registers of the key
+equation, the pass engine, the syndrome banks and the configuration outside the cycles in which they can change
+(specification, section "Clock gating and power"). The floorplan holds release 1.0's outline, region edges, macro
+places and pin places. The run records are [runs/power_analysis.rst](runs/power_analysis.rst),
+[runs/clock_tree_gates.rst](runs/clock_tree_gates.rst) and [runs/release_1_2.rst](runs/release_1_2.rst).
 
-The figures of release 1.2 come from the release run at commit `90926c0`: `make signoff SIGNOFF_RECORD=--record` in a
-fresh clone beside the locked limits, with an empty build folder. It built every stage, and the sign-off's checks that
-ended all passed but one, `slack`, on the path from `scan_in[1]` to the first flop of scan chain 1 (-39.1 ps of hold at
-SS in shift mode). The run was stopped there. The flow had left every register behind a clock gate untimed in shift
-mode, because the timer passes no edge through a gate whose test enable is held at 1; the ECO stage now times them
-(`906cbc7`). Run by hand on the same layout, the own clock tree check failed at TT on the write clocks of the tap
-buffers (78.5 ps of slew against 60 ps), whose gates the tree stage had not sized up; the tree stage now sizes every
-memory gate (`ce16cbb`). A rerun in the same clone at `906cbc7`, which rebuilt only the ECO stage, the GDS and the views, read `SIGNOFF PASS
-pcs_monitor: 28 passed` with `--record` (setup +54.0 ps, hold +3.6 ps, power 30.336 mW); that layout still has the rx
-clock-pin slew, and its own checks passed but for the clock tree check, which failed on that slew, so `make signoff`
-ended with `signoff: FAIL in the own checks`. The tree stage's fix needs another release
-run, in one go from a fresh clone with `--record` and then `--release`, which has not been made. The run record is
-[runs/release_1_2.rst](runs/release_1_2.rst). The columns of releases 1.1 and 1.0 repeat their release runs' figures.
+The figures of release 1.2 come from its release run at commit `a620e5c`: `make signoff SIGNOFF_RECORD=--release` in a
+fresh clone beside the locked limits, with an empty build folder, at 8 threads. It built every stage, read `SIGNOFF
+PASS pcs_monitor: 29 passed` and passed every own check (`signoff: sign-off and own checks passed`). The sign-off
+record that it compared against (runs/signoff.csv) was written by `--record` in the same way from a fresh clone of
+`61e7ccd`, which differs from `a620e5c` only in that record and the pending list, and which gave the same layout.
+The columns of releases 1.1 and 1.0 repeat their release runs' figures.
 
 | Target (the specification's) | Limit | Release 1.2 | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|---|
-| Bench on RTL, twelve runs | all pass | all pass, the locked bench unchanged | all pass, with the filter tests | all pass | sign-off, bench |
-| Bench on the synthesized and final netlists | all pass | all pass (24 of 24) in the rerun | all pass (24 of 24) | all pass (24 of 24) | sign-off, gatesim |
-| Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 (CI at `690d3a7`) | 2.6003 | 2.6003 | sign-off, goals |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.3% and 97.9%; 30 of 30 and 20 of 20 (RTL at `c948fcb`) | 99.3% and 98.2%; 30 of 30 and 20 of 20 | 99.2% and 98.2%; 30 of 30 and 19 of 20 | sign-off |
+| Bench on RTL, twelve runs | all pass | all pass (20 of 20), the locked bench unchanged | all pass, with the filter tests | all pass | sign-off, bench |
+| Bench on the synthesized and final netlists | all pass | all pass (24 of 24) | all pass (24 of 24) | all pass (24 of 24) | sign-off, gatesim |
+| Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 | 2.6003 | 2.6003 | sign-off, goals |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.3% and 97.9%; 30 of 30 and 20 of 20 | 99.3% and 98.2%; 30 of 30 and 20 of 20 | 99.2% and 98.2%; 30 of 30 and 19 of 20 | sign-off |
 | Equivalence to synthesis | proved | pass (6 of 6) | pass | pass | sign-off, equiv |
 | Outline, pins, macros | release 1.0's | die 334.80 x 66.96 um, every pin and macro at release 1.0's place | as release 1.0 | 334.80 x 66.96 um | flow/floorplan.tcl; scripts/check_floorplan.py (CI) |
 | Starting utilization | 54% (53.5 to 54.5) | 54.2% (release 1.0's core) | 54.0% | 54.0% | scripts/utilization.tcl |
-| Planned size | about 50,000 placed cells | 52,444 cells | 51,114 placed | 51,096 | scripts/vt_share.tcl |
-| Setup at SS, both modes | no violation | +54.0 ps (ECO stage's session, functional) | +59.1 ps | +59.1 ps | sign-off, slack |
-| Hold at SS, TT, FF, both modes | no violation | **-39.1 ps in shift mode at SS**; +3.6 ps in the rerun at `906cbc7` | +6.3 ps (FF) | +6.0 ps (FF) | sign-off, slack |
+| Planned size | about 50,000 placed cells | 52,406 cells | 51,114 placed | 51,096 | scripts/vt_share.tcl |
+| Setup at SS, both modes | no violation | +47.8 ps (functional) | +59.1 ps | +59.1 ps | sign-off, slack |
+| Hold at SS, TT, FF, both modes | no violation | +3.8 ps (shift, FF, at `scan_out[7]`); +7.7 ps functional (FF) | +6.3 ps (FF) | +6.0 ps (FF) | sign-off, slack |
 | Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | pass (31 of 31) | pass (31 of 31) | sign-off, clocks |
-| Clock skew per domain | at most 80 ps | 74.8 ps (clk_core, SS); rx 18.9 ps worst | 51.1 ps (rx_clk2); clk_core 41.4 ps | 51.1 ps; 41.4 ps | scripts/clock_tree.tcl |
-| Clock insertion | at most 350 ps | 323.6 ps (clk_core, SS) | 303.2 ps | 303.2 ps | scripts/clock_tree.tcl |
-| clk_core and clk_half insertion match | within 30 ps | -2.7 (SS), -4.2 (TT), -4.1 (FF) ps | -0.8, -0.5, +0.3 ps | +1.8, +1.4, +1.8 | scripts/clock_tree.tcl |
-| Clock-pin slew at TT | at most 60 ps | **78.5 ps (rx_clk0, a tap buffer's write clock)** | under 60 ps | under 60 ps | scripts/clock_tree.tcl |
+| Clock skew per domain | at most 80 ps | 75.1 ps (clk_core, SS); rx 35.1 ps worst (rx_clk0, SS) | 51.1 ps (rx_clk2); clk_core 41.4 ps | 51.1 ps; 41.4 ps | scripts/clock_tree.tcl |
+| Clock insertion | at most 350 ps | 323.4 ps (clk_core, SS) | 303.2 ps | 303.2 ps | scripts/clock_tree.tcl |
+| clk_core and clk_half insertion match | within 30 ps | -2.5 (SS), -4.1 (TT), -3.9 (FF) ps | -0.8, -0.5, +0.3 ps | +1.8, +1.4, +1.8 | scripts/clock_tree.tcl |
+| Clock-pin slew at TT | at most 60 ps | 55.8 ps (rx_clk0) | under 60 ps | under 60 ps | scripts/clock_tree.tcl; sign-off, clocks |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass (13 of 13) | pass | pass | sign-off, electrical |
 | Clock-domain crossings | every crossing has its scheme | pass (7 of 7) | pass (7 of 7) | pass (7 of 7) | sign-off, crossings |
-| Hold-buffer share of cell area | under 8% | 3.47% (2,490 buffers) | 1.88% (1,321) | 1.88% (1,321) | scripts/hold_share.tcl |
+| Hold-buffer share of cell area | under 8% | 3.42% (2,452 buffers) | 1.88% (1,321) | 1.88% (1,321) | scripts/hold_share.tcl |
 | SLVT share of cells | at most 28% | 1.3% | 1.3% | 1.3% | scripts/vt_share.tcl |
-| Static IR drop | 3% per rail | pass (2 of 2) in the rerun | VDD 2.13%, VSS 2.17% | VDD 2.13%, VSS 2.17% | sign-off, ir |
-| Power on the workload (TT) | at most 40 mW (release 1.2's goal) | **30.34 mW**: memory clock pins 2.34, other memory 1.04, clock tree 3.83, registers 4.14, logic 0.99, fixed memory figure 18.0 | 52.7 mW: 19.91, 1.04, 5.85, 6.84, 1.07, 18.0 | 52.7 mW | sign-off, power; make power-split |
+| Static IR drop | 3% per rail | VDD 0.97%, VSS 0.88% | VDD 2.13%, VSS 2.17% | VDD 2.13%, VSS 2.17% | sign-off, ir |
+| Power on the workload (TT) | at most 40 mW (release 1.2's goal) | **30.34 mW**: memory clock pins 2.34, other memory 1.04, clock tree 3.83, registers 4.14, logic 0.99, fixed memory figure 18.0 | 52.7 mW: 19.91, 1.04, 5.85, 6.84, 1.07, 18.0 | 52.7 mW | sign-off, power and goals; make power-split |
 | Registers behind a clock gate | reported | 3,268 of 6,565 (49.8%) | 1,024 of 6,566 (15.6%) | 1,024 | make power-split |
-| DRC (KLayout deck), LVS, routing | clean | pass in the rerun; three draws, 108 of 238 windows | pass on ten draws, 179 of 238 windows | pass on 3 draws | sign-off, drc, lvs and routing |
-| Scan shift through every chain | all chains | 8 of 8 (818 and 819 flops), on the sign-off's copy of the layout | 8 of 8 | 8 of 8 | scripts/scan_shift.sh |
-| Four-state reset simulation | no unknown control output | pass (CI at `690d3a7`) | pass | pass | scripts/reset_x.sh |
+| DRC (KLayout deck), LVS, routing | clean | pass; eleven draws, 183 of 238 windows | pass on ten draws, 179 of 238 windows | pass on 3 draws | sign-off, drc, lvs and routing |
+| Scan shift through every chain | all chains | 8 of 8 (818 and 819 flops) | 8 of 8 | 8 of 8 | scripts/scan_shift.sh |
+| Four-state reset simulation | no unknown control output | pass | pass | pass | scripts/reset_x.sh |
 
 Closed in release 1.2: the power goal (30.3 mW against 40 mW), the rx skew that release 1.1 traced (the tap buffers'
-write gates are sinks of their rx trees when the trees are built), and the held outline, pins and macro places.
+write gates are sinks of their rx trees when the trees are built), the clock-pin slew of the gated memory clocks, and
+the held outline, pins and macro places. The pending list ([signoff/pending](signoff/pending)) is empty.
 
 Open:
 
-- Release 1.2 is not signed off. Its release run failed on shift-mode hold and its layout on the rx clock-pin slew at
-  TT, as above. The ECO fix passed the sign-off in the rerun; the tree stage's fix was run on a placed database only.
-  There is no hand-off folder for release 1.2 yet; releases 1.0 and 1.1 have theirs. The pending list
-  ([signoff/pending](signoff/pending)) holds the clock-pin slew at TT with its figure.
-- The tree stage's own shift repair does not time the gated registers, so it leaves their shift paths to the ECO stage.
-- An ECO that routes rewrites more than the nets it touches: with the clock rules on, the release run's shift pass
-  routed one new buffer and the router rewrote 74 nets, 39 of them clock nets with the double-spacing rule, which
-  kept it. The first layout's ECO stopped on DRT-1231 at an untouched pin instead (run record "Clock tree with clock
-  gates").
-- The router's own check on a final database finds markers that the router did not report when it finished: 591 on
-  the rerun's and 497 on release 1.0's, none on a net with a non-default rule or a supply (`scripts/route_markers.tcl`, an own check from
-  release 1.2). The same happens on the platform's stock `gcd` design (5 markers after a route that ended with none).
-- Three DRC draws passed on the rerun's GDS; they reach 108 of the die's 238 windows, and 130 were not checked.
+- An ECO that routes rewrites more than the nets it touches. In the release run the shift pass inserted three hold
+  buffers and routed six nets again, and 76 nets that were there before differ between the routed database and the
+  ECO's (57 of them clock nets, 54 with the double-spacing rule, which they kept; `scripts/routed_nets_diff.py`). The review finding asked for the
+  ECO to route only the nets it touches, which is not met.
+- The router's own check on the final database finds markers that the router did not report when it finished: 610
+  on release 1.2's, none on a net with a non-default rule or a supply (`scripts/route_markers.tcl`). The review
+  finding asked for none at all. The check finds the same 610 on the database that the detailed router wrote
+  (5_2_route.odb) after it reported `Number of violations = 0`, so they do not come from the ECO. The same happens on
+  the platform's stock `gcd` design (5 markers after a route that ended with none), and the sign-off's routing, DRC
+  and LVS checks pass.
+- DRC: eleven draws passed on release 1.2's layout and reach 183 of the die's 238 windows; 55 windows were not
+  checked by any draw.
+- The hand-off folder of release 1.2 (`make handoff`, with the stand-alone SDC check) was started in the release
+  run's clone; its result is not recorded in this commit.
+- The tree stage's own shift repair does not time the registers behind clock gates, so it leaves their shift paths to
+  the ECO stage, which times them.
 - The SRAM timing and power rest on typical-only views, and the memory clock saving is as those views charge clock
-  energy (1.345 pJ on every edge, whatever the enables). The IR figures rest on an assumed bump map.
+  energy (1.345 pJ on every edge, whatever the enables). A memory that gates its own clock would show less saving. The
+  IR figures rest on an assumed bump map.
 - Five survivors of the `--seed 2` and `--seed 3` mutant draws stay uncaught; the verification plan gives each one's
   reason. The extra bench caught the other three. At a release only the locked bench counts for mutants.
-- Hold is thin (+3.6 ps in the rerun); the block was not timed flat inside a chip.
+- Hold is thin (+3.8 ps); the block was not timed flat inside a chip.
 
 ## Releases
 
@@ -99,7 +96,7 @@ Each release is built from its own commit in a fresh clone with `make signoff`:
 
 | Release | Commit | Contents |
 |---|---|---|
-| 1.2 | not released | clock gates for power, from RTL in release 1.0's outline; the release run was made at `90926c0` |
+| 1.2 | `a620e5c` | clock gates for power, from RTL in release 1.0's outline (`make signoff SIGNOFF_RECORD=--release`, then `make handoff`) |
 | 1.1 | `23519f1` | release 1.0's layout with the capture error filter added as an ECO (`make signoff`, then `make eco-handoff`) |
 | 1.0 | `eba4344` | the first signed-off layout (`make signoff`, then `make handoff`) |
 
