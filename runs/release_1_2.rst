@@ -193,7 +193,11 @@ differs only in 1,542 bytes of the stream's date records. It read::
     SIGNOFF PASS pcs_monitor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff: sign-off and own checks passed
 
-This run is release 1.2's sign-off. The own checks' figures are those of the record run above.
+This run is release 1.2's sign-off. The own checks' figures are those of the record run above. ``make handoff`` in
+the same clone then built the hand-off folder, and each stand-alone SDC gave the flow's slacks and constraints::
+
+    sdc-check: every stand-alone SDC gave the flow's slacks and constraints
+    handoff: 19 files and SHA256SUMS in build/pcs_monitor/handoff
 
 Figures
 -------
@@ -226,5 +230,4 @@ Not done
 - DRC: the sign-off's own draw and ten more (``--seed 2`` to ``--seed 11``, each ``--only drc`` with its own
   ``--out``) passed on the record run's GDS, whose database equals the release run's. ``scripts/drc_windows.py`` counts
   183 of the 238 windows reached; the other 55 were not checked by any draw.
-- ``make handoff`` was started in the release run's clone after the sign-off; its result is not recorded here.
 - The tree stage's shift repair does not time the gated registers, so it leaves their shift paths to the ECO stage.

@@ -63,7 +63,8 @@ The columns of releases 1.1 and 1.0 repeat their release runs' figures.
 
 Closed in release 1.2: the power goal (30.3 mW against 40 mW), the rx skew that release 1.1 traced (the tap buffers'
 write gates are sinks of their rx trees when the trees are built), the clock-pin slew of the gated memory clocks, and
-the held outline, pins and macro places. The pending list ([signoff/pending](signoff/pending)) is empty.
+the held outline, pins and macro places. `make handoff` in the release run's clone built the hand-off folder
+(19 files and SHA256SUMS), and its stand-alone SDC check passed for both modes at SS, TT and FF. The pending list ([signoff/pending](signoff/pending)) is empty.
 
 Open:
 
@@ -79,8 +80,6 @@ Open:
   and LVS checks pass.
 - DRC: eleven draws passed on release 1.2's layout and reach 183 of the die's 238 windows; 55 windows were not
   checked by any draw.
-- The hand-off folder of release 1.2 (`make handoff`, with the stand-alone SDC check) was started in the release
-  run's clone; its result is not recorded in this commit.
 - The tree stage's own shift repair does not time the registers behind clock gates, so it leaves their shift paths to
   the ECO stage, which times them.
 - The SRAM timing and power rest on typical-only views, and the memory clock saving is as those views charge clock
