@@ -229,5 +229,10 @@ Not done
   added none. Their cause inside the router was not traced.
 - DRC: the sign-off's own draw and ten more (``--seed 2`` to ``--seed 11``, each ``--only drc`` with its own
   ``--out``) passed on the record run's GDS, whose database equals the release run's. ``scripts/drc_windows.py`` counts
-  183 of the 238 windows reached; the other 55 were not checked by any draw.
+  183 of the 238 windows reached; the other 55 were not checked by any draw. With ``--region 0 0 334.7 66.9`` it
+  lists them by (column, row) of about 9.8 x 9.6 um from the south-west corner: the whole west and east margin columns
+  (0 and 33), and (5, 3) to (5, 6), (6, 6), (7, 5), (7, 6), (8, 3) to (8, 6), (9, 0), (10, 0), (12, 5), (19, 0),
+  (19, 3) to (19, 6), (20, 3) to (20, 6), (22, 2) to (22, 6), (24, 0) to (24, 2), (26, 2), (27, 1), (28, 0), (28, 2),
+  (28, 5), (28, 6), (30, 0) to (30, 2) and (30, 6). Most of the inner ones lie over the macros, whose GDS is empty.
+  Whether the draws can reach the margin columns at all was not found out.
 - The tree stage's shift repair does not time the gated registers, so it leaves their shift paths to the ECO stage.

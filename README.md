@@ -79,7 +79,7 @@ Open:
   the platform's stock `gcd` design (5 markers after a route that ended with none), and the sign-off's routing, DRC
   and LVS checks pass.
 - DRC: eleven draws passed on release 1.2's layout and reach 183 of the die's 238 windows; 55 windows were not
-  checked by any draw.
+  checked by any draw (listed in the run record: the two margin columns, and windows mostly over the macros).
 - The tree stage's own shift repair does not time the registers behind clock gates, so it leaves their shift paths to
   the ECO stage, which times them.
 - The SRAM timing and power rest on typical-only views, and the memory clock saving is as those views charge clock
