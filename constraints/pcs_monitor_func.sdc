@@ -88,12 +88,12 @@ set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # Hold is not timed at the scan outputs in this mode, as explained above
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
-# The rx domains reach clk_core only through sync_cell (Gray block counts, lock and reset status)
+# The rx domains reach clk_core only through sync_cell (Gray block and lost-frame counts, lock and reset status)
 # and take their configuration copy through a request and acknowledge handshake. Bound every such
 # path to one clk_core period, well under the rx period, so that a Gray count has at most one bit
 # in flight and a held word settles before the synchronized request that qualifies it.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}] -to [get_clocks clk_core]
-# Same bound from clk_core into the rx domains (configuration request and held copy)
+# Same bound from clk_core into the rx domains (Gray read count, configuration request and held copy)
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 # Hold across the asynchronous rx crossings has no meaning; the synchronizers absorb it
 set_false_path -hold -from [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}] -to [get_clocks clk_core]

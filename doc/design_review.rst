@@ -25,7 +25,7 @@ First review
    * - 2
      - ``out_ready`` low for 2 us with four taps running. A tap overflows and the core, which counted 18 blocks to find frames, joins two partial frames. Drops and pilot errors never reach the counters.
      - serious
-     - Stage-1 slicing in the receiver, a block tag in row 0 of each buffer block (frame start, lost frames, pilot errors). The core discards a partial frame on the next frame-start tag.
+     - Stage-1 slicing in the receiver, a block tag in row 0 of each buffer block (frame start, block number, pilot errors, break). The core discards a partial frame on the next frame-start tag.
      - test=stall
    * - 3
      - A level-2 codeword with 9 or 10 errors has a degree-8 locator with fewer roots. The output pass streams before the count is final, so the frame leaves miscorrected and unflagged.
@@ -103,7 +103,7 @@ Second review
    * - 15
      - A one-bit "previous frame truncated" tag counts one lost frame where ten were lost in a long stall.
      - serious
-     - The frame-start tag carries a running count of lost frames, and the core adds the difference.
+     - The receiver passes a running count of lost frames to the core in Gray code, and the core adds each step as it arrives (row 54).
      - test=stall
    * - 16
      - A half or core reset loses blocks in mid-frame without a gap flag.
@@ -390,3 +390,39 @@ plan and the memory models and ran no simulation, so the picosecond figures in t
      - serious
      - Hold is repaired to 15 ps at the tree stage, so that the ECO stage finds nothing to route. An ECO that must route with the rules on can still stop this way, which stays open.
      - the ECO stage's log on every routed run
+
+Findings on release 1.2
+-----------------------
+
+These were found on the signed-off release 1.2 by working cases through its RTL and flow. The run record "Release 1.3
+runs" covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 54
+     - Tap 0 alone, ``out_ready`` held low for about 300 frame periods. The receiver loses 318 frames, but its 8-bit count reaches the core only in the tag of the next written frame, and the core adds the difference of two tags, so counter 2 reads 62.
+     - serious
+     - The receiver passes its lost frames count continuously as a 4-bit Gray code through two-stage synchronizers, and the core adds each step as it arrives. The tag no longer carries the count.
+     - test=lost_stall of the extra bench
+   * - 55
+     - ``out_ready`` low for 12 frame periods, then a tap reset as it rises. The ten frames dropped in the stall have reached no tag when the reset clears the count, so counter 2 reads 1, the open frame alone.
+     - serious
+     - The core takes the last steps of the count before the clear: the tap's reset status reaches the count's step two core cycles after the count itself, and the receiver clears the count one rx cycle after its reset status falls.
+     - test=lost_reset of the extra bench
+   * - 56
+     - A core reset with seven blocks unread loads the written count into the read count at once, two Gray bits change together, and the receiver can read a full buffer that is not full and drop a frame. A core reset while a configuration load is waiting for its acknowledge changes the word and drops the request, and the receiver can load a mixed copy.
+     - serious
+     - In a core reset the read count steps one Gray count a cycle up to the written count, and on after the reset until the two meet, with the tap not served meanwhile. A core reset leaves the configuration request and word as they are until the handshake has ended, and then reloads the reset values.
+     - the sign-off's crossing check; read in the RTL (a two-state simulation cannot show either case)
+   * - 57
+     - The shift-mode constraints hold ``scan_en``, which is also the test enable of every clock gate, and OpenSTA then passes no clock edge through the gates. The hand-off SDC and timing models of the shift mode left the 3,268 registers behind clock gates untimed, and the stand-alone SDC check compared against a report with the same blind spot.
+     - serious
+     - The shift-mode constraints hold the scan flops' SE pins and leave the port free, so the gates pass the clock. The stand-alone SDC check also compares the count of timed endpoints with the sign-off's.
+     - make sdc-check

@@ -148,7 +148,8 @@ rx_clk0 to 3   162.5 MHz +-100 ppm  tap N's clock and data recovery             
 The rising edges of ``clk_half`` must coincide with rising edges of ``clk_core`` at the pins, because every path
 between the two is timed as synchronous in both directions. The core learns the phase of ``clk_half`` from a toggle
 register in the half domain, so it needs no phase signal from the clock generator. The four ``rx_clkN`` cross into the
-core only through the tap buffers, the Gray-coded block counts, the synchronized status and the configuration handshake.
+core only through the tap buffers, the Gray-coded block and lost-frame counts, the synchronized status and the
+configuration handshake.
 
 Both clocks enter at the middle of the north edge, and the block balances them itself. The clock trees are built of
 BUFx12_ASAP7_75t_L (LVT) buffers. Each macro clock pin is driven by its own clock gate, and every clock gate is a sink
@@ -234,14 +235,15 @@ from scan_en, test_mode, scan_in  max delay 5000, clock latency          the tes
 to scan_out                       max delay 5000, clock latency          the scan outputs are read only by the tester,
                                   ignored, and no hold check             in shift mode
 from rx_clk0 to 3 to clk_core     max delay 888.889, clock latency       these paths pass only through sync_cell (Gray
-                                  ignored, and no hold check             block counts, lock and reset status) or the
-                                                                         configuration handshake. One clk_core period,
-                                                                         well under the rx period, keeps at most one
-                                                                         Gray bit in flight, and the synchronizers
-                                                                         absorb hold.
-from clk_core to rx_clk0 to 3     max delay 888.889, clock latency       the configuration request and its held word,
-                                  ignored, and no hold check             which settles before the synchronized request
-                                                                         that qualifies it
+                                  ignored, and no hold check             block and lost-frame counts, lock and reset
+                                                                         status) or the configuration handshake. One
+                                                                         clk_core period, well under the rx period,
+                                                                         keeps at most one Gray bit in flight, and the
+                                                                         synchronizers absorb hold.
+from clk_core to rx_clk0 to 3     max delay 888.889, clock latency       the Gray read count, which steps at most once
+                                  ignored, and no hold check             a core cycle, and the configuration request
+                                                                         and its held word, which settles before the
+                                                                         synchronized request that qualifies it
 ================================= ====================================== ==============================================
 
 Shift mode
@@ -330,11 +332,12 @@ Each domain has its own active-low reset input.
 Reset          Domain     Clears
 ============== ========== ===================================================================================
 tapN_rst_n     rx_clkN    tap N's receiver, its write count, its lost frames count and its configuration copy.
-                          The core discards the tap's open frame and reloads the tap's configuration once the
-                          reset has ended. Frames of the tap that are already jobs are still decoded and
-                          delivered.
+                          The core counts the frames lost before the reset, discards the tap's open frame and
+                          reloads the tap's configuration once the reset has ended. Frames of the tap that are
+                          already jobs are still decoded and delivered.
 core_rst_n     clk_core   the decoder, store pointers, counters, capture ring and configuration, and empties every
-                          buffer. The core then reloads every tap's configuration with the reset values.
+                          buffer. A configuration load in progress ends first, and the core then reloads every
+                          tap's configuration with the reset values.
 half_rst_n     clk_half   the register port and the output boundary registers. The block held at the output is
                           lost, and every tap's next block carries the gap flag.
 ============== ========== ===================================================================================

@@ -156,7 +156,7 @@ them.
 Bits      Field               Meaning
 ========= =================== ===========================================================================
 40        frame start         the block is data block 1 of a frame
-48:41     lost frames         running count, modulo 256, of frames that this receiver dropped or truncated
+48:41     (zero)
 54:49     pilot errors        pilot error count of this frame (0 to 32)
 59:55     block number        data block number, 1 to 18
 60        break               set on every block of the first frame written after a reset, a lock, an enable or a lost frame
@@ -165,9 +165,10 @@ Bits      Field               Meaning
 
 The receiver decides at the start of every data block whether the buffer has room for the whole block. If it has not,
 the frame is truncated. The receiver writes no more blocks of that frame, and every later frame that finds no room for
-its block 1 is dropped whole. Each truncated or dropped frame adds one to the lost frames count. The buffer therefore
-holds whole blocks only. The receiver passes its count of written blocks to the core as a 4-bit Gray code, and the core
-returns its count of read blocks in the same way.
+its block 1 is dropped whole. Each truncated or dropped frame adds one to the receiver's lost frames count. The buffer
+therefore holds whole blocks only. The receiver passes its count of written blocks and its lost frames count to the core
+as 4-bit Gray codes, and the core returns its count of read blocks in the same way. The core adds every step of the lost
+frames count to counter 2 of the tap as it arrives, so no number of losses between two written frames is missed.
 
 Decoder
 -------
@@ -365,11 +366,12 @@ rx_clk0 to 3   162.5 MHz +-100 ppm  tap N's clock and data recovery             
 ``clk_core`` and ``clk_half`` are edge-aligned at the pins and timed as one synchronous pair in both directions. The core
 learns the phase of ``clk_half`` from a toggle register in the half domain. The rx clocks are asynchronous to each other
 and to the core. Each one crosses into the core only through its buffer, whose block counts cross in Gray code through
-two-stage synchronizers, and through the synchronized lock and reset status.
+two-stage synchronizers, through its lost frames count, also in Gray code, and through the synchronized lock and reset
+status. Every count changes by one step at a time, in a core reset too.
 
 The tap configuration (enable, lock count and unlock count) is kept as a copy in each rx domain, loaded by a four-phase
 request and acknowledge handshake, so a write never reaches a receiver half-changed. The core holds the value steady
-from its request to the end of the acknowledge.
+from its request to the end of the acknowledge, also when a core reset falls in between.
 
 Resets
 ~~~~~~
@@ -383,11 +385,16 @@ flops have no asynchronous reset.
 Reset          Effect
 ============== ===========================================================================================================
 tapN_rst_n     Clears tap N's receiver, its write count, its lost frames count and its configuration copy. The core
-               discards only the tap's open frame, then reloads the tap's configuration once the reset has ended. Frames
-               of that tap that are already jobs are decoded and delivered, and release their ring words once.
+               counts every frame that the receiver lost before the reset, takes no step from the clear, and discards
+               only the tap's open frame, which it counts as lost. It reloads the tap's configuration once the reset has
+               ended. Frames of that tap that are already jobs are decoded and delivered, and release their ring words
+               once.
 core_rst_n     Clears the decoder, store pointers, counters, capture ring and configuration, and empties every buffer.
-               The core then reloads every tap's configuration with the reset values. A register access held in the
-               half domain is passed to the core again once it is out of reset, and is answered once.
+               To empty a buffer, the core steps its read count by one a cycle up to the write count, in the reset and
+               after it until the two meet (at most nine cycles), and discards those blocks. A configuration load in
+               progress ends first, and the core then reloads every tap's configuration with the reset values. A
+               register access held in the half domain is passed to the core again once it is out of reset, and is
+               answered once.
 half_rst_n     Clears the register port and output boundary registers. The core drops any register request or answer
                in flight and holds its output until the half domain is out of reset. The host's held request is then
                taken again, so a write may be performed twice (no register has a side effect on read or on a repeated

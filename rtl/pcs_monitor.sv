@@ -105,6 +105,7 @@ module pcs_monitor
   logic [TAPS-1:0]                  config_acknowledge;
   logic [TAPS-1:0][3:0]             written_blocks_gray;
   logic [TAPS-1:0][3:0]             read_blocks_gray;
+  logic [TAPS-1:0][3:0]             lost_frames_gray;
   logic [TAPS-1:0]                  tap_locked;
   logic [TAPS-1:0]                  buffer_read_enable;
   logic [5:0]                       buffer_read_address;
@@ -138,6 +139,7 @@ module pcs_monitor
       .buffer_write_mask    (write_mask),
       .written_blocks_gray  (written_blocks_gray[tap]),
       .read_blocks_gray     (read_blocks_gray[tap]),
+      .lost_frames_gray     (lost_frames_gray[tap]),
       .locked               (tap_locked[tap])
     );
 
@@ -182,9 +184,8 @@ module pcs_monitor
   logic                    pilot_event_valid;
   logic [1:0]              pilot_event_tap;
   logic [5:0]              pilot_event_errors;
-  logic                    lost_event_valid;
-  logic [1:0]              lost_event_tap;
-  logic [7:0]              lost_event_frames;
+  logic [TAPS-1:0]         lost_event_valid;
+  logic [TAPS-1:0][4:0]    lost_event_frames;
   logic [1:0][63:0]        store_write_data;
   logic [1:0][7:0]         store_address;
   logic [1:0]              store_enable;
@@ -195,6 +196,7 @@ module pcs_monitor
     .clock                (clk_core),
     .reset_n              (core_reset_n),
     .written_blocks_gray  (written_blocks_gray),
+    .lost_frames_gray     (lost_frames_gray),
     .tap_locked           (tap_locked),
     .tap_reset_n          (tap_reset_n),
     .read_blocks_gray     (read_blocks_gray),
@@ -227,7 +229,6 @@ module pcs_monitor
     .pilot_event_tap      (pilot_event_tap),
     .pilot_event_errors   (pilot_event_errors),
     .lost_event_valid     (lost_event_valid),
-    .lost_event_tap       (lost_event_tap),
     .lost_event_frames    (lost_event_frames)
   );
 
@@ -495,7 +496,6 @@ module pcs_monitor
     .pilot_event_tap        (pilot_event_tap),
     .pilot_event_errors     (pilot_event_errors),
     .lost_event_valid       (lost_event_valid),
-    .lost_event_tap         (lost_event_tap),
     .lost_event_frames      (lost_event_frames),
     .clear                  (counter_clear),
     .read_address           (counter_read_address),

@@ -287,7 +287,8 @@ module register_file
   end
 
   // Load the tap configuration copies.
-  // The value stays unchanged from the rise of the request until the synchronized acknowledge has fallen. A
+  // The value stays unchanged from the rise of the request until the synchronized acknowledge has fallen,
+  // also across a core reset, which only marks the tap pending so that the reset value follows. A
   // configuration write in the cycle of a load keeps the tap pending, so the newer value follows.
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_config
     sync_cell u_sync_config_acknowledge (
@@ -298,13 +299,11 @@ module register_file
 
     logic load;
 
-    assign load = config_pending[tap] && !config_request[tap] && !config_acknowledge_sync[tap];
+    assign load = reset_n && config_pending[tap] && !config_request[tap] && !config_acknowledge_sync[tap];
 
+    // A tap reset clears the receiver's copy, so the request can fall at once
     always_ff @(posedge clock) begin
-      if (!reset_n) begin
-        config_pending[tap] <= 1'b1;
-        config_request[tap] <= 1'b0;
-      end else if (tap_in_reset[tap]) begin
+      if (tap_in_reset[tap]) begin
         config_pending[tap] <= 1'b1;
         config_request[tap] <= 1'b0;
       end else begin
@@ -313,14 +312,12 @@ module register_file
         end else if (load) begin
           config_request[tap] <= 1'b1;
         end
-        config_pending[tap] <= config_write || (config_pending[tap] && !load);
+        config_pending[tap] <= !reset_n || config_write || (config_pending[tap] && !load);
       end
     end
 
     always_ff @(posedge clock) begin
-      if (!reset_n) begin
-        config_value[tap] <= {4'd4, 4'd4, 1'b1};
-      end else if (load && !tap_in_reset[tap]) begin
+      if (load && !tap_in_reset[tap]) begin
         config_value[tap] <= {unlock_count, lock_count, tap_enable[tap]};
       end
     end

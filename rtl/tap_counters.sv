@@ -19,9 +19,8 @@ module tap_counters
   input  logic                 pilot_event_valid,
   input  logic [1:0]           pilot_event_tap,
   input  logic [5:0]           pilot_event_errors,
-  input  logic                 lost_event_valid,
-  input  logic [1:0]           lost_event_tap,
-  input  logic [7:0]           lost_event_frames,
+  input  logic [TAPS-1:0]      lost_event_valid,
+  input  logic [TAPS-1:0][4:0] lost_event_frames,
   input  logic [TAPS-1:0]      clear,
   input  logic [4:0]           read_address,
   output logic [31:0]          read_data
@@ -61,8 +60,8 @@ module tap_counters
         event_active[tap]                 = 1'b1;
       end
 
-      if (lost_event_valid && lost_event_tap == 2'(tap)) begin
-        event_step[tap][FRAMES_LOST] = lost_event_frames;
+      if (lost_event_valid[tap]) begin
+        event_step[tap][FRAMES_LOST] = STEP_BITS'(lost_event_frames[tap]);
         event_active[tap]            = 1'b1;
       end
 

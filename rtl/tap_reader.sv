@@ -8,6 +8,7 @@ module tap_reader
 
   // Receivers and buffers
   input  logic [TAPS-1:0][3:0]             written_blocks_gray,
+  input  logic [TAPS-1:0][3:0]             lost_frames_gray,
   input  logic [TAPS-1:0]                  tap_locked,
   input  logic [TAPS-1:0]                  tap_reset_n,
   output logic [TAPS-1:0][3:0]             read_blocks_gray,
@@ -49,9 +50,8 @@ module tap_reader
   output logic                             pilot_event_valid,
   output logic [1:0]                       pilot_event_tap,
   output logic [5:0]                       pilot_event_errors,
-  output logic                             lost_event_valid,
-  output logic [1:0]                       lost_event_tap,
-  output logic [7:0]                       lost_event_frames
+  output logic [TAPS-1:0]                  lost_event_valid,
+  output logic [TAPS-1:0][4:0]             lost_event_frames
 );
 
   localparam int ROW_BITS = RECORD_BITS * RECORDS_PER_ROW;
@@ -73,6 +73,7 @@ module tap_reader
 
   // Synchronize the receiver status
   logic [TAPS-1:0][3:0] written_gray_synchronized;
+  logic [TAPS-1:0][3:0] lost_gray_synchronized;
   logic [TAPS-1:0]      tap_reset_synchronized_n;
   logic [TAPS-1:0]      tap_in_reset;
 
@@ -82,6 +83,12 @@ module tap_reader
         .clock    (clock),
         .data_in  (written_blocks_gray[tap][bit_index]),
         .data_out (written_gray_synchronized[tap][bit_index])
+      );
+
+      sync_cell u_sync_lost_gray (
+        .clock    (clock),
+        .data_in  (lost_frames_gray[tap][bit_index]),
+        .data_out (lost_gray_synchronized[tap][bit_index])
       );
     end
 
@@ -138,18 +145,35 @@ module tap_reader
     end
   end
 
-  // Keep the read counts equal to the written counts in core reset, so that the buffers read empty
+  // Empty the buffers in a core reset.
+  // The read count steps one Gray count a cycle up to the written count, in reset and after it until the
+  // two meet, because a jump of several bits could reach the receiver mixed and read as a full buffer.
+  // A tap reset clears both counts, and its receiver ignores the read count while it is in reset.
+  logic [TAPS-1:0] flushing;
+
   always_ff @(posedge clock) begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      if (!reset_n) begin
-        read_blocks[tap]      <= gray_to_binary(written_gray_synchronized[tap]);
-        read_blocks_gray[tap] <= written_gray_synchronized[tap];
-      end else if (tap_in_reset[tap]) begin
+      if (tap_in_reset[tap]) begin
         read_blocks[tap]      <= 4'd0;
         read_blocks_gray[tap] <= 4'd0;
+      end else if (!reset_n || flushing[tap]) begin
+        if (read_blocks[tap] != written_blocks[tap]) begin
+          read_blocks[tap]      <= read_blocks[tap] + 4'd1;
+          read_blocks_gray[tap] <= binary_to_gray(read_blocks[tap] + 4'd1);
+        end
       end else if (block_done && current_tap == 2'(tap)) begin
         read_blocks[tap]      <= read_blocks[tap] + 4'd1;
         read_blocks_gray[tap] <= binary_to_gray(read_blocks[tap] + 4'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (!reset_n) begin
+        flushing[tap] <= 1'b1;
+      end else if (tap_in_reset[tap] || read_blocks[tap] == written_blocks[tap]) begin
+        flushing[tap] <= 1'b0;
       end
     end
   end
@@ -164,13 +188,10 @@ module tap_reader
   logic [TAPS-1:0][ROW_BITS-1:0] partial_word;
   logic [TAPS-1:0]               frame_break;
   logic [TAPS-1:0]               gap_pending;
-  logic [TAPS-1:0][7:0]          lost_baseline;
-  logic [TAPS-1:0]               baseline_valid;
 
   // Per-tap ring and bank state
   logic [TAPS-1:0][7:0]          release_pointer;
   logic [TAPS-1:0][1:0]          bank_closed;
-  logic [TAPS-1:0]               reset_lost_pending;
 
   // Active copy for the tap being read
   logic                active_open;
@@ -182,8 +203,6 @@ module tap_reader
   logic [ROW_BITS-1:0] active_partial;
   logic                active_break;
   logic                active_gap;
-  logic [7:0]          active_baseline;
-  logic                active_baseline_valid;
 
   // Register the start conditions
   logic [TAPS-1:0] has_block;
@@ -205,7 +224,7 @@ module tap_reader
 
   // A block that is not a frame start also waits for the next bank when no frame is open, because
   // its tag is not known before it starts
-  assign eligible = has_block & has_room & bank_ready & ~tap_in_reset;
+  assign eligible = has_block & has_room & bank_ready & ~tap_in_reset & ~flushing;
 
   // Pick a tap round robin
   logic [1:0] last_tap;
@@ -297,13 +316,11 @@ module tap_reader
 
   // Tag of row 0
   logic       tag_frame_start;
-  logic [7:0] tag_lost_frames;
   logic [5:0] tag_pilot_errors;
   logic [4:0] tag_block_number;
   logic       tag_break;
 
   assign tag_frame_start  = row_data[40];
-  assign tag_lost_frames  = row_data[48:41];
   assign tag_pilot_errors = row_data[54:49];
   assign tag_block_number = row_data[59:55];
   assign tag_break        = row_data[60];
@@ -406,8 +423,6 @@ module tap_reader
       active_partial        <= partial_word[grant_tap];
       active_break          <= frame_break[grant_tap];
       active_gap            <= gap_pending[grant_tap];
-      active_baseline       <= lost_baseline[grant_tap];
-      active_baseline_valid <= baseline_valid[grant_tap];
     end else if (commit) begin
       active_open          <= next_open;
       active_bank          <= next_bank;
@@ -418,17 +433,11 @@ module tap_reader
       active_partial       <= next_partial;
       active_break         <= next_break;
       active_gap           <= next_gap;
-      if (row_first) begin
-        active_baseline       <= tag_lost_frames;
-        active_baseline_valid <= 1'b1;
-      end
     end
   end
 
   // Update the per-tap state
-  logic lost_from_tag;
-  logic lost_from_reset;
-  logic [1:0] lost_event_source;
+  logic [TAPS-1:0] open_frame_discarded;
 
   always_ff @(posedge clock) begin
     for (int tap = 0; tap < TAPS; tap++) begin
@@ -441,21 +450,16 @@ module tap_reader
         write_pointer[tap]      <= 8'd0;
         row_phase[tap]          <= 2'd0;
         gap_pending[tap]        <= 1'b1;
-        baseline_valid[tap]     <= 1'b0;
         release_pointer[tap]    <= 8'd0;
         bank_closed[tap]        <= 2'b00;
-        reset_lost_pending[tap] <= 1'b0;
       end else begin
         // Discard the open frame of a tap in reset, keep its queued jobs
         if (tap_in_reset[tap]) begin
           frame_open[tap]     <= 1'b0;
           row_phase[tap]      <= 2'd0;
           gap_pending[tap]    <= 1'b1;
-          lost_baseline[tap]  <= 8'd0;
-          baseline_valid[tap] <= 1'b1;
           if (frame_open[tap]) begin
-            write_pointer[tap]      <= frame_ring_start[tap];
-            reset_lost_pending[tap] <= 1'b1;
+            write_pointer[tap] <= frame_ring_start[tap];
           end
         end else if (commit && this_tap) begin
           frame_open[tap]       <= next_open;
@@ -467,14 +471,6 @@ module tap_reader
           partial_word[tap]     <= next_partial;
           frame_break[tap]      <= next_break;
           gap_pending[tap]      <= next_gap;
-          if (row_first) begin
-            lost_baseline[tap]  <= tag_lost_frames;
-            baseline_valid[tap] <= 1'b1;
-          end
-        end
-
-        if (lost_from_reset && lost_event_source == 2'(tap)) begin
-          reset_lost_pending[tap] <= 1'b0;
         end
 
         // Ring words come back in the order that they were taken
@@ -515,27 +511,12 @@ module tap_reader
     end
   end
 
-  // Pilot and lost-frame events
-  assign lost_from_tag = commit && row_first && active_baseline_valid && tag_lost_frames != active_baseline;
-
-  always_comb begin
-    lost_from_reset   = 1'b0;
-    lost_event_source = 2'd0;
-    for (int tap = TAPS - 1; tap >= 0; tap--) begin
-      if (reset_lost_pending[tap]) begin
-        lost_from_reset   = !lost_from_tag;
-        lost_event_source = 2'(tap);
-      end
-    end
-  end
-
+  // Pilot events
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       pilot_event_valid <= 1'b0;
-      lost_event_valid  <= 1'b0;
     end else begin
       pilot_event_valid <= commit && start_frame;
-      lost_event_valid  <= lost_from_tag || lost_from_reset;
     end
   end
 
@@ -544,12 +525,49 @@ module tap_reader
       pilot_event_tap    <= current_tap;
       pilot_event_errors <= tag_pilot_errors;
     end
-    if (lost_from_tag) begin
-      lost_event_tap    <= current_tap;
-      lost_event_frames <= tag_lost_frames - active_baseline;
-    end else if (lost_from_reset) begin
-      lost_event_tap    <= lost_event_source;
-      lost_event_frames <= 8'd1;
+  end
+
+  // Lost-frame events.
+  // The receiver clears its lost count one rx cycle after its reset status falls. The status reaches the
+  // step below two core cycles after the count, so the last drops before a tap reset are counted and the
+  // clear is not.
+  logic [TAPS-1:0][3:0] lost_count;
+  logic [TAPS-1:0][3:0] lost_seen;
+  logic [TAPS-1:0][2:0] lost_hold_stages;
+
+  always_ff @(posedge clock) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      lost_count[tap]       <= gray_to_binary(lost_gray_synchronized[tap]);
+      lost_hold_stages[tap] <= {lost_hold_stages[tap][1:0], tap_in_reset[tap]};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (reset_n && lost_hold_stages[tap][2]) begin
+        lost_seen[tap] <= 4'd0;
+      end else begin
+        lost_seen[tap] <= lost_count[tap];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      open_frame_discarded[tap] = tap_in_reset[tap] && frame_open[tap];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      logic [3:0] dropped;
+      dropped = lost_hold_stages[tap][2] ? 4'd0 : lost_count[tap] - lost_seen[tap];
+      if (!reset_n) begin
+        lost_event_valid[tap] <= 1'b0;
+      end else begin
+        lost_event_valid[tap] <= dropped != 4'd0 || open_frame_discarded[tap];
+      end
+      lost_event_frames[tap] <= 5'(dropped) + 5'(open_frame_discarded[tap]);
     end
   end
 

@@ -17,6 +17,7 @@ module tap_receiver
   output logic [63:0]            buffer_write_mask,
   output logic [3:0]             written_blocks_gray,
   input  logic [3:0]             read_blocks_gray,
+  output logic [3:0]             lost_frames_gray,
   output logic                   locked
 );
 
@@ -271,7 +272,6 @@ module tap_receiver
 
   // Frame and block admission
   logic [3:0] block_count;
-  logic [7:0] lost_frames;
   logic       frame_writing;
   logic       block_writing;
   logic       break_pending;
@@ -295,7 +295,6 @@ module tap_receiver
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       block_count   <= 4'd0;
-      lost_frames   <= 8'd0;
       frame_writing <= 1'b0;
       block_writing <= 1'b0;
       break_pending <= 1'b1;
@@ -315,7 +314,6 @@ module tap_receiver
           block_writing <= !buffer_full;
           if (buffer_full) begin
             frame_writing <= 1'b0;
-            lost_frames   <= lost_frames + 8'd1;
             break_pending <= 1'b1;
           end else if (block_number == 5'd1) begin
             frame_break   <= break_pending;
@@ -327,6 +325,20 @@ module tap_receiver
           block_writing <= 1'b0;
         end
       end
+    end
+  end
+
+  // Count lost frames in Gray code.
+  // The register is the crossing's source, so it steps in the same cycle as the drop, one bit at a time.
+  logic frame_lost;
+
+  assign frame_lost = input_valid && !frame_decision && block_start && frame_writing && buffer_full;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      lost_frames_gray <= 4'd0;
+    end else if (frame_lost) begin
+      lost_frames_gray <= binary_to_gray(gray_to_binary(lost_frames_gray) + 4'd1);
     end
   end
 
@@ -350,7 +362,7 @@ module tap_receiver
       write_pair_data      <= {symbol_record(pair_symbol1), symbol_record(pair_symbol0)};
       write_slot           <= 4'b0001 << position[4:3];
       write_tag            <= position[4:0] == 5'd0;
-      write_tag_data       <= {3'b000, tag_break, block_number, pilot_errors, lost_frames, block_number == 5'd1};
+      write_tag_data       <= {3'b000, tag_break, block_number, pilot_errors, 8'd0, block_number == 5'd1};
     end
   end
 

@@ -24,9 +24,8 @@ module tap_counters_tb;
   logic                 pilot_event_valid = 1'b0;
   logic [1:0]           pilot_event_tap = '0;
   logic [5:0]           pilot_event_errors = '0;
-  logic                 lost_event_valid = 1'b0;
-  logic [1:0]           lost_event_tap = '0;
-  logic [7:0]           lost_event_frames = '0;
+  logic [TAPS-1:0]      lost_event_valid = '0;
+  logic [TAPS-1:0][4:0] lost_event_frames = '0;
   logic [TAPS-1:0]      clear = '0;
   logic [4:0]           read_address = '0;
   logic [31:0]          read_data;
@@ -59,8 +58,8 @@ module tap_counters_tb;
           model[8 * tap + 1] += 1;
           model[8 * tap + 6] += 32'(block_flags[FLAG_BLOCK_TYPE]);
         end
-        if (lost_event_valid && lost_event_tap == 2'(tap)) begin
-          model[8 * tap + 2] += 32'(lost_event_frames);
+        if (lost_event_valid[tap]) begin
+          model[8 * tap + 2] += 32'(lost_event_frames[tap]);
         end
         if (job_done_valid && job_done_tap == 2'(tap)) begin
           model[8 * tap + 3] += job_done_level1_failed ? 0 : 32'(job_done_level1_roots);
@@ -130,9 +129,10 @@ module tap_counters_tb;
       pilot_event_valid      = ($urandom % 5 == 0);
       pilot_event_tap        = 2'($urandom);
       pilot_event_errors     = 6'($urandom % 33);
-      lost_event_valid       = ($urandom % 7 == 0);
-      lost_event_tap         = 2'($urandom);
-      lost_event_frames      = 8'($urandom);
+      for (int tap = 0; tap < TAPS; tap++) begin
+        lost_event_valid[tap]  = ($urandom % 7 == 0);
+        lost_event_frames[tap] = 5'($urandom);
+      end
       clear                  = ($urandom % 200 == 0) ? 4'($urandom) : 4'b0000;
       if (cycle % 1000 == 500) begin
         test_enable = ~test_enable;
@@ -150,7 +150,7 @@ module tap_counters_tb;
     block_valid       = 1'b0;
     job_done_valid    = 1'b0;
     pilot_event_valid = 1'b0;
-    lost_event_valid  = 1'b0;
+    lost_event_valid  = '0;
     clear             = '0;
     test_enable       = 1'b0;
     repeat (3) @(posedge clock);
