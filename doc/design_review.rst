@@ -40,7 +40,7 @@ First review
    * - 5
      - Back-to-back reads A then B: the requester sees ``reg_ack`` only at the next edge, so ``reg_req`` is still high and A is read twice.
      - minor
-     - The block ignores ``reg_req`` in the cycle after ``reg_ack``.
+     - The block ignores ``reg_req`` in the cycle in which ``reg_ack`` is high.
      - test=registers
    * - 6
      - A tap is reset while its frame is queued. Clearing its bank and ring makes the job decode zero syndromes and release ring words twice.
@@ -251,7 +251,7 @@ a failing case. The specification (PCS monitor interface, section "Capture ring"
    * - 32
      - With the filter on and a depth of 128, a trigger on the first error, and then one flagged block every 10 ms, the run stops only 1.28 s later, and never on a clean line. The text asked to read entries once the run had stopped and gave no way to stop it.
      - serious
-     - The trigger entry and the entries before it are not written again once the run has triggered, so they can be read during the run. A write with bit 0 and bit 2 clear lets every block count again, so a triggered run ends within depth further blocks. No stop was added, because no register write in release 1.0 ends a run.
+     - The trigger entry and the 255 - depth entries before it are not written again once the run has triggered, so they can be read during the run. A write with bit 0 and bit 2 clear lets every block count again, so a triggered run ends within depth further blocks. No stop was added, because no register write in release 1.0 ends a run.
      - test=registers reads entries while a run writes; the early end is not tested
    * - 33
      - Two flagged blocks 4.0 s apart carry timestamps 0.18 s apart, because word 3 wraps every 2^32 core cycles (3.82 s). The cycle that word 3 counts was not stated.

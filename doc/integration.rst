@@ -344,8 +344,8 @@ half_rst_n     clk_half   the register port and the output boundary registers. T
 
 Every reset input is asynchronous and enters a reset synchronizer of its own domain. Its two asynchronous stages clear
 at once, and two retiming stages follow them, so that the whole domain enters and leaves reset on one clock edge. The
-domain's reset is asserted on the second rising edge of its clock after the input falls and released on the fourth
-rising edge after the input rises. The domain's flops reset synchronously, because ASAP7 scan flops have no
+edges at which a domain's flops enter and leave reset are given in the specification, section "Resets". The domain's
+flops reset synchronously, because ASAP7 scan flops have no
 asynchronous reset, so a domain is cleared only while its clock runs. With ``test_mode`` high, every synchronizer is
 held released.
 

@@ -80,13 +80,15 @@ until it sees ``reg_ack``. The block raises ``reg_ack`` for exactly one ``clk_ha
 holds the data in that cycle. For a write, ``reg_rdata`` is zero. An access takes at least two ``clk_half`` cycles.
 
 The round trip of 0.890 ns out and 0.890 ns in fills a whole ``clk_half`` period, so the requester can lower
-``reg_req`` only in the cycle after it has seen ``reg_ack``. The block therefore ignores ``reg_req`` in the cycle after
-``reg_ack``. A new request may follow from the cycle after that.
+``reg_req`` only in the cycle after it has seen ``reg_ack``. The block ignores ``reg_req`` in the cycle in which
+``reg_ack`` is high. In the next cycle ``reg_req`` must be low, or high with the next request, which the block then
+takes.
 
 No acknowledge is given while the core or the half domain is in reset. A request that is held across a core reset is
-performed once the core is out of reset and answered once. A request held across a half reset is taken again when the
-half domain is out of reset, so it may be performed twice. No register has a side effect that a repeated access would
-change.
+performed once the core is out of reset and answered once. An access whose ``reg_ack`` comes before the core's flops are
+cleared was performed before the core reset, which then clears what it wrote. A request held across a half reset is
+taken again when the half domain is out of reset, so it may be performed twice. No register has a side effect that a
+repeated access would change.
 
 Addresses that are not listed read as zero and ignore writes. They are still acknowledged.
 
@@ -114,20 +116,25 @@ Address  Name              Type Fields                                          
 0x016    TRIGGER0_MASK2    RW   [0] block bit 64, [4:1] flags                                       0
 0x018    TRIGGER1\_...     RW   as trigger 0, at 0x018 to 0x01E                                     as trigger 0
 0x020    CAPTURE_CONTROL   RW   [0] run, [1] source, [2] error filter, [15:8] post-trigger depth    0x00008000
-0x021    CAPTURE_STATUS    RO   [0] running, [1] triggered, [2] wrapped, [15:8] trigger entry,      0
-                                [23:16] write pointer
+0x021    CAPTURE_STATUS    RO   [0] running, [1] triggered, [2] wrapped, [15:8] trigger entry       0
+                                (valid only while bit 1 is set), [23:16] write pointer
 0x100    COUNTERS          RO   counter K of tap N at 0x100 + 8N + K (N = 0 to 3, K = 0 to 7)       0
 0x800    CAPTURE           RO   word W of capture entry E at 0x800 + 4E + W (E = 0 to 255)          not reset
 ======== ================= ==== =================================================================== ==============
 
+STATUS bit 16 (decoder busy) is set while a job is queued or running in the engine. The last blocks of a job can still be
+on their way to the output when it falls.
+
 Tap configuration
 ~~~~~~~~~~~~~~~~~
 
-A tap N with its enable bit clear writes no frames. The lock and unlock counts apply to all four taps. A count of 0 acts
-as 1. A write to CONTROL or LOCK_COUNTS starts a reload of every tap's configuration copy, and STATUS bit 8 + N is low
-until tap N's copy holds the current value. The end of a tap reset or a core reset also reloads that tap's copy. The copy
-takes effect at the tap's next frame header. When several writes come during one reload, the last value reaches the
-copy. STATUS reads 0x00000F00 after a core reset once every copy has been loaded.
+A tap N with its enable bit clear writes no frames. A disabled receiver still hunts and locks, and STATUS shows its
+lock. Only its writes stop. The lock and unlock counts apply to all four taps. A count of 0 acts as 1. A write to
+CONTROL or LOCK_COUNTS starts a reload of every tap's configuration copy. STATUS bit 8 + N is low from the start of a
+tap reset, and after a write, until tap N's copy has been loaded with the current value. The end of a tap reset or a
+core reset also reloads that tap's copy. The copy takes effect at the tap's next frame header. When several writes come
+during one reload, the last value reaches the copy. STATUS reads 0x00000F00 after a core reset once every copy has been
+loaded.
 
 Counters
 ~~~~~~~~
@@ -144,8 +151,11 @@ K   Counter                  Counts
 4   level-2 corrections      level-2 roots applied, in codewords that were not uncorrectable
 5   uncorrectable codewords  level-1 and level-2 codewords found uncorrectable (up to two per frame)
 6   block errors             delivered blocks with the 64B/65B error flag
-7   pilot errors             pilot symbols with the wrong sign, in frames that reached the core
+7   pilot errors             pilot symbols with the wrong sign, in frames whose data block 1 the core read,
+                             including frames later truncated or discarded
 === ======================== ===============================================================================
+
+Counter 7 counts a frame when the core reads its data block 1, and counters 3 to 5 count it when its level-2 pass ends.
 
 A block counts as delivered when it leaves the block decoder towards the output boundary. A read gives the counter's
 value either just before or just after an increment in the same cycle (the order is free), never a mix. A clear and an
@@ -160,8 +170,8 @@ every bit of {flags, block} under a set mask bit equals the pattern bit. A match
 armed, so every matching block gives a pulse.
 
 A write to any pattern or mask register of a trigger clears its arm bit, so a half-written pattern never fires. Set the
-arm bit last. A write of the arm bit clears the fired bit. A block that matches in the same cycle as a pattern write may
-or may not fire (the order is free).
+arm bit last. A write to TRIGGERn_CONTROL with bit 0 set clears the fired bit. A write with bit 0 clear leaves it. A
+block that matches in the same cycle as a pattern write may or may not fire (the order is free).
 
 Capture ring
 ~~~~~~~~~~~~
@@ -182,12 +192,13 @@ Word      Contents
 3         core cycle count since the core reset, low 32 bits
 ========= ====================================================================
 
-Word 3 is the count in the core cycle in which the block was delivered. It wraps every 2^32 core cycles (3.82 s), so
+Word 3 is the count in the core cycle in which the block was delivered. The count is 0 in the core cycle that begins
+at the fourth rising edge of ``clk_core`` after ``core_rst_n`` rises. It wraps every 2^32 core cycles (3.82 s), so
 differences between entries are modulo 2^32.
 
 Read the entries once the run has stopped. A read during a run returns a consistent word, but whether it is from before
-or after a write in the same cycle is free. Once a run has triggered, the trigger entry and the entries before it are
-not written again in that run, so you can read them while the post-trigger blocks are still being written.
+or after a write in the same cycle is free. Once a run has triggered, the trigger entry and the 255 - depth entries
+before it are not written again in that run, so you can read them while the post-trigger blocks are still being written.
 
 A write with bit 0 set starts a new run. A block delivered before ``reg_req`` rises for that write belongs to the old
 run, and a block delivered after ``reg_ack`` to the new run. A block delivered in between belongs to the old run, to the

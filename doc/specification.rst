@@ -126,7 +126,8 @@ Header search and lock
 A receiver compares the signs of the last 32 symbols with the header after every symbol, so both pair alignments are
 searched. A header is found when at most two of the 32 signs differ. While it hunts, the receiver takes the first header
 that it finds. When that header ends on the first symbol of a pair, the receiver slips by one symbol, so that from then on
-every pair starts on an even symbol of the frame.
+every pair starts on an even symbol of the frame. After a reset the search starts once the receiver has taken 32
+symbols.
 
 After a header is found, the receiver checks for the next header exactly 1216 symbols later, on the pair alignment only.
 It declares lock when the number of headers found in a row, the first one included, reaches the lock count. A missing
@@ -135,6 +136,7 @@ when that count reaches the unlock count. A found header clears the count. Both 
 reset value. A count of 0 acts as 1.
 
 A receiver writes the data blocks of a frame to its buffer only if it is locked and enabled at that frame's header.
+A receiver that is locked and enabled at a frame's header writes that frame, whether the header was found or missed.
 The first frame written after lock is the frame of the header that completed the lock count. The pilot error count is
 the number of pilot symbols whose sign differs from the pilot (0 to 32).
 
@@ -254,7 +256,8 @@ Flag  Meaning
 1     level-2 uncorrectable, on every block of the frame
 2     64B/65B error, on this block only
 3     gap: the first block of this tap after a discontinuity (a lost or discarded frame, a lock or enable,
-      a reset of the tap, or a core or half reset), on one block only
+      a reset of the tap, or a core or half reset), on one block only. After a tap reset, frames that were
+      already jobs leave without it, and it is on the first block of the first frame written after the reset.
 ===== ===================================================================================================
 
 After a core or a half reset, the next block delivered for every tap carries the gap flag, even in the middle of a frame.
@@ -377,9 +380,10 @@ Resets
 ~~~~~~
 
 Every domain has its own active-low reset input. A reset is asserted asynchronously into a reset synchronizer, and both
-its assertion and its release reach the domain's flops synchronously: the assertion on the second clock edge after the
-input falls, and the release on the fourth edge after it rises. The logic uses synchronous resets because ASAP7 scan
-flops have no asynchronous reset.
+its assertion and its release reach the domain's flops synchronously. The domain's reset net falls at the second rising
+edge after the input falls, so its flops are first cleared at the third edge. It rises at the fourth edge after the
+input rises, so the flops first leave their reset values at the fifth. The logic uses synchronous resets because ASAP7
+scan flops have no asynchronous reset.
 
 ============== ===========================================================================================================
 Reset          Effect

@@ -76,7 +76,7 @@ The port checks are always on: no ``reg_ack`` without a pending request or in th
 answers with zero read data, no ``reg_ack`` while the core or the half domain is in reset, ``out_valid`` low while the
 half domain is in reset, and no ``trig_out`` pulse unless the run arms a trigger. The register driver lowers
 ``reg_req`` in the cycle after it sees ``reg_ack`` and starts the next access one cycle later, so every back-to-back
-access also checks that the block ignores ``reg_req`` in the cycle after ``reg_ack``.
+access also checks that the block ignores ``reg_req`` in the cycle in which ``reg_ack`` is high.
 
 Running the testbench
 ---------------------
