@@ -100,16 +100,16 @@ syndrome banks and the configuration to the cycles in which they can change (PCS
 "Clock gating and power"). Every gate is an integrated clock gate with ``scan_en`` on its test enable, so in shift
 mode every gate is open and you see no difference at the scan ports. Nothing changes at the functional ports.
 
-=============================== ================ ============================================================
-Gate                            Clock            Placed
-=============================== ================ ============================================================
-tap buffer N read, write        clk_core, rx_clkN beside the buffer's clock pins, ICGx5
-store RAM M                     clk_core         beside the RAM's clock pin, ICGx5
-capture RAMs                    clk_core         among the capture ring's registers (since release 1.0)
-key equation, pass engine,      clk_core         among their registers; each is a sink of the clock tree
+=============================== ================== ============================================================
+Gate                            Clock              Placed
+=============================== ================== ============================================================
+tap buffer N read, write        clk_core, rx_clkN  beside the buffer's clock pins, ICGx5
+store RAM M                     clk_core           beside the RAM's clock pin, ICGx5
+capture RAMs                    clk_core           among the capture ring's registers (since release 1.0)
+key equation, pass engine,      clk_core           among their registers; each is a sink of the clock tree
 syndrome banks, configuration,
 counter banks
-=============================== ================ ============================================================
+=============================== ================== ============================================================
 
 =============================== ============== ============== =====================================
 Power on the workload (TT)      Release 1.1    Release 1.2    Source
