@@ -6,6 +6,7 @@ module pcs_monitor_extra_tb;
   import pcs_line_pkg::*;
 
   // Register addresses
+  localparam logic [11:0] ADDRESS_CONTROL         = 12'h001;
   localparam logic [11:0] ADDRESS_LOCK_COUNTS     = 12'h002;
   localparam logic [11:0] ADDRESS_STATUS          = 12'h003;
   localparam logic [11:0] ADDRESS_TRIGGER0        = 12'h010;
@@ -176,6 +177,10 @@ module pcs_monitor_extra_tb;
   int        half_lost_allowed = 0;
   longint    expected_counter[4][8];
   int        delivered_frames[4] = '{0, 0, 0, 0};
+  int        lost_frames[4] = '{0, 0, 0, 0};
+  int        skipped_optional[4] = '{0, 0, 0, 0};
+  realtime   lose_from = 0;
+  realtime   lose_until = 0;
   realtime   last_delivery = 0;
   int        order_tap[$];
   int        order_number[$];
@@ -196,6 +201,7 @@ module pcs_monitor_extra_tb;
     item.tap = t;
     item.number = tx_started[t];
     item.start_time = $realtime;
+    if ($realtime >= lose_from && $realtime < lose_until && item.outcome == EXPECT_MUST) item.outcome = EXPECT_LOSE;
     tx_started[t]++;
     tx_in_frame[t] = 1;
     if (item.outcome != EXPECT_NONE) sb_queue[t].push_back(item);
@@ -260,6 +266,20 @@ module pcs_monitor_extra_tb;
     foreach (frames[i]) send(t, frames[i]);
   endfunction
 
+  // Keep two frames queued while feed_on is set, so that a long stall needs no frames built ahead
+  bit feed_on[4] = '{0, 0, 0, 0};
+
+  for (genvar t = 0; t < 4; t++) begin : g_feeder
+    initial begin : feeder
+      wait (clocks_go);
+      forever begin
+        wait (feed_on[t]);
+        @(posedge rx_clk[t]);
+        while (feed_on[t] && tx_queue[t].size() < 2) send(t, clean_frame(t));
+      end
+    end
+  end
+
   // Frame factory
   function automatic line_frame new_frame(int t);
     line_frame frame = new();
@@ -281,6 +301,12 @@ module pcs_monitor_extra_tb;
     int level1 = tap_rng[t].chance(600) ? tap_rng[t].range(1, 4) : 0;
     int level2 = tap_rng[t].chance(500) ? tap_rng[t].range(1, 3) : 0;
     finish_frame(frame, level1, level2, 0);
+  endfunction
+
+  function automatic line_frame clean_frame(int t);
+    line_frame frame = new_frame(t);
+    finish_frame(frame);
+    return frame;
   endfunction
 
   function automatic line_frame busy_frame(int t);
@@ -362,6 +388,14 @@ module pcs_monitor_extra_tb;
         lost_block = 1;
       end
     end
+    if (target < 0 && k == 0) begin
+      for (int i = 1; i < sb_queue[t].size(); i++) begin
+        if (block_matches(sb_queue[t][i], 0, value, flags)) begin
+          target = i;
+          break;
+        end
+      end
+    end
     if (target < 0) begin
       fail($sformatf("tap %0d delivered block %017h flags %h; expected frame %0d block %0d: %017h flags %h",
                      t, value, flags, head.number, k, head.blocks[k], {1'b0, head.flags[k]}));
@@ -380,6 +414,21 @@ module pcs_monitor_extra_tb;
         target = 0;
       end
     end
+
+    // Account for the frames that the block skips
+    for (int i = 0; i < target; i++) begin
+      line_frame skipped = sb_queue[t].pop_front();
+      case (skipped.outcome)
+        EXPECT_MUST: fail($sformatf("tap %0d frame %0d was never delivered", t, skipped.number));
+        EXPECT_LOSE: begin
+          lost_frames[t]++;
+          expected_counter[t][COUNTER_LOST]++;
+        end
+        default: skipped_optional[t]++;
+      endcase
+      gap_required = 1;
+    end
+    if (target > 0) note($sformatf("tap %0d skipped %0d frames up to frame %0d", t, target, sb_queue[t][0].number));
     head = sb_queue[t][0];
     if (target_block == 0 && head.gap) gap_required = 1;
     if (flags[3] !== gap_required)
@@ -418,13 +467,19 @@ module pcs_monitor_extra_tb;
     end
   end
 
-  // Consumer, always ready
+  // Consumer, ready unless a run says otherwise
   initial begin : consumer
     wait (clocks_go);
     @(posedge clk_half);
     #0.1;
     out_ready = 1'b1;
   end
+
+  task automatic set_ready(input bit value);
+    @(posedge clk_half);
+    #0.1;
+    out_ready = value;
+  endtask
 
   // Trigger pulses, by core cycle
   longint trigger_pulses[2][$];
@@ -507,6 +562,15 @@ module pcs_monitor_extra_tb;
     if (data !== expected) fail($sformatf("%s: address %03h reads %08h, expected %08h", what, address, data, expected));
   endtask
 
+  task automatic wait_tap_loaded(input int t, input string what);
+    logic [31:0] status;
+    for (int i = 0; i < 400; i++) begin
+      reg_read(ADDRESS_STATUS, status);
+      if (status[8 + t] && !status[4 + t]) return;
+    end
+    fail($sformatf("%s: STATUS %08h, tap %0d copy not loaded", what, status, t));
+  endtask
+
   task automatic wait_loaded(input string what);
     logic [31:0] status;
     for (int i = 0; i < 400; i++) begin
@@ -516,10 +580,11 @@ module pcs_monitor_extra_tb;
     fail($sformatf("%s: STATUS %08h, configuration copies not loaded", what, status));
   endtask
 
-  task automatic check_counters(input string what);
+  task automatic check_counters(input string what, input int unchecked_tap = -1, input int unchecked_counter = -1);
     logic [31:0] value;
     for (int t = 0; t < 4; t++) begin
       for (int k = 0; k < 8; k++) begin
+        if (t == unchecked_tap && k == unchecked_counter) continue;
         reg_read(ADDRESS_COUNTERS + 12'(8 * t + k), value);
         if (value !== 32'(expected_counter[t][k]))
           fail($sformatf("%s: counter %0d of tap %0d reads %0d, expected %0d", what, k, t, value, expected_counter[t][k]));
@@ -597,25 +662,31 @@ module pcs_monitor_extra_tb;
     deadline = $realtime + limit_ns;
     while ($realtime < deadline) begin
       pending = 0;
-      for (int t = 0; t < 4; t++) if (sb_queue[t].size() > 0) pending = 1;
+      for (int t = 0; t < 4; t++) foreach (sb_queue[t][i]) if (sb_queue[t][i].outcome == EXPECT_MUST) pending = 1;
       if (!pending && $realtime > last_delivery + 1500.0) break;
       half_cycles(32);
     end
     for (int t = 0; t < 4; t++) begin
       while (sb_queue[t].size() > 0) begin
         line_frame left = sb_queue[t].pop_front();
-        fail($sformatf("tap %0d frame %0d was not delivered (%0d of 68 blocks seen)", t, left.number, sb_next[t]));
+        if (left.outcome == EXPECT_MUST)
+          fail($sformatf("tap %0d frame %0d was not delivered (%0d of 68 blocks seen)", t, left.number, sb_next[t]));
+        else if (left.outcome == EXPECT_LOSE) begin
+          lost_frames[t]++;
+          expected_counter[t][COUNTER_LOST]++;
+        end
         sb_next[t] = 0;
       end
     end
-    note($sformatf("drained: frames delivered %0d %0d %0d %0d", delivered_frames[0], delivered_frames[1],
-                   delivered_frames[2], delivered_frames[3]));
+    note($sformatf("drained: frames delivered %0d %0d %0d %0d, lost %0d %0d %0d %0d", delivered_frames[0],
+                   delivered_frames[1], delivered_frames[2], delivered_frames[3], lost_frames[0], lost_frames[1],
+                   lost_frames[2], lost_frames[3]));
   endtask
 
-  // Start-up with every tapN_valid low, then lock counts of 1
+  // Start-up with every tapN_valid low, then lock counts of 1 unless the reset counts are kept
   longint core_release_cycle = 0;
 
-  task automatic start_up();
+  task automatic start_up(input bit reset_counts = 0);
     int release_order[6] = '{0, 1, 2, 3, 4, 5};
     for (int i = 5; i > 0; i--) begin
       int j = test_rng.range(0, i);
@@ -639,6 +710,10 @@ module pcs_monitor_extra_tb;
     monitor_on = 1;
     for (int n = 0; n < 2; n++) trigger_now[n] = '{1'b0, 4'hF, 69'd0, 69'd0};
     wait_loaded("start-up");
+    if (reset_counts) begin
+      reg_expect(ADDRESS_LOCK_COUNTS, 32'h00000044, "start-up: LOCK_COUNTS");
+      return;
+    end
     reg_write_word(ADDRESS_LOCK_COUNTS, 32'h00000011);
     wait_loaded("lock counts");
   endtask
