@@ -239,8 +239,9 @@ Extra bench
 
 The extra bench ``pcs_monitor_extra_tb`` (``tests/extra/pcs_monitor_extra_tb.sv``) drives the same top with the line
 transmitter of ``tb/pcs_line_pkg.sv``. It covers the capture ring around restarts, mid-run writes and half resets,
-the receiver's first header after reset, the block type check and the tap reader's round robin. The sign-off
-configuration lists it as an extra bench, so its runs count for coverage and mutants but not for the bench check.
+the receiver's first header after reset, the block type check, the tap reader's round robin and the count of lost
+frames after long stalls. The sign-off configuration lists it as an extra bench, so its runs count for coverage and
+mutants but not for the bench check.
 
 Every expected value comes from the PCS monitor interface and the PCS monitor specification. To know when a block
 left the block decoder, the bench arms the trigger that the run does not select with a zero mask and every tap. That
@@ -286,9 +287,18 @@ test=half_reset     A capture read is in flight when a half reset comes, and ano
                     afterwards. After a 1 us half reset, a run is started while the blocks held in the core leave.
                     Then a start is held across a half reset in the middle of a frame, so it may be performed
                     twice. Both runs are checked as restarts, and every counter is compared at the end.
+test=lost_stall     Tap 0 alone with the reset lock count of 4 and clean frames back to back. Once two frames have
+                    left, ``out_ready`` stays low for 1,330,000 core cycles, about 316 frame periods. The frame that
+                    became a job before the stall and every frame sent after it must leave whole, and the first
+                    frame after the losses alone carries the gap flag. Counter 2 must equal the number of frames that
+                    were sent and not delivered, 316 here, which is past the 8-bit count of the block tag.
 =================== ===================================================================================================
 
-The four runs take about 2 s together.
+The first four runs take about 2 s together, and test=lost_stall takes about 8 s.
+
+A frame that starts while ``out_ready`` is low may be lost, as in the locked testbench, and the scoreboard counts
+every such frame that a delivered frame skips. The loss runs set the unlock count to 1, because with 4 the receiver
+would stay locked on the idle line after the last frame and write frames of idle symbols.
 
 Gap flag of a half reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +336,7 @@ What is not covered
 - Scan shift and ``test_mode``. The bench holds ``scan_en`` and ``test_mode`` low.
 - The value of ``out_block``, ``out_tap`` and ``out_flags`` while ``out_valid`` is low, and of ``reg_rdata`` outside
   an acknowledge. The interface does not define them.
-- Counter wrap at 2^32 and the lost-frame count wrapping at 256 in the block tag.
+- Counter wrap at 2^32.
 - A trigger match in the same cycle as a pattern write, and a capture start in the same cycle as a trigger. Blocks
   within 60 core cycles of a trigger write may or may not pulse.
 - The capture ring is read around the trigger entry, at the end of the post-trigger blocks and at the oldest entry,

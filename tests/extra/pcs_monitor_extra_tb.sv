@@ -1381,6 +1381,83 @@ module pcs_monitor_extra_tb;
     check_counters("half reset");
   endtask
 
+  // Tap 0 alone with the reset lock count of 4, fed with clean frames back to back until frames 3 and 4, the first
+  // two that the receiver writes, have left whole
+  task automatic lock_tap_zero(input string what);
+    line_frame frame;
+    start_up(1);
+
+    // Set the unlock count to 1. With 4, the receiver would stay locked through three missing headers on the idle
+    // line after the last frame and write those frames of idle symbols.
+    reg_write_word(ADDRESS_LOCK_COUNTS, 32'h00000014);
+    wait_loaded(what);
+    reg_write_word(ADDRESS_CONTROL, 32'h00000001);
+    wait_tap_loaded(0, what);
+    for (int i = 0; i < 5; i++) begin
+      frame = clean_frame(0);
+      if (i < 3) frame.outcome = EXPECT_NONE;
+      if (i == 3) frame.gap = 1;
+      send(0, frame);
+    end
+    feed_on[0] = 1;
+    line_go = 1;
+    note($sformatf("%s: tap 0 alone, lock count 4, clean frames back to back", what));
+    wait_seen(0, 4, FRAME_BLOCKS - 1);
+    note($sformatf("%s: frames 3 and 4 delivered", what));
+  endtask
+
+  // Hold out_ready low for the given number of clk_half cycles, and report as the stall goes on
+  task automatic stall_output(input string what, input int cycles);
+    int step = 100000;
+    set_ready(0);
+    lose_from = $realtime;
+    lose_until = 1.0e15;
+    note($sformatf("%s: out_ready low for %0d core cycles", what, 2 * cycles));
+    for (int done = 0; done < cycles; done += step) begin
+      half_cycles(cycles - done < step ? cycles - done : step);
+      if (cycles - done > step)
+        note($sformatf("%s: out_ready low, tap 0 has started %0d frames", what, tx_started[0]));
+    end
+  endtask
+
+  task automatic read_lost(input string what, output int value);
+    logic [31:0] data;
+    reg_read(ADDRESS_COUNTERS + 12'(COUNTER_LOST), data);
+    value = int'(data);
+    note($sformatf("%s: counter 2 of tap 0 reads %0d", what, value));
+  endtask
+
+  // Frames lost past the 8-bit count of the block tag. The stall lasts about 316 frame periods. The frame that
+  // closes first becomes the job that the stall holds, the next one is truncated and every later one dropped, so
+  // counter 2 must count every frame that was sent and not delivered, beyond 255.
+  task automatic run_lost_stall();
+    int          value;
+    logic [31:0] status;
+    go(1400000.0);
+    lock_tap_zero("lost stall");
+    stall_output("lost stall", 665000);
+
+    // Release the output, then send four frames that start once the buffering has drained
+    set_ready(1);
+    lose_until = $realtime + 400.0;
+    note("lost stall: out_ready high again");
+    wait_ns(400.0);
+    feed_on[0] = 0;
+    while (tx_queue[0].size() < 4) send(0, clean_frame(0));
+    drain();
+
+    // Check the loss count and the frames after the stall
+    note($sformatf("lost stall: the bench counts %0d lost frames", lost_frames[0]));
+    if (lost_frames[0] < 280)
+      fail($sformatf("lost stall: only %0d frames were lost, too few to pass the 8-bit count of the tag", lost_frames[0]));
+    read_lost("lost stall", value);
+    if (value != lost_frames[0])
+      fail($sformatf("lost stall: counter 2 of tap 0 reads %0d, expected %0d", value, lost_frames[0]));
+    check_counters("lost stall", 0, COUNTER_LOST);
+    reg_read(ADDRESS_STATUS, status);
+    if (status !== 32'h00000F00) fail($sformatf("lost stall: STATUS %08h at the end, expected 00000F00", status));
+  endtask
+
   // Run selection
   initial begin : main
     real period_plusarg;
@@ -1400,6 +1477,7 @@ module pcs_monitor_extra_tb;
       "restart":    run_restart();
       "switch":     run_switch();
       "half_reset": run_half_reset();
+      "lost_stall": run_lost_stall();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
