@@ -1458,6 +1458,77 @@ module pcs_monitor_extra_tb;
     if (status !== 32'h00000F00) fail($sformatf("lost stall: STATUS %08h at the end, expected 00000F00", status));
   endtask
 
+  // Losses in a stall of about 12 frame periods, then a tap reset in the cycle in which out_ready rises. The reset
+  // clears the receiver's lost count before any later block could carry it to the core, and discards the open
+  // frame in the core.
+  task automatic run_lost_reset();
+    int          value;
+    int          symbol;
+    int          ambiguous = 0;
+    int          first_relock = 0;
+    int          low;
+    int          high;
+    line_frame   cut;
+    logic [31:0] status;
+    go(200000.0);
+    lock_tap_zero("lost reset");
+    stall_output("lost reset", 25800);
+
+    // Raise out_ready and assert the tap reset in the same clk_half cycle
+    @(posedge clk_half);
+    #0.1;
+    out_ready = 1'b1;
+    tap_rst_n[0] = 1'b0;
+    lose_until = $realtime;
+    feed_on[0] = 0;
+
+    // Sort the frame that the reset cuts. Past block 1 it was dropped in the stall and must count. Before block 1
+    // it never reached the receiver's room check, so it does not count. Within 16 symbols of block 1 the reset and
+    // the check are too close to order, and either is accepted. A frame about to start loses its header.
+    if (tx_current[0] != null) begin
+      cut = tx_current[0];
+      symbol = tx_index[0];
+      if (symbol < 48) begin
+        cut.outcome = EXPECT_OPTIONAL;
+      end else if (symbol < 80) begin
+        cut.outcome = EXPECT_OPTIONAL;
+        ambiguous = 1;
+      end
+      note($sformatf("lost reset: out_ready high and tap 0 reset at symbol %0d of frame %0d", symbol, cut.number));
+    end else begin
+      tx_queue[0][0].outcome = EXPECT_NONE;
+      first_relock = 1;
+      note($sformatf("lost reset: out_ready high and tap 0 reset as frame %0d starts", tx_started[0]));
+    end
+
+    // Relock on the next four headers. The header of the fourth completes the count, so that frame is the first
+    // written, with the gap flag, and two more follow it.
+    while (tx_queue[0].size() < first_relock + 6) send(0, clean_frame(0));
+    for (int i = 0; i < first_relock + 3; i++) tx_queue[0][i].outcome = EXPECT_NONE;
+    tx_queue[0][first_relock + 3].gap = 1;
+    repeat (10) @(posedge rx_clk[0]);
+    #1.0;
+    tap_rst_n[0] = 1'b1;
+    wait_tap_loaded(0, "lost reset");
+    note("lost reset: tap 0 out of reset with its copy loaded");
+    drain();
+
+    // The frame open in the core at the reset is the one that the receiver truncated, since the frame before it
+    // closed and every later one was dropped whole. Counting it once as a lost frame or also as a discarded open
+    // frame are both readings of counter 2, so one more than the bench's count is accepted.
+    low = lost_frames[0];
+    high = lost_frames[0] + ambiguous + 1;
+    note($sformatf("lost reset: the bench counts %0d lost frames and %0d cut by the reset, and accepts %0d to %0d",
+                   lost_frames[0], skipped_optional[0], low, high));
+    if (lost_frames[0] < 10) fail($sformatf("lost reset: only %0d frames were lost in the stall", lost_frames[0]));
+    read_lost("lost reset", value);
+    if (value < low || value > high)
+      fail($sformatf("lost reset: counter 2 of tap 0 reads %0d, expected %0d to %0d", value, low, high));
+    check_counters("lost reset", 0, COUNTER_LOST);
+    reg_read(ADDRESS_STATUS, status);
+    if (status !== 32'h00000F00) fail($sformatf("lost reset: STATUS %08h at the end, expected 00000F00", status));
+  endtask
+
   // Run selection
   initial begin : main
     real period_plusarg;
@@ -1478,6 +1549,7 @@ module pcs_monitor_extra_tb;
       "switch":     run_switch();
       "half_reset": run_half_reset();
       "lost_stall": run_lost_stall();
+      "lost_reset": run_lost_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
