@@ -6,6 +6,7 @@ module pcs_monitor_extra_tb;
   import pcs_line_pkg::*;
 
   // Register addresses
+  localparam logic [11:0] ADDRESS_CONTROL         = 12'h001;
   localparam logic [11:0] ADDRESS_LOCK_COUNTS     = 12'h002;
   localparam logic [11:0] ADDRESS_STATUS          = 12'h003;
   localparam logic [11:0] ADDRESS_TRIGGER0        = 12'h010;
@@ -176,6 +177,10 @@ module pcs_monitor_extra_tb;
   int        half_lost_allowed = 0;
   longint    expected_counter[4][8];
   int        delivered_frames[4] = '{0, 0, 0, 0};
+  int        lost_frames[4] = '{0, 0, 0, 0};
+  int        skipped_optional[4] = '{0, 0, 0, 0};
+  realtime   lose_from = 0;
+  realtime   lose_until = 0;
   realtime   last_delivery = 0;
   int        order_tap[$];
   int        order_number[$];
@@ -196,6 +201,7 @@ module pcs_monitor_extra_tb;
     item.tap = t;
     item.number = tx_started[t];
     item.start_time = $realtime;
+    if ($realtime >= lose_from && $realtime < lose_until && item.outcome == EXPECT_MUST) item.outcome = EXPECT_LOSE;
     tx_started[t]++;
     tx_in_frame[t] = 1;
     if (item.outcome != EXPECT_NONE) sb_queue[t].push_back(item);
@@ -260,6 +266,20 @@ module pcs_monitor_extra_tb;
     foreach (frames[i]) send(t, frames[i]);
   endfunction
 
+  // Keep two frames queued while feed_on is set, so that a long stall needs no frames built ahead
+  bit feed_on[4] = '{0, 0, 0, 0};
+
+  for (genvar t = 0; t < 4; t++) begin : g_feeder
+    initial begin : feeder
+      wait (clocks_go);
+      forever begin
+        wait (feed_on[t]);
+        @(posedge rx_clk[t]);
+        while (feed_on[t] && tx_queue[t].size() < 2) send(t, clean_frame(t));
+      end
+    end
+  end
+
   // Frame factory
   function automatic line_frame new_frame(int t);
     line_frame frame = new();
@@ -281,6 +301,12 @@ module pcs_monitor_extra_tb;
     int level1 = tap_rng[t].chance(600) ? tap_rng[t].range(1, 4) : 0;
     int level2 = tap_rng[t].chance(500) ? tap_rng[t].range(1, 3) : 0;
     finish_frame(frame, level1, level2, 0);
+  endfunction
+
+  function automatic line_frame clean_frame(int t);
+    line_frame frame = new_frame(t);
+    finish_frame(frame);
+    return frame;
   endfunction
 
   function automatic line_frame busy_frame(int t);
@@ -362,6 +388,14 @@ module pcs_monitor_extra_tb;
         lost_block = 1;
       end
     end
+    if (target < 0 && k == 0) begin
+      for (int i = 1; i < sb_queue[t].size(); i++) begin
+        if (block_matches(sb_queue[t][i], 0, value, flags)) begin
+          target = i;
+          break;
+        end
+      end
+    end
     if (target < 0) begin
       fail($sformatf("tap %0d delivered block %017h flags %h; expected frame %0d block %0d: %017h flags %h",
                      t, value, flags, head.number, k, head.blocks[k], {1'b0, head.flags[k]}));
@@ -380,6 +414,21 @@ module pcs_monitor_extra_tb;
         target = 0;
       end
     end
+
+    // Account for the frames that the block skips
+    for (int i = 0; i < target; i++) begin
+      line_frame skipped = sb_queue[t].pop_front();
+      case (skipped.outcome)
+        EXPECT_MUST: fail($sformatf("tap %0d frame %0d was never delivered", t, skipped.number));
+        EXPECT_LOSE: begin
+          lost_frames[t]++;
+          expected_counter[t][COUNTER_LOST]++;
+        end
+        default: skipped_optional[t]++;
+      endcase
+      gap_required = 1;
+    end
+    if (target > 0) note($sformatf("tap %0d skipped %0d frames up to frame %0d", t, target, sb_queue[t][0].number));
     head = sb_queue[t][0];
     if (target_block == 0 && head.gap) gap_required = 1;
     if (flags[3] !== gap_required)
@@ -418,13 +467,19 @@ module pcs_monitor_extra_tb;
     end
   end
 
-  // Consumer, always ready
+  // Consumer, ready unless a run says otherwise
   initial begin : consumer
     wait (clocks_go);
     @(posedge clk_half);
     #0.1;
     out_ready = 1'b1;
   end
+
+  task automatic set_ready(input bit value);
+    @(posedge clk_half);
+    #0.1;
+    out_ready = value;
+  endtask
 
   // Trigger pulses, by core cycle
   longint trigger_pulses[2][$];
@@ -507,6 +562,15 @@ module pcs_monitor_extra_tb;
     if (data !== expected) fail($sformatf("%s: address %03h reads %08h, expected %08h", what, address, data, expected));
   endtask
 
+  task automatic wait_tap_loaded(input int t, input string what);
+    logic [31:0] status;
+    for (int i = 0; i < 400; i++) begin
+      reg_read(ADDRESS_STATUS, status);
+      if (status[8 + t] && !status[4 + t]) return;
+    end
+    fail($sformatf("%s: STATUS %08h, tap %0d copy not loaded", what, status, t));
+  endtask
+
   task automatic wait_loaded(input string what);
     logic [31:0] status;
     for (int i = 0; i < 400; i++) begin
@@ -516,10 +580,11 @@ module pcs_monitor_extra_tb;
     fail($sformatf("%s: STATUS %08h, configuration copies not loaded", what, status));
   endtask
 
-  task automatic check_counters(input string what);
+  task automatic check_counters(input string what, input int unchecked_tap = -1, input int unchecked_counter = -1);
     logic [31:0] value;
     for (int t = 0; t < 4; t++) begin
       for (int k = 0; k < 8; k++) begin
+        if (t == unchecked_tap && k == unchecked_counter) continue;
         reg_read(ADDRESS_COUNTERS + 12'(8 * t + k), value);
         if (value !== 32'(expected_counter[t][k]))
           fail($sformatf("%s: counter %0d of tap %0d reads %0d, expected %0d", what, k, t, value, expected_counter[t][k]));
@@ -597,25 +662,31 @@ module pcs_monitor_extra_tb;
     deadline = $realtime + limit_ns;
     while ($realtime < deadline) begin
       pending = 0;
-      for (int t = 0; t < 4; t++) if (sb_queue[t].size() > 0) pending = 1;
+      for (int t = 0; t < 4; t++) foreach (sb_queue[t][i]) if (sb_queue[t][i].outcome == EXPECT_MUST) pending = 1;
       if (!pending && $realtime > last_delivery + 1500.0) break;
       half_cycles(32);
     end
     for (int t = 0; t < 4; t++) begin
       while (sb_queue[t].size() > 0) begin
         line_frame left = sb_queue[t].pop_front();
-        fail($sformatf("tap %0d frame %0d was not delivered (%0d of 68 blocks seen)", t, left.number, sb_next[t]));
+        if (left.outcome == EXPECT_MUST)
+          fail($sformatf("tap %0d frame %0d was not delivered (%0d of 68 blocks seen)", t, left.number, sb_next[t]));
+        else if (left.outcome == EXPECT_LOSE) begin
+          lost_frames[t]++;
+          expected_counter[t][COUNTER_LOST]++;
+        end
         sb_next[t] = 0;
       end
     end
-    note($sformatf("drained: frames delivered %0d %0d %0d %0d", delivered_frames[0], delivered_frames[1],
-                   delivered_frames[2], delivered_frames[3]));
+    note($sformatf("drained: frames delivered %0d %0d %0d %0d, lost %0d %0d %0d %0d", delivered_frames[0],
+                   delivered_frames[1], delivered_frames[2], delivered_frames[3], lost_frames[0], lost_frames[1],
+                   lost_frames[2], lost_frames[3]));
   endtask
 
-  // Start-up with every tapN_valid low, then lock counts of 1
+  // Start-up with every tapN_valid low, then lock counts of 1 unless the reset counts are kept
   longint core_release_cycle = 0;
 
-  task automatic start_up();
+  task automatic start_up(input bit reset_counts = 0);
     int release_order[6] = '{0, 1, 2, 3, 4, 5};
     for (int i = 5; i > 0; i--) begin
       int j = test_rng.range(0, i);
@@ -639,6 +710,10 @@ module pcs_monitor_extra_tb;
     monitor_on = 1;
     for (int n = 0; n < 2; n++) trigger_now[n] = '{1'b0, 4'hF, 69'd0, 69'd0};
     wait_loaded("start-up");
+    if (reset_counts) begin
+      reg_expect(ADDRESS_LOCK_COUNTS, 32'h00000044, "start-up: LOCK_COUNTS");
+      return;
+    end
     reg_write_word(ADDRESS_LOCK_COUNTS, 32'h00000011);
     wait_loaded("lock counts");
   endtask
@@ -1306,6 +1381,154 @@ module pcs_monitor_extra_tb;
     check_counters("half reset");
   endtask
 
+  // Tap 0 alone with the reset lock count of 4, fed with clean frames back to back until frames 3 and 4, the first
+  // two that the receiver writes, have left whole
+  task automatic lock_tap_zero(input string what);
+    line_frame frame;
+    start_up(1);
+
+    // Set the unlock count to 1. With 4, the receiver would stay locked through three missing headers on the idle
+    // line after the last frame and write those frames of idle symbols.
+    reg_write_word(ADDRESS_LOCK_COUNTS, 32'h00000014);
+    wait_loaded(what);
+    reg_write_word(ADDRESS_CONTROL, 32'h00000001);
+    wait_tap_loaded(0, what);
+    for (int i = 0; i < 5; i++) begin
+      frame = clean_frame(0);
+      if (i < 3) frame.outcome = EXPECT_NONE;
+      if (i == 3) frame.gap = 1;
+      send(0, frame);
+    end
+    feed_on[0] = 1;
+    line_go = 1;
+    note($sformatf("%s: tap 0 alone, lock count 4, clean frames back to back", what));
+    wait_seen(0, 4, FRAME_BLOCKS - 1);
+    note($sformatf("%s: frames 3 and 4 delivered", what));
+  endtask
+
+  // Hold out_ready low for the given number of clk_half cycles, and report as the stall goes on
+  task automatic stall_output(input string what, input int cycles);
+    int step = 100000;
+    set_ready(0);
+    lose_from = $realtime;
+    lose_until = 1.0e15;
+    note($sformatf("%s: out_ready low for %0d core cycles", what, 2 * cycles));
+    for (int done = 0; done < cycles; done += step) begin
+      half_cycles(cycles - done < step ? cycles - done : step);
+      if (cycles - done > step)
+        note($sformatf("%s: out_ready low, tap 0 has started %0d frames", what, tx_started[0]));
+    end
+  endtask
+
+  task automatic read_lost(input string what, output int value);
+    logic [31:0] data;
+    reg_read(ADDRESS_COUNTERS + 12'(COUNTER_LOST), data);
+    value = int'(data);
+    note($sformatf("%s: counter 2 of tap 0 reads %0d", what, value));
+  endtask
+
+  // Frames lost past the 8-bit count of the block tag. The stall lasts about 316 frame periods. The frame that
+  // closes first becomes the job that the stall holds, the next one is truncated and every later one dropped, so
+  // counter 2 must count every frame that was sent and not delivered, beyond 255.
+  task automatic run_lost_stall();
+    int          value;
+    logic [31:0] status;
+    go(1400000.0);
+    lock_tap_zero("lost stall");
+    stall_output("lost stall", 665000);
+
+    // Release the output, then send four frames that start once the buffering has drained
+    set_ready(1);
+    lose_until = $realtime + 400.0;
+    note("lost stall: out_ready high again");
+    wait_ns(400.0);
+    feed_on[0] = 0;
+    while (tx_queue[0].size() < 4) send(0, clean_frame(0));
+    drain();
+
+    // Check the loss count and the frames after the stall
+    note($sformatf("lost stall: the bench counts %0d lost frames", lost_frames[0]));
+    if (lost_frames[0] < 280)
+      fail($sformatf("lost stall: only %0d frames were lost, too few to pass the 8-bit count of the tag", lost_frames[0]));
+    read_lost("lost stall", value);
+    if (value != lost_frames[0])
+      fail($sformatf("lost stall: counter 2 of tap 0 reads %0d, expected %0d", value, lost_frames[0]));
+    check_counters("lost stall", 0, COUNTER_LOST);
+    reg_read(ADDRESS_STATUS, status);
+    if (status !== 32'h00000F00) fail($sformatf("lost stall: STATUS %08h at the end, expected 00000F00", status));
+  endtask
+
+  // Losses in a stall of about 12 frame periods, then a tap reset in the cycle in which out_ready rises. The reset
+  // clears the receiver's lost count before any later block could carry it to the core, and discards the open
+  // frame in the core.
+  task automatic run_lost_reset();
+    int          value;
+    int          symbol;
+    int          ambiguous = 0;
+    int          first_relock = 0;
+    int          low;
+    int          high;
+    line_frame   cut;
+    logic [31:0] status;
+    go(200000.0);
+    lock_tap_zero("lost reset");
+    stall_output("lost reset", 25800);
+
+    // Raise out_ready and assert the tap reset in the same clk_half cycle
+    @(posedge clk_half);
+    #0.1;
+    out_ready = 1'b1;
+    tap_rst_n[0] = 1'b0;
+    lose_until = $realtime;
+    feed_on[0] = 0;
+
+    // Sort the frame that the reset cuts. Past block 1 it was dropped in the stall and must count. Before block 1
+    // it never reached the receiver's room check, so it does not count. Within 16 symbols of block 1 the reset and
+    // the check are too close to order, and either is accepted. A frame about to start loses its header.
+    if (tx_current[0] != null) begin
+      cut = tx_current[0];
+      symbol = tx_index[0];
+      if (symbol < 48) begin
+        cut.outcome = EXPECT_OPTIONAL;
+      end else if (symbol < 80) begin
+        cut.outcome = EXPECT_OPTIONAL;
+        ambiguous = 1;
+      end
+      note($sformatf("lost reset: out_ready high and tap 0 reset at symbol %0d of frame %0d", symbol, cut.number));
+    end else begin
+      tx_queue[0][0].outcome = EXPECT_NONE;
+      first_relock = 1;
+      note($sformatf("lost reset: out_ready high and tap 0 reset as frame %0d starts", tx_started[0]));
+    end
+
+    // Relock on the next four headers. The header of the fourth completes the count, so that frame is the first
+    // written, with the gap flag, and two more follow it.
+    while (tx_queue[0].size() < first_relock + 6) send(0, clean_frame(0));
+    for (int i = 0; i < first_relock + 3; i++) tx_queue[0][i].outcome = EXPECT_NONE;
+    tx_queue[0][first_relock + 3].gap = 1;
+    repeat (10) @(posedge rx_clk[0]);
+    #1.0;
+    tap_rst_n[0] = 1'b1;
+    wait_tap_loaded(0, "lost reset");
+    note("lost reset: tap 0 out of reset with its copy loaded");
+    drain();
+
+    // The frame open in the core at the reset is the one that the receiver truncated, since the frame before it
+    // closed and every later one was dropped whole. Counting it once as a lost frame or also as a discarded open
+    // frame are both readings of counter 2, so one more than the bench's count is accepted.
+    low = lost_frames[0];
+    high = lost_frames[0] + ambiguous + 1;
+    note($sformatf("lost reset: the bench counts %0d lost frames and %0d cut by the reset, and accepts %0d to %0d",
+                   lost_frames[0], skipped_optional[0], low, high));
+    if (lost_frames[0] < 10) fail($sformatf("lost reset: only %0d frames were lost in the stall", lost_frames[0]));
+    read_lost("lost reset", value);
+    if (value < low || value > high)
+      fail($sformatf("lost reset: counter 2 of tap 0 reads %0d, expected %0d to %0d", value, low, high));
+    check_counters("lost reset", 0, COUNTER_LOST);
+    reg_read(ADDRESS_STATUS, status);
+    if (status !== 32'h00000F00) fail($sformatf("lost reset: STATUS %08h at the end, expected 00000F00", status));
+  endtask
+
   // Run selection
   initial begin : main
     real period_plusarg;
@@ -1325,6 +1548,8 @@ module pcs_monitor_extra_tb;
       "restart":    run_restart();
       "switch":     run_switch();
       "half_reset": run_half_reset();
+      "lost_stall": run_lost_stall();
+      "lost_reset": run_lost_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
