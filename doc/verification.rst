@@ -322,20 +322,24 @@ What the extra bench does not cover
 - In the second restart the new run overwrites the entries where the old run would put window blocks, so only the
   first restart shows which window blocks the old run kept. A new run that wraps is not checked, because the
   restart check needs it to stay under 256 entries.
-- The trigger entry field of CAPTURE_STATUS before a new run triggers. The interface doesn't define it.
+- The trigger entry field of CAPTURE_STATUS before a new run triggers. The interface makes it valid only while the
+  triggered bit is set.
 - Entries beyond a new run's pointer are taken to keep what was last written to them. The interface says that the
   capture entries are not reset, but it doesn't state this outright.
 - A start in the same cycle as a trigger write.
 - Two survivors of the ``--seed 2`` and ``--seed 3`` mutant draws that no port can show. The capture write enable
-  with ``!start`` stuck at 1 writes a start-window block into the old run, which the interface allows. The inverted
-  update of the tap reader's ``active_baseline_valid`` shows only when a frame's first row waits an odd number of
-  cycles on a full store write queue while the receiver's lost count has changed. In 40 random loss patterns with
-  465 detected losses, no such row waited at all.
+  with ``!start`` stuck at 1 writes a start-window block into the old run, which the interface allows. The other,
+  in the tap reader's ``active_baseline_valid``, was in logic that release 1.3 removed with the block tag's lost
+  count. The ``--seed 2`` and ``--seed 3`` draws were not run again on release 1.3's RTL.
 - Three more survivors of those draws change no output, although the sign-off could not prove it in its time.
   ``request_valid`` without its core reset differs only in the first cycle of a core reset, while the register
   file is itself in reset. ``close_ring_start`` with its load enable inverted still takes the closing frame's ring
   start in the issue and fetch cycles before the block's first row. ``degree`` updated in every idle cycle of the key
   equation is recomputed from registers that do not change there, and is read only after the next FINISH.
+- One survivor of the default control draw on release 1.3's RTL (19 of 20 caught), which no test can catch. With
+  ``tap_in_reset[0]`` stuck at 0 in the logic of the tap reader's ``expected_block`` alone, that register would load on
+  a commit of tap 0 while tap 0 is in reset. A commit needs the reader busy and no abort, and a busy reader aborts in
+  every cycle in which its tap is in reset, so no such commit exists.
 
 What is not covered
 -------------------
