@@ -18,8 +18,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold the block in shift: scan muxes select SI, clock gates pass, reset synchronizers are bypassed
-set_case_analysis 1 [get_ports scan_en]
+# Find the scan flops' enables. The floorplan swaps every flop for its SDFH scan twin, so a netlist
+# from before then has none.
+set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+
+# Hold the block in shift
+if {[llength $scan_enables]} {
+  # Hold SE at 1 on the scan flops, so that every scan mux selects SI. The hold goes on these pins and not
+  # on scan_en, which also drives the clock gates' SE. The timer passes no clock edge through a gate whose
+  # SE is constant, and would leave every register behind one untimed.
+  set_case_analysis 1 $scan_enables
+}
 # Test mode holds every reset_sync output released, so scan owns the reset flops
 set_case_analysis 1 [get_ports test_mode]
 
@@ -43,8 +52,8 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 
-# Scan ports: the tester allows 40% of the shift period on each side. scan_en is held at 1 above,
-# and gets the same budget for the capture cycles that follow a shift.
+# Scan ports: the tester allows 40% of the shift period on each side. scan_en gets the same budget,
+# which the clock gates' SE pins see on the way into and out of a shift.
 set_input_delay {*}$core_edge -max 2000 [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$core_edge -max 2000 [get_ports {scan_out[*]}]
