@@ -25,20 +25,6 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::ci_$command ::$command
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift every register
-# behind a clock gate is left untimed, although sign-off times it. Hold the scan flops' SE pins
-# in place of the port for this check only.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach inst [get_cells *] {
-    if {[string match SDFH* [get_property $inst ref_name]]} {
-      lappend scan_enables {*}[get_pins -of_objects $inst -filter "name == SE"]
-    }
-  }
-  set_case_analysis 1 $scan_enables
-}
-
 # Find unconstrained endpoints
 puts "Checking endpoints in mode $mode"
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock \

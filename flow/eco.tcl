@@ -27,14 +27,6 @@ foreach corner $corners {
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
-
-# Time the gated registers in shift mode
-# With scan_en held at 1, the timer passes no clock edge through an ICG whose SE is constant, so every
-# register behind a clock gate would be left untimed here, while the sign-off times it. SE is set to 0 on
-# the gates in this session alone, so that the clock passes as a gated clock and those paths are repaired.
-if {$mode eq "shift"} {
-  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
-}
 report_corners "Before the ECO ($mode mode)" $corners
 
 # Find ports without a buffer
