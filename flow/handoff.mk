@@ -86,21 +86,23 @@ $(REPORTS)/7_eco_%.summary: $(BUILD_DIR)/7_eco.odb
 
 # Stand-alone SDC check: each hand-off SDC in a fresh session with the hand-off layout, its
 # parasitics and the corner's Liberty only, against the flow's report and the constraints that the
-# flow's session read
+# flow's session read. Both sessions' counts of timed endpoints must equal the sign-off's, from its
+# run on the same layout.
+SIGNOFF_OUT ?= build/signoff/pcs_monitor
 define check_sdc
-$(PYTHON) flow/sdc_check.py --label $(1) --corner $(call view_corner,$(1)) --sdc $(2) \
+$(PYTHON) flow/sdc_check.py --label $(1) --mode $(call view_mode,$(1)) --corner $(call view_corner,$(1)) --sdc $(2) \
 	  --database $(HANDOFF)/$(DESIGN).odb --spef $(HANDOFF)/$(DESIGN).spef \
 	  --flow-summary $(REPORTS)/7_eco_$(1).summary --flow-dump $(SDC_OBJECTS)/$(1)_flow.sdc \
-	  --output $(SDC_OBJECTS)/$(3) --log $(LOGS)/$(3).log --openroad $(OPENROAD) --threads $(THREADS)
+	  --signoff $(4) --output $(SDC_OBJECTS)/$(3) --log $(LOGS)/$(3).log --openroad $(OPENROAD) --threads $(THREADS)
 endef
 
 sdc-check: $(SDC_CHECKS)
-	@echo "sdc-check: every stand-alone SDC gave the flow's slacks and constraints"
+	@echo "sdc-check: every stand-alone SDC gave the flow's slacks and constraints, and the sign-off's timed endpoints"
 
 $(SDC_CHECKS): sdc-check-%: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_%.sdc \
                             $(REPORTS)/7_eco_%.summary $(SDC_OBJECTS)/%_flow.sdc
 	@mkdir -p $(SDC_OBJECTS) $(LOGS)
-	$(call check_sdc,$*,$(HANDOFF)/$(DESIGN)_$*.sdc,sdc_check_$*)
+	$(call check_sdc,$*,$(HANDOFF)/$(DESIGN)_$*.sdc,sdc_check_$*,$(SIGNOFF_OUT))
 
 # The check must fail on a copy of the functional SDC at SS whose clk_core setup uncertainty is
 # 1 ps larger
@@ -111,7 +113,7 @@ sdc-check-fails: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$
 	  $(HANDOFF)/$(DESIGN)_func_ss.sdc > $(SDC_OBJECTS)/func_ss_perturbed.sdc
 	@! cmp -s $(HANDOFF)/$(DESIGN)_func_ss.sdc $(SDC_OBJECTS)/func_ss_perturbed.sdc || \
 	  { echo "sdc-check-fails: the perturbation did not apply"; exit 1; }
-	if $(call check_sdc,func_ss,$(SDC_OBJECTS)/func_ss_perturbed.sdc,sdc_check_perturbed) \
+	if $(call check_sdc,func_ss,$(SDC_OBJECTS)/func_ss_perturbed.sdc,sdc_check_perturbed,$(SIGNOFF_OUT)) \
 	  | tee $(LOGS)/sdc_check_fails.log; then echo "sdc-check passed a perturbed SDC"; exit 1; fi
 	grep -q "FAIL func_ss setup WNS" $(LOGS)/sdc_check_fails.log
 	grep -q "FAIL func_ss constraints" $(LOGS)/sdc_check_fails.log

@@ -3,6 +3,8 @@
 
 import argparse
 import collections
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -13,7 +15,7 @@ TOLERANCE_PS = 0.1
 TIME_OUT_S = 1800
 FIGURES = ("setup WNS", "TNS", "hold WNS")
 NUMBER = r"(-?[0-9.]+(?:e[+-]?[0-9]+)?)"
-SUMMARY = re.compile(rf"setup WNS {NUMBER} ps TNS {NUMBER} ps hold WNS {NUMBER} ps$")
+SUMMARY = re.compile(rf"setup WNS {NUMBER} ps TNS {NUMBER} ps hold WNS {NUMBER} ps timed endpoints ([0-9]+)$")
 
 
 def read_figures(path):
@@ -24,7 +26,33 @@ def read_figures(path):
     match = SUMMARY.search(lines[0])
     if not match:
         raise ValueError(f"{path}: unparsed line: {lines[0]}")
-    return dict(zip(FIGURES, (float(value) for value in match.groups())))
+    figures = dict(zip(FIGURES, (float(value) for value in match.groups()[:3])))
+    figures["timed endpoints"] = int(match.group(4))
+    return figures
+
+
+def read_signoff_endpoints(report_path, folder, database):
+    # The sign-off lists each endpoint that it times on a 'timed' row of its audit table, once for
+    # each path group, so the count is of distinct pins
+    with open(report_path) as file:
+        report = json.load(file)
+    with open(database, "rb") as file:
+        digest = hashlib.sha256(file.read()).hexdigest()
+    if digest not in report.get("inputs", {}).values():
+        raise ValueError(f"{report_path}: the sign-off did not read {database}")
+    path = os.path.join(folder, "audit.tsv")
+    pins = set()
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "timed":
+                continue
+            if len(fields) != 2 or not fields[1]:
+                raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
+            pins.add(fields[1])
+    if not pins:
+        raise ValueError(f"{path}: no timed endpoint")
+    return len(pins)
 
 
 def read_commands(path):
@@ -77,12 +105,14 @@ def run_session(args, result):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--label", required=True, help="mode and corner, as in func_ss")
+    parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--database", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--flow-summary", required=True, help="the flow's timing summary of the same layout")
     parser.add_argument("--flow-dump", required=True, help="the constraints as the flow's session read them")
+    parser.add_argument("--signoff", required=True, help="the sign-off's output folder for the same layout")
     parser.add_argument("--output", required=True, help="prefix of the check's own files")
     parser.add_argument("--log", required=True)
     parser.add_argument("--openroad", default="openroad")
@@ -107,6 +137,20 @@ def main():
         failed |= verdict == "FAIL"
         print(f"sdc-check: {verdict} {args.label} {figure}: flow {flow[figure]:.1f} ps, "
               f"stand-alone {check[figure]:.3f} ps, difference {difference:+.3f} ps")
+
+    # Compare the timed endpoints with the sign-off's
+    folder = os.path.join(args.signoff, "timing", args.mode, args.corner.upper())
+    try:
+        signoff = read_signoff_endpoints(os.path.join(args.signoff, "report.json"), folder, args.database)
+    except (OSError, ValueError) as error:
+        failed = True
+        print(f"sdc-check: FAIL {args.label} timed endpoints: the sign-off's count cannot be read: {error}")
+    else:
+        counts = (signoff, flow["timed endpoints"], check["timed endpoints"])
+        verdict = "PASS" if len(set(counts)) == 1 else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"sdc-check: {verdict} {args.label} timed endpoints: sign-off {counts[0]}, flow {counts[1]}, "
+              f"stand-alone {counts[2]}")
 
     # Compare the constraints as each session read them
     flow_commands = read_commands(args.flow_dump)

@@ -16,11 +16,22 @@ read_spef $::env(CHECK_SPEF)
 puts "sdc-check: reading [file tail $sdc]"
 read_sdc $sdc
 
-# Report the worst slacks
+# Count the endpoints with a setup or hold check
+set timed 0
+foreach pin [sta::endpoints] {
+  foreach slack [list [get_property $pin slack_max] [get_property $pin slack_min]] {
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      incr timed
+      break
+    }
+  }
+}
+
+# Report the worst slacks and the count
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-set summary [format "setup WNS %.3f ps TNS %.3f ps hold WNS %.3f ps" $setup $tns $hold]
+set summary [format "setup WNS %.3f ps TNS %.3f ps hold WNS %.3f ps timed endpoints %d" $setup $tns $hold $timed]
 puts "sdc-check: [file tail $sdc] at $corner: $summary"
 set file [open $result w]
 puts $file $summary
