@@ -105,9 +105,11 @@ $(SDC_CHECKS): sdc-check-%: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef $
 	$(call check_sdc,$*,$(HANDOFF)/$(DESIGN)_$*.sdc,sdc_check_$*,$(SIGNOFF_OUT))
 
 # The check must fail on a copy of the functional SDC at SS whose clk_core setup uncertainty is
-# 1 ps larger
+# 1 ps larger, on a copy of the shift SDC at SS that holds scan_en in place of the scan flops' SE
+# pins, and without the sign-off's output
 sdc-check-fails: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_func_ss.sdc \
-                 $(REPORTS)/7_eco_func_ss.summary $(SDC_OBJECTS)/func_ss_flow.sdc
+                 $(HANDOFF)/$(DESIGN)_shift_ss.sdc $(REPORTS)/7_eco_func_ss.summary $(REPORTS)/7_eco_shift_ss.summary \
+                 $(SDC_OBJECTS)/func_ss_flow.sdc $(SDC_OBJECTS)/shift_ss_flow.sdc
 	@mkdir -p $(SDC_OBJECTS) $(LOGS)
 	sed 's/^set_clock_uncertainty -setup 25 \[get_clocks clk_core\]$$/set_clock_uncertainty -setup 26 [get_clocks clk_core]/' \
 	  $(HANDOFF)/$(DESIGN)_func_ss.sdc > $(SDC_OBJECTS)/func_ss_perturbed.sdc
@@ -117,4 +119,14 @@ sdc-check-fails: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$
 	  | tee $(LOGS)/sdc_check_fails.log; then echo "sdc-check passed a perturbed SDC"; exit 1; fi
 	grep -q "FAIL func_ss setup WNS" $(LOGS)/sdc_check_fails.log
 	grep -q "FAIL func_ss constraints" $(LOGS)/sdc_check_fails.log
-	@echo "sdc-check failed on the perturbed SDC, as it must"
+	sed 's/^set_case_analysis 1 \[get_pins {.*\/SE}\]$$/set_case_analysis 1 [get_ports scan_en]/' \
+	  $(HANDOFF)/$(DESIGN)_shift_ss.sdc > $(SDC_OBJECTS)/shift_ss_port_held.sdc
+	@! cmp -s $(HANDOFF)/$(DESIGN)_shift_ss.sdc $(SDC_OBJECTS)/shift_ss_port_held.sdc || \
+	  { echo "sdc-check-fails: the port hold did not apply"; exit 1; }
+	if $(call check_sdc,shift_ss,$(SDC_OBJECTS)/shift_ss_port_held.sdc,sdc_check_port_held,$(SIGNOFF_OUT)) \
+	  | tee $(LOGS)/sdc_check_fails_port_held.log; then echo "sdc-check passed a port-held shift SDC"; exit 1; fi
+	grep -q "FAIL shift_ss timed endpoints: sign-off [0-9]*, flow [0-9]*, stand-alone" $(LOGS)/sdc_check_fails_port_held.log
+	if $(call check_sdc,shift_ss,$(HANDOFF)/$(DESIGN)_shift_ss.sdc,sdc_check_no_signoff,$(SDC_OBJECTS)/no_signoff) \
+	  | tee $(LOGS)/sdc_check_fails_no_signoff.log; then echo "sdc-check passed without the sign-off's output"; exit 1; fi
+	grep -q "FAIL shift_ss timed endpoints: the sign-off's count cannot be read" $(LOGS)/sdc_check_fails_no_signoff.log
+	@echo "sdc-check failed on the perturbed SDC, the port-held SDC and a missing sign-off, as it must"
