@@ -78,7 +78,7 @@ handoff: eco views $(HANDOFF_FILES) sdc-check
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and SHA256SUMS in $(HANDOFF)"
 
 # The flow's own timing report of the ECO layout, one session for each mode and corner
-$(REPORTS)/7_eco_%.summary: $(BUILD_DIR)/7_eco.odb
+$(REPORTS)/7_eco_%.summary: $(BUILD_DIR)/7_eco.odb flow/report_corner.tcl
 	@mkdir -p $(LOGS)
 	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) DATABASE_NAME=7_eco.odb SPEF_NAME=7_eco.spef \
 	  $(OPENROAD_RUN) flow/report_corner.tcl > $(LOGS)/7_eco_$*.log 2>&1
