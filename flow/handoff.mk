@@ -78,7 +78,7 @@ handoff: eco views $(HANDOFF_FILES) sdc-check
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and SHA256SUMS in $(HANDOFF)"
 
 # The flow's own timing report of the ECO layout, one session for each mode and corner
-$(REPORTS)/7_eco_%.summary: $(BUILD_DIR)/7_eco.odb
+$(REPORTS)/7_eco_%.summary: $(BUILD_DIR)/7_eco.odb flow/report_corner.tcl
 	@mkdir -p $(LOGS)
 	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) DATABASE_NAME=7_eco.odb SPEF_NAME=7_eco.spef \
 	  $(OPENROAD_RUN) flow/report_corner.tcl > $(LOGS)/7_eco_$*.log 2>&1
@@ -86,33 +86,47 @@ $(REPORTS)/7_eco_%.summary: $(BUILD_DIR)/7_eco.odb
 
 # Stand-alone SDC check: each hand-off SDC in a fresh session with the hand-off layout, its
 # parasitics and the corner's Liberty only, against the flow's report and the constraints that the
-# flow's session read
+# flow's session read. Both sessions' counts of timed endpoints must equal the sign-off's, from its
+# run on the same layout.
+SIGNOFF_OUT ?= build/signoff/pcs_monitor
 define check_sdc
-$(PYTHON) flow/sdc_check.py --label $(1) --corner $(call view_corner,$(1)) --sdc $(2) \
+$(PYTHON) flow/sdc_check.py --label $(1) --mode $(call view_mode,$(1)) --corner $(call view_corner,$(1)) --sdc $(2) \
 	  --database $(HANDOFF)/$(DESIGN).odb --spef $(HANDOFF)/$(DESIGN).spef \
 	  --flow-summary $(REPORTS)/7_eco_$(1).summary --flow-dump $(SDC_OBJECTS)/$(1)_flow.sdc \
-	  --output $(SDC_OBJECTS)/$(3) --log $(LOGS)/$(3).log --openroad $(OPENROAD) --threads $(THREADS)
+	  --signoff $(4) --output $(SDC_OBJECTS)/$(3) --log $(LOGS)/$(3).log --openroad $(OPENROAD) --threads $(THREADS)
 endef
 
 sdc-check: $(SDC_CHECKS)
-	@echo "sdc-check: every stand-alone SDC gave the flow's slacks and constraints"
+	@echo "sdc-check: every stand-alone SDC gave the flow's slacks and constraints, and the sign-off's timed endpoints"
 
 $(SDC_CHECKS): sdc-check-%: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_%.sdc \
                             $(REPORTS)/7_eco_%.summary $(SDC_OBJECTS)/%_flow.sdc
 	@mkdir -p $(SDC_OBJECTS) $(LOGS)
-	$(call check_sdc,$*,$(HANDOFF)/$(DESIGN)_$*.sdc,sdc_check_$*)
+	$(call check_sdc,$*,$(HANDOFF)/$(DESIGN)_$*.sdc,sdc_check_$*,$(SIGNOFF_OUT))
 
 # The check must fail on a copy of the functional SDC at SS whose clk_core setup uncertainty is
-# 1 ps larger
+# 1 ps larger, on a copy of the shift SDC at SS that holds scan_en in place of the scan flops' SE
+# pins, and without the sign-off's output
 sdc-check-fails: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_func_ss.sdc \
-                 $(REPORTS)/7_eco_func_ss.summary $(SDC_OBJECTS)/func_ss_flow.sdc
+                 $(HANDOFF)/$(DESIGN)_shift_ss.sdc $(REPORTS)/7_eco_func_ss.summary $(REPORTS)/7_eco_shift_ss.summary \
+                 $(SDC_OBJECTS)/func_ss_flow.sdc $(SDC_OBJECTS)/shift_ss_flow.sdc
 	@mkdir -p $(SDC_OBJECTS) $(LOGS)
 	sed 's/^set_clock_uncertainty -setup 25 \[get_clocks clk_core\]$$/set_clock_uncertainty -setup 26 [get_clocks clk_core]/' \
 	  $(HANDOFF)/$(DESIGN)_func_ss.sdc > $(SDC_OBJECTS)/func_ss_perturbed.sdc
 	@! cmp -s $(HANDOFF)/$(DESIGN)_func_ss.sdc $(SDC_OBJECTS)/func_ss_perturbed.sdc || \
 	  { echo "sdc-check-fails: the perturbation did not apply"; exit 1; }
-	if $(call check_sdc,func_ss,$(SDC_OBJECTS)/func_ss_perturbed.sdc,sdc_check_perturbed) \
+	if $(call check_sdc,func_ss,$(SDC_OBJECTS)/func_ss_perturbed.sdc,sdc_check_perturbed,$(SIGNOFF_OUT)) \
 	  | tee $(LOGS)/sdc_check_fails.log; then echo "sdc-check passed a perturbed SDC"; exit 1; fi
 	grep -q "FAIL func_ss setup WNS" $(LOGS)/sdc_check_fails.log
 	grep -q "FAIL func_ss constraints" $(LOGS)/sdc_check_fails.log
-	@echo "sdc-check failed on the perturbed SDC, as it must"
+	sed 's/^set_case_analysis 1 \[get_pins {.*\/SE}\]$$/set_case_analysis 1 [get_ports scan_en]/' \
+	  $(HANDOFF)/$(DESIGN)_shift_ss.sdc > $(SDC_OBJECTS)/shift_ss_port_held.sdc
+	@! cmp -s $(HANDOFF)/$(DESIGN)_shift_ss.sdc $(SDC_OBJECTS)/shift_ss_port_held.sdc || \
+	  { echo "sdc-check-fails: the port hold did not apply"; exit 1; }
+	if $(call check_sdc,shift_ss,$(SDC_OBJECTS)/shift_ss_port_held.sdc,sdc_check_port_held,$(SIGNOFF_OUT)) \
+	  | tee $(LOGS)/sdc_check_fails_port_held.log; then echo "sdc-check passed a port-held shift SDC"; exit 1; fi
+	grep -q "FAIL shift_ss timed endpoints: sign-off [0-9]*, flow [0-9]*, stand-alone" $(LOGS)/sdc_check_fails_port_held.log
+	if $(call check_sdc,shift_ss,$(HANDOFF)/$(DESIGN)_shift_ss.sdc,sdc_check_no_signoff,$(SDC_OBJECTS)/no_signoff) \
+	  | tee $(LOGS)/sdc_check_fails_no_signoff.log; then echo "sdc-check passed without the sign-off's output"; exit 1; fi
+	grep -q "FAIL shift_ss timed endpoints: the sign-off's count cannot be read" $(LOGS)/sdc_check_fails_no_signoff.log
+	@echo "sdc-check failed on the perturbed SDC, the port-held SDC and a missing sign-off, as it must"
