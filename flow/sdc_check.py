@@ -32,26 +32,26 @@ def read_figures(path):
 
 
 def read_signoff_endpoints(report_path, folder, database):
-    # The sign-off lists each endpoint that it times on a 'timed' row of its audit table, once for
-    # each path group, so the count is of distinct pins
+    # The sign-off's timing session lists each endpoint on a 'slack' row of its table, once for each
+    # check and path group, so the count is of distinct pins. An early run writes no such rows.
     with open(report_path) as file:
         report = json.load(file)
     with open(database, "rb") as file:
         digest = hashlib.sha256(file.read()).hexdigest()
     if digest not in report.get("inputs", {}).values():
         raise ValueError(f"{report_path}: the sign-off did not read {database}")
-    path = os.path.join(folder, "audit.tsv")
+    path = os.path.join(folder, "sta.tsv")
     pins = set()
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "timed":
+            if fields[0] != "slack":
                 continue
-            if len(fields) != 2 or not fields[1]:
+            if len(fields) != 7 or fields[1] not in ("max", "min") or not fields[5]:
                 raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
-            pins.add(fields[1])
+            pins.add(fields[5])
     if not pins:
-        raise ValueError(f"{path}: no timed endpoint")
+        raise ValueError(f"{path}: no slack rows")
     return len(pins)
 
 
