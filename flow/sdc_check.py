@@ -38,7 +38,8 @@ def read_signoff_endpoints(report_path, folder, database):
         report = json.load(file)
     with open(database, "rb") as file:
         digest = hashlib.sha256(file.read()).hexdigest()
-    if digest not in report.get("inputs", {}).values():
+    inputs = report.get("inputs") if isinstance(report, dict) else None
+    if not isinstance(inputs, dict) or digest not in inputs.values():
         raise ValueError(f"{report_path}: the sign-off did not read {database}")
     path = os.path.join(folder, "sta.tsv")
     pins = set()
