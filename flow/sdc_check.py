@@ -139,10 +139,8 @@ def main():
         print(f"sdc-check: {verdict} {args.label} {figure}: flow {flow[figure]:.1f} ps, "
               f"stand-alone {check[figure]:.3f} ps, difference {difference:+.3f} ps")
 
-    # Compare the timed endpoints with the sign-off's. The sign-off lists them at the slow corner
-    # only, and which endpoints are timed depends on the netlist and the constraints, not on the
-    # corner, so every corner is compared with that list.
-    folder = os.path.join(args.signoff, "timing", args.mode, "SS")
+    # Compare the timed endpoints with the sign-off's
+    folder = os.path.join(args.signoff, "timing", args.mode, args.corner.upper())
     try:
         signoff = read_signoff_endpoints(os.path.join(args.signoff, "report.json"), folder, args.database)
     except (OSError, ValueError) as error:
