@@ -6,9 +6,9 @@ flat block in ASAP7 with eight SRAM macros, built with P = 16, and its core runs
 if you place the block in a chip. The ports and registers are in the PCS monitor interface, and the behaviour is in the
 PCS monitor specification.
 
-Where a figure can only come from a routed layout, these notes give the figure of release 1.2, signed off in the
-release run that the README names. Release 1.2 is built from RTL in release 1.0's outline, with release 1.0's pin places
-and macro places, so everything that you see at the block's edge is as in releases 1.0 and 1.1.
+Where a figure can only come from a routed layout, these notes give the figure of release 1.3, signed off in the
+release run that the README names. Release 1.3 is built from RTL in release 1.0's outline, with release 1.0's pin places
+and macro places, so everything that you see at the block's edge is as in releases 1.0 to 1.2.
 
 Block outline and pins
 ----------------------
@@ -88,8 +88,8 @@ Feed points     on the five M9 straps of the pad's net that lie under each pad, 
                 480 points for each net
 =============== ==============================================================================================
 
-On this bump map release 1.2 reads a static drop of 0.97% (6.8 mV) on VDD and 0.88% (6.2 mV) on VSS, against the 3%
-limit, with the workload's 30.3 mW. Release 1.1, at 52.7 mW, read 2.13% and 2.17%. If your bump map feeds fewer straps, or places the bumps of a net farther apart, the sign-off's
+On this bump map release 1.3 reads a static drop of 0.88% (6.2 mV) on VDD and 0.89% (6.2 mV) on VSS, against the 3%
+limit, with the workload's 30.4 mW. Release 1.1, at 52.7 mW, read 2.13% and 2.17%. If your bump map feeds fewer straps, or places the bumps of a net farther apart, the sign-off's
 analysis does not cover it, and you must check the drop again at chip level.
 
 Clock gates and power
@@ -111,20 +111,21 @@ syndrome banks, configuration,
 counter banks
 =============================== ================== ============================================================
 
-=============================== ============== ============== =====================================
-Power on the workload (TT)      Release 1.1    Release 1.2    Source
-=============================== ============== ============== =====================================
-memory clock pins               19.91 mW       2.34 mW        edge rate times 1.345 pJ
-rest of the memories            1.04 mW        1.04 mW        memory views
-clock tree and gates            5.85 mW        3.83 mW        cells that drive a clock net
-registers                       6.84 mW        4.14 mW        flops and latches
-logic                           1.07 mW        0.99 mW        every other cell
-fixed memory figure             18.00 mW       18.00 mW       the specification's, for IR
-total                           52.7 mW        30.3 mW        the sign-off's power check
-=============================== ============== ============== =====================================
+=============================== ============== ============== ============== =====================================
+Power on the workload (TT)      Release 1.1    Release 1.2    Release 1.3    Source
+=============================== ============== ============== ============== =====================================
+memory clock pins               19.91 mW       2.34 mW        2.34 mW        edge rate times 1.345 pJ
+rest of the memories            1.04 mW        1.04 mW        1.04 mW        memory views
+clock tree and gates            5.85 mW        3.83 mW        3.90 mW        cells that drive a clock net
+registers                       6.84 mW        4.14 mW        4.16 mW        flops and latches
+logic                           1.07 mW        0.99 mW        1.00 mW        every other cell
+fixed memory figure             18.00 mW       18.00 mW       18.00 mW       the specification's, for IR
+total                           52.7 mW        30.3 mW        30.4 mW        the sign-off's power check
+=============================== ============== ============== ============== =====================================
 
-The release 1.2 column is from the release run that the README names, and the split is from ``make power-split`` on
-that layout and the sign-off's activity (run records "Power analysis of release 1.1" and "Release 1.2 run"). Half of the registers (3,268 of 6,565) now sit behind a clock gate, against 1,024 in release 1.1.
+The release 1.3 column is from its record run, whose layout the release run rebuilt, and the split is from ``make
+power-split`` on that layout and the sign-off's activity (run records "Power analysis of release 1.1" and "Release 1.3
+runs"). Half of the registers (3,268 of 6,541) sit behind a clock gate, against 1,024 in release 1.1.
 
 The figures are the sign-off's power on the workload at TT, which adds the specification's fixed memory figure for
 IR analysis (18 mW in all) to the power of the cells. The memory views charge 1.345 pJ on every edge of a clock pin,
@@ -161,18 +162,18 @@ clock within 80 ps. You therefore only need to align the two clocks at the pins.
 
 The table gives the insertion of each clock at the latest register or macro clock pin, with the mean over those pins in
 parentheses. The figures are from the clock tree check on the extracted layout after the ECO, in the functional mode,
-and every figure in the SS, TT and FF columns is release 1.2's.
+and every figure in the SS, TT and FF columns is release 1.3's.
 
 ================================ =============== =============== =============== ===========
 Clock                            SS (ps)         TT (ps)         FF (ps)         Limit (ps)
 ================================ =============== =============== =============== ===========
-clk_core                         323.4 (287.0)   245.9 (214.2)   201.8 (172.8)   350
-clk_half                         322.0 (289.5)   244.1 (218.2)   198.5 (176.8)   350
-rx_clk0                          161.5 (148.4)   123.0 (110.5)   102.1 (89.4)    350
-rx_clk1                          153.3 (148.3)   114.2 (109.9)   92.7 (88.6)     350
-rx_clk2                          147.9 (141.2)   111.0 (105.1)   90.6 (85.0)     350
-rx_clk3                          148.6 (143.0)   111.0 (106.3)   90.0 (85.7)     350
-clk_core - clk_half, mean        -2.5            -4.1            -3.9            30
+clk_core                         322.9 (289.5)   239.2 (216.2)   198.0 (174.8)   350
+clk_half                         322.8 (293.6)   243.7 (221.9)   198.1 (180.3)   350
+rx_clk0                          164.5 (156.8)   123.4 (116.7)   100.6 (94.2)    350
+rx_clk1                          155.3 (149.0)   115.7 (110.5)   93.6 (89.0)     350
+rx_clk2                          144.9 (139.8)   108.2 (103.7)   87.7 (83.4)     350
+rx_clk3                          146.5 (142.1)   109.1 (105.5)   88.1 (84.8)     350
+clk_core - clk_half, mean        -4.1            -5.7            -5.5            30
 ================================ =============== =============== =============== ===========
 
 Constraints
@@ -250,9 +251,11 @@ Shift mode
 ~~~~~~~~~~
 
 Every clock is created at 5000 ps with one origin, because the tester drives every clock input with the same shift
-clock. Case analysis holds ``scan_en`` at 1, so that the scan multiplexers select SI and the clock gates pass, and
+clock. Case analysis holds the SE pins of the scan flops at 1, so that the scan multiplexers select SI, and
 ``test_mode`` at 1, which holds every reset synchronizer released so that scan owns the reset flops. The reset inputs
-carry no constraint in this mode, because the synchronizers that they feed are held released.
+carry no constraint in this mode, because the synchronizers that they feed are held released. The ``scan_en`` port is
+left free, because it also drives the test enable of every clock gate, and OpenSTA passes no clock edge through a gate
+whose test enable is held constant. The registers behind the gates would then be untimed.
 
 ============================================================== ======== ====================== ======================
 Ports                                                          Clock    Input delay, min, max  Output delay, max, min
@@ -262,8 +265,8 @@ scan_out                                                       clk_core         
 ============================================================== ======== ====================== ======================
 
 The scan budgets count from the mean arrival of ``clk_core`` at the registers and give the tester 40% of the shift
-period on each side. ``scan_en`` is held at 1 in this mode, and gets the same budget for the capture cycles that follow
-a shift.
+period on each side. ``scan_en`` gets the same budget, which reaches the clock gates' test enables. Their setup check
+against the gate's clock is the tightest path of this mode.
 
 ================================= ====================================== ==============================================
 Paths                             Exception                              Reason
@@ -294,19 +297,19 @@ Every scan flop passes the chain on from its inverting output (QN), so a chain i
 flop. A chain with an odd number of flops therefore delivers the complement of the bit shifted in, and a chain with an even
 number delivers it true.
 
-The table gives the chains of release 1.2, which has 5 lockup latches in all.
+The table gives the chains of release 1.3, which has 5 lockup latches in all.
 
 ====== ====== ========================================= ==============
 Chain  Flops  Clock domains, in shift order             Lockup latches
 ====== ====== ========================================= ==============
-0      818    clk_half, clk_core                        1
-1      819    clk_core                                  0
-2      818    clk_core                                  0
-3      819    clk_core                                  0
-4      818    clk_core                                  0
-5      819    clk_core                                  0
-6      818    clk_core                                  0
-7      819    clk_core, rx_clk0, rx_clk1, rx_clk2,      4
+0      815    clk_half, clk_core                        1
+1      816    clk_core                                  0
+2      815    clk_core                                  0
+3      816    clk_core                                  0
+4      815    clk_core                                  0
+5      816    clk_core                                  0
+6      815    clk_core                                  0
+7      816    clk_core, rx_clk0, rx_clk1, rx_clk2,      4
               rx_clk3
 ====== ====== ========================================= ==============
 
@@ -400,13 +403,13 @@ because it comes nearest the planned 50,000 placed cells. Each value was synthes
 script, with the top's ``LANES`` parameter changed in a scratch copy of the RTL. The standard-cell area leaves the
 macros out.
 
-=== ================== ====================== ============= ============== ======================================
+=== ================== ====================== ============= ============== ==============================================
 P   Synthesized cells  Standard-cell area um2 chien_search  payload_packer Placed cells
-=== ================== ====================== ============= ============== ======================================
+=== ================== ====================== ============= ============== ==============================================
 8   46,849             5,978                  5,230         1,656          46,928 (fifth routed run, final layout)
 12  48,481             6,195                  6,379         2,136          not placed
-16  50,827             6,477                  8,422         2,417          51,096 (1.0), 51,114 (1.1), 52,406 (1.2)
-=== ================== ====================== ============= ============== ======================================
+16  50,827             6,477                  8,422         2,417          51,096 (1.0), 51,114 (1.1), 52,406 (1.2), 52,290 (1.3)
+=== ================== ====================== ============= ============== ==============================================
 
 The P = 8 placed count is the fifth routed run's, whose synthesis of the RTL before the trigger latency assertion gave
 46,816 cells, 33 fewer than now, although the assertion adds no cell. P = 12 gains no output throughput over P = 16
@@ -418,11 +421,12 @@ P = 16 are derived in the PCS monitor specification, section "Throughput and buf
 Hand-off files
 --------------
 
-``make handoff`` collects the signed-off block of release 1.2 in ``build/pcs_monitor/handoff``. It copies the ECO
+``make handoff`` collects the signed-off block of release 1.3 in ``build/pcs_monitor/handoff``. It copies the ECO
 layout and its sign-off verdicts, builds the views, runs ``make sdc-check`` and writes ``SHA256SUMS`` over the files
 below. It does not run the sign-off: run ``make signoff`` first, because the target stops when the sign-off report or
 the own checks' summary is missing, older than the layout or not passing. The folders of releases 1.0 and 1.1 are
-built from their own release commits, with the targets that the README names.
+built from their own release commits, with the targets that the README names. Release 1.2's shift-mode SDC held
+``scan_en`` and so left the registers behind clock gates untimed in its hand-off SDC and timing models.
 
 ================================ ============================================================ ================
 File                             Contents                                                     Built by
@@ -454,10 +458,13 @@ The SDC files need no script of the flow. Every value in them is resolved, with 
 arrival is nearest the mean at that corner. This pin can differ between corners, so use the file of the corner that
 you time. The files keep the driving cells and output loads of the sign-off, so that the netlist, the SPEF and one SDC
 re-time the block as it was signed off. At chip level, replace the port delays and the port environment with your
-own.
+own. The shift-mode files hold the SE pins of the 6,524 scan flops by name, in one ``get_pins`` query on a single line
+of about 300 kB.
 
 ``make sdc-check`` reads each SDC in a fresh OpenROAD session with nothing but the database, the corner's Liberty and
 the SPEF. It compares the worst setup slack, the total negative slack and the worst hold slack with the flow's own
 report on the same layout, and fails on a difference of more than 0.1 ps. It also fails unless the session reads the
-same constraints as the flow's session. ``make sdc-check-fails`` must see the check fail on a copy of the functional
-SDC at SS with a 1 ps larger setup uncertainty on ``clk_core``.
+same constraints as the flow's session, and unless both sessions time as many endpoints as the sign-off's session of
+that mode and corner. ``make sdc-check-fails`` must see
+the check fail on a copy of the functional SDC at SS with a 1 ps larger setup uncertainty on ``clk_core``, on a copy
+of the shift SDC at SS that holds ``scan_en`` in place of the scan flops' SE pins, and without the sign-off's output.

@@ -62,3 +62,6 @@ release_1_2_run,final,54.0,0.0,7.9,,0,7330.4,52444,3.47,"fresh clone of 90926c0,
 release_1_2_rerun,final,54.0,0.0,3.6,,0,7330.5,,,"same clone at 906cbc7, ECO stage, GDS and views rebuilt; shift ECO timed the gated registers (-56.9 to +19.5 ps at SS), 2 hold buffers; SIGNOFF PASS 28 passed with --record; power 30.336 mW; rx clock-pin slew at TT still over 60 ps (tree unchanged); DRC draws reach 108 of 238 windows"
 release_1_2_record,final,47.8,0.0,3.8,,0,7326.7,52406,3.42,"fresh clone of 61e7ccd, empty build, --record; memory gates ICGx5; routed 0 violations; shift ECO 3 hold buffers, 76 other nets rewritten; SIGNOFF PASS 28 passed; every own check passed; rx clock-pin slew 55.8 ps at TT; power 30.337 mW; IR 0.97%/0.88%; router markers 610 (also 610 on 5_2_route.odb)"
 release_1_2_release,final,47.8,0.0,3.8,,0,7326.7,52406,3.42,"fresh clone of a620e5c, empty build, --release; databases equal to the record run's; SIGNOFF PASS 29 passed; signoff: sign-off and own checks passed; release 1.2; eleven DRC draws reach 183 of 238 windows"
+release_1_3_first,final,36.7,0.0,8.5,,0,7305.8,,,"working build, RTL of 0a17f27 with the new shift SDC; make eco; sign-off timing, logic and layout checks 16 of 16 (no bench, power, IR, DRC, LVS); clock tree check pass; routed databases equal to the record run's"
+release_1_3_record,final,36.7,0.0,8.5,,0,7305.8,52290,3.45,"fresh clone of be63ef3, empty build, --record; shift ECO -140.6 to +36.6 ps at SS (scan_en to write gates' SE), 1 hold buffer; SIGNOFF PASS 28 passed; every own check passed; power 30.444 mW; IR 0.88%/0.89%; router markers 614; sdc-check timed endpoints equal (14,001 shift, 20,541 func)"
+release_1_3_release,final,36.7,0.0,8.5,,0,7305.8,52290,3.45,"fresh clone made at eb7933d, empty build, make eco views, brought to d3b8cc4 (record and sdc-check only), then --release; databases equal to the record run's; SIGNOFF PASS 29 passed; signoff: sign-off and own checks passed; release 1.3; seven DRC draws reach 162 of 238 windows"

@@ -9,85 +9,110 @@ capture and host block, configured over a request and acknowledge register port.
 
 ![Routed layout](runs/routed.png)
 
-The picture is release 1.2's signed-off layout, streamed from the GDS of its release run. Its outline, macros and pins
-are those of releases 1.0 and 1.1.
+The picture is release 1.3's signed-off layout, streamed from the GDS of its record run. Its outline, macros and pins
+are those of releases 1.0 to 1.2.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 is signed off. It lowers the power on the workload from 52.7 to 30.3 mW (goal 40 mW), as a new
-implementation from RTL with the same function, ports, clocks and die. The capture error filter of release 1.1 is part
-of the RTL, so release 1.1's testbench is the project's locked testbench. Clock gates, each behind the `clock_gate`
-wrapper with `scan_en` on its test enable, stop every memory clock outside its accesses and the registers of the key
-equation, the pass engine, the syndrome banks and the configuration outside the cycles in which they can change
-(specification, section "Clock gating and power"). The floorplan holds release 1.0's outline, region edges, macro
-places and pin places. The run records are [runs/power_analysis.rst](runs/power_analysis.rst),
-[runs/clock_tree_gates.rst](runs/clock_tree_gates.rst) and [runs/release_1_2.rst](runs/release_1_2.rst).
+Release 1.3 is signed off. Its release run, `make signoff SIGNOFF_RECORD=--release` in a fresh clone of `d3b8cc4`
+beside the locked limits, read `SIGNOFF PASS pcs_monitor: 29 passed` and passed every own check (`signoff: sign-off
+and own checks passed`).
 
-The figures of release 1.2 come from its release run at commit `a620e5c`: `make signoff SIGNOFF_RECORD=--release` in a
-fresh clone beside the locked limits, with an empty build folder, at 8 threads. It built every stage, read `SIGNOFF
-PASS pcs_monitor: 29 passed` and passed every own check (`signoff: sign-off and own checks passed`). The sign-off
-record that it compared against (runs/signoff.csv) was written by `--record` in the same way from a fresh clone of
-`61e7ccd`, which differs from `a620e5c` only in that record and the pending list, and which gave the same layout.
-The columns of releases 1.1 and 1.0 repeat their release runs' figures.
+Release 1.3 mends four faults of release 1.2, as a new implementation from RTL with the same ports, clocks, die, pin
+places and macro places:
 
-| Target (the specification's) | Limit | Release 1.2 | Release 1.1 | Release 1.0 | Run |
+- Counter 2 counts every frame that a receiver drops or truncates. The receiver passes its lost frames count to the
+  core continuously as a 4-bit Gray code, and the core adds each step, so no number of losses between two written
+  frames and no tap reset loses any (release 1.2 counted modulo 256 and lost the drops that no tag had carried before
+  a tap reset).
+- In a core reset the read counts step one Gray count a cycle up to the written counts, and the configuration
+  handshake ends before the reset values are loaded, so neither crossing into the rx domains changes several bits at
+  once or changes a word under a load.
+- The shift-mode constraints hold the scan flops' SE pins and leave `scan_en` free, so the clock gates pass the clock
+  and the 3,268 registers behind them are timed in the flow, in the hand-off SDC and in the timing models. The
+  stand-alone SDC check also compares the count of timed endpoints with the sign-off's.
+
+The extra bench's runs `test=lost_stall` and `test=lost_reset` fail on release 1.2's RTL and pass on release 1.3's.
+The interface and the specification also state fifteen rules that release 1.2's documents left to guess, each as the
+RTL already behaved.
+The run record is [runs/release_1_3.rst](runs/release_1_3.rst). No script or patch of an earlier ECO is needed to build
+release 1.3. Release 1.2's flow, with its shift-mode workarounds in the ECO stage and the CI check, builds at
+`a620e5c`, and release 1.1's capture filter ECO at `23519f1`.
+
+The figures of release 1.3 come from its record run, `make signoff SIGNOFF_RECORD=--record` in a fresh clone of
+`be63ef3` with an empty build folder at 8 threads, which wrote runs/signoff.csv. The release run's clone started at
+`eb7933d` with an empty build folder, built every stage with `make eco views`, was brought to `d3b8cc4` (which changes
+only the record and the stand-alone SDC check, neither of them read by a stage), and then ran `make signoff
+SIGNOFF_RECORD=--release`, which rebuilt nothing and ran the sign-off and the own checks. Its routed and ECO databases
+are byte for byte the record run's, and its GDS differs only in the stream's date records. Between `be63ef3` and
+`d3b8cc4` only the record and the stand-alone SDC check changed. The columns of releases 1.2 and 1.1 repeat their
+release runs' figures.
+
+| Target (the specification's) | Limit | Release 1.3 | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|---|
-| Bench on RTL, twelve runs | all pass | all pass (20 of 20), the locked bench unchanged | all pass, with the filter tests | all pass | sign-off, bench |
+| Bench on RTL, twelve runs | all pass | all pass (20 of 20), the locked bench unchanged | all pass (20 of 20) | all pass, with the filter tests | sign-off, bench |
 | Bench on the synthesized and final netlists | all pass | all pass (24 of 24) | all pass (24 of 24) | all pass (24 of 24) | sign-off, gatesim |
 | Throughput, `bench_line_gbps` | at least 2.6 | 2.6003 | 2.6003 | 2.6003 | sign-off, goals |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.3% and 97.9%; 30 of 30 and 20 of 20 | 99.3% and 98.2%; 30 of 30 and 20 of 20 | 99.2% and 98.2%; 30 of 30 and 19 of 20 | sign-off |
-| Equivalence to synthesis | proved | pass (6 of 6) | pass | pass | sign-off, equiv |
-| Outline, pins, macros | release 1.0's | die 334.80 x 66.96 um, every pin and macro at release 1.0's place | as release 1.0 | 334.80 x 66.96 um | flow/floorplan.tcl; scripts/check_floorplan.py (CI) |
-| Starting utilization | 54% (53.5 to 54.5) | 54.2% (release 1.0's core) | 54.0% | 54.0% | scripts/utilization.tcl |
-| Planned size | about 50,000 placed cells | 52,406 cells | 51,114 placed | 51,096 | scripts/vt_share.tcl |
-| Setup at SS, both modes | no violation | +47.8 ps (functional) | +59.1 ps | +59.1 ps | sign-off, slack |
-| Hold at SS, TT, FF, both modes | no violation | +3.8 ps (shift, FF, at `scan_out[7]`); +7.7 ps functional (FF) | +6.3 ps (FF) | +6.0 ps (FF) | sign-off, slack |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.3% and 98.0%; 30 of 30 and 19 of 20 | 99.3% and 97.9%; 30 of 30 and 20 of 20 | 99.3% and 98.2%; 30 of 30 and 20 of 20 | sign-off |
+| Equivalence to synthesis | proved | pass (6 of 6) | pass (6 of 6) | pass | sign-off, equiv |
+| Outline, pins, macros | release 1.0's | die 334.80 x 66.96 um, every pin and macro at release 1.0's place | as release 1.0 | as release 1.0 | flow/floorplan.tcl; scripts/check_floorplan.py (CI) |
+| Starting utilization | 54% (53.5 to 54.5) | 54.1% (release 1.0's core) | 54.2% | 54.0% | scripts/utilization.tcl |
+| Planned size | about 50,000 placed cells | 52,290 cells | 52,406 cells | 51,114 placed | scripts/vt_share.tcl |
+| Setup at SS, both modes | no violation | +36.7 ps (shift, `scan_en` to a clock gate's SE); +52.5 ps functional | +47.8 ps (functional) | +59.1 ps | sign-off, slack |
+| Hold at SS, TT, FF, both modes | no violation | +8.5 ps (FF, both modes) | +3.8 ps (shift, FF); +7.7 ps functional | +6.3 ps (FF) | sign-off, slack |
+| Timed endpoints in shift mode | every register | 14,001 in the flow's report, equal to the sign-off's | the flow's report left the gated registers out (6,388 with release 1.2's SDC on release 1.3's layout); the sign-off timed 13,854 | not counted | flow's timing report; sign-off, slack |
 | Clock trees, port skew, clock-pin slew | sign-off's rules | pass (31 of 31) | pass (31 of 31) | pass (31 of 31) | sign-off, clocks |
-| Clock skew per domain | at most 80 ps | 75.1 ps (clk_core, SS); rx 35.1 ps worst (rx_clk0, SS) | 51.1 ps (rx_clk2); clk_core 41.4 ps | 51.1 ps; 41.4 ps | scripts/clock_tree.tcl |
-| Clock insertion | at most 350 ps | 323.4 ps (clk_core, SS) | 303.2 ps | 303.2 ps | scripts/clock_tree.tcl |
-| clk_core and clk_half insertion match | within 30 ps | -2.5 (SS), -4.1 (TT), -3.9 (FF) ps | -0.8, -0.5, +0.3 ps | +1.8, +1.4, +1.8 | scripts/clock_tree.tcl |
-| Clock-pin slew at TT | at most 60 ps | 55.8 ps (rx_clk0) | under 60 ps | under 60 ps | scripts/clock_tree.tcl; sign-off, clocks |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass (13 of 13) | pass | pass | sign-off, electrical |
-| Clock-domain crossings | every crossing has its scheme | pass (7 of 7) | pass (7 of 7) | pass (7 of 7) | sign-off, crossings |
-| Hold-buffer share of cell area | under 8% | 3.42% (2,452 buffers) | 1.88% (1,321) | 1.88% (1,321) | scripts/hold_share.tcl |
+| Clock skew per domain | at most 80 ps | 71.1 ps (clk_core, SS); rx 33.3 ps worst (rx_clk0, SS) | 75.1 ps; rx 35.1 ps | 41.4 ps; rx 51.1 ps | scripts/clock_tree.tcl |
+| Clock insertion | at most 350 ps | 322.9 ps (clk_core, SS) | 323.4 ps | 303.2 ps | scripts/clock_tree.tcl |
+| clk_core and clk_half insertion match | within 30 ps | -4.1 (SS), -5.7 (TT), -5.5 (FF) ps | -2.5, -4.1, -3.9 ps | -0.8, -0.5, +0.3 ps | scripts/clock_tree.tcl |
+| Clock-pin slew at TT | at most 60 ps | 46.2 ps (clk_half) | 55.8 ps (rx_clk0) | under 60 ps | scripts/clock_tree.tcl; sign-off, clocks |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | pass (13 of 13) | pass (13 of 13) | pass | sign-off, electrical |
+| Clock-domain crossings | every crossing has its scheme | pass (7 of 7), the lost frames count added | pass (7 of 7) | pass (7 of 7) | sign-off, crossings |
+| Hold-buffer share of cell area | under 8% | 3.45% (2,473 buffers) | 3.42% (2,452) | 1.88% (1,321) | scripts/hold_share.tcl |
 | SLVT share of cells | at most 28% | 1.3% | 1.3% | 1.3% | scripts/vt_share.tcl |
-| Static IR drop | 3% per rail | VDD 0.97%, VSS 0.88% | VDD 2.13%, VSS 2.17% | VDD 2.13%, VSS 2.17% | sign-off, ir |
-| Power on the workload (TT) | at most 40 mW (release 1.2's goal) | **30.34 mW**: memory clock pins 2.34, other memory 1.04, clock tree 3.83, registers 4.14, logic 0.99, fixed memory figure 18.0 | 52.7 mW: 19.91, 1.04, 5.85, 6.84, 1.07, 18.0 | 52.7 mW | sign-off, power and goals; make power-split |
-| Registers behind a clock gate | reported | 3,268 of 6,565 (49.8%) | 1,024 of 6,566 (15.6%) | 1,024 | make power-split |
-| DRC (KLayout deck), LVS, routing | clean | pass; eleven draws, 183 of 238 windows | pass on ten draws, 179 of 238 windows | pass on 3 draws | sign-off, drc, lvs and routing |
-| Scan shift through every chain | all chains | 8 of 8 (818 and 819 flops) | 8 of 8 | 8 of 8 | scripts/scan_shift.sh |
+| Static IR drop | 3% per rail | VDD 0.88%, VSS 0.89% | VDD 0.97%, VSS 0.88% | VDD 2.13%, VSS 2.17% | sign-off, ir |
+| Power on the workload (TT) | at most 40 mW (release 1.2's goal) | 30.44 mW: memory clock pins 2.34, other memory 1.04, clock tree 3.90, registers 4.16, logic 1.00, fixed memory figure 18.0 | 30.34 mW: 2.34, 1.04, 3.83, 4.14, 0.99, 18.0 | 52.7 mW | sign-off, power and goals; make power-split |
+| DRC (KLayout deck), LVS, routing | clean | pass; seven draws, 162 of 238 windows | pass; eleven draws, 183 of 238 windows | pass on ten draws, 179 of 238 windows | sign-off, drc, lvs and routing |
+| Scan shift through every chain | all chains | 8 of 8 (815 and 816 flops) | 8 of 8 (818 and 819 flops) | 8 of 8 | scripts/scan_shift.sh |
 | Four-state reset simulation | no unknown control output | pass | pass | pass | scripts/reset_x.sh |
 
-Closed in release 1.2: the power goal (30.3 mW against 40 mW), the rx skew that release 1.1 traced (the tap buffers'
-write gates are sinks of their rx trees when the trees are built), the clock-pin slew of the gated memory clocks, and
-the held outline, pins and macro places. `make handoff` in the release run's clone built the hand-off folder
-(19 files and SHA256SUMS), and its stand-alone SDC check passed for both modes at SS, TT and FF. The pending list ([signoff/pending](signoff/pending)) is empty.
+Closed in release 1.3: counter 2 counts every lost frame, also past 255 between two written frames and before a tap
+reset; the read count and the configuration word cross into the rx domains whole through a core reset; the shift-mode
+constraints time every register behind a clock gate, so the tree stage's own shift repair now reaches them (146 hold
+buffers in the record run); and the stand-alone SDC check compares timed endpoints. `make handoff` in the record run's clone built the hand-off folder (19 files and SHA256SUMS) after `make sdc-check` passed for both modes at SS, TT and FF with equal counts of timed endpoints, and `make sdc-check-fails` saw the check fail on each of its bad inputs. The pending list
+([signoff/pending](signoff/pending)) is empty.
 
 Open:
 
-- An ECO that routes rewrites more than the nets it touches. In the release run the shift pass inserted three hold
-  buffers and routed six nets again, and 76 nets that were there before differ between the routed database and the
-  ECO's (57 of them clock nets, 54 with the double-spacing rule, which they kept; `scripts/routed_nets_diff.py`). The review finding asked for the
+- A truncated frame that is still open in the core when its tap is reset counts twice in counter 2, once as
+  truncated and once as discarded, as the specification's rule for counter 2 reads. In `test=lost_reset` counter 2
+  reads 13 for 12 lost frames. A user may expect such a frame to count once.
+- The read count's stepping and the configuration hold in a core reset were checked by reading the RTL and by the
+  sign-off's crossing check, which judges structure only. No simulation shows either case, since a two-state
+  simulation cannot.
+- An ECO that routes rewrites more than the nets it touches. In the record run the two ECO passes routed 14 nets
+  again, and 131 nets that were there before differ between the routed database and the ECO's (49 of them clock nets,
+  47 with the double-spacing rule, which they kept; `scripts/routed_nets_diff.py`). The review finding asked for the
   ECO to route only the nets it touches, which is not met.
-- The router's own check on the final database finds markers that the router did not report when it finished: 610
-  on release 1.2's, none on a net with a non-default rule or a supply (`scripts/route_markers.tcl`). The review
-  finding asked for none at all. The check finds the same 610 on the database that the detailed router wrote
-  (5_2_route.odb) after it reported `Number of violations = 0`, so they do not come from the ECO. The same happens on
-  the platform's stock `gcd` design (5 markers after a route that ended with none), and the sign-off's routing, DRC
-  and LVS checks pass.
-- DRC: eleven draws passed on release 1.2's layout and reach 183 of the die's 238 windows; 55 windows were not
-  checked by any draw (listed in the run record: the two margin columns, and windows mostly over the macros).
-- The tree stage's own shift repair does not time the registers behind clock gates, so it leaves their shift paths to
-  the ECO stage, which times them.
+- The router's own check on the final database finds markers that the router did not report when it finished: 614 on
+  release 1.3's, none on a net with a non-default rule or a supply (`scripts/route_markers.tcl`). The review finding
+  asked for none at all, and the cause inside the router was not traced. The sign-off's routing, DRC and LVS checks
+  pass.
+- DRC: the sign-off's draw and six more (`--seed 2` to `--seed 7`) passed on release 1.3's layout and reach 162 of the
+  die's 238 windows (`scripts/drc_windows.py`). The other 76 windows were not checked by any draw on this layout.
 - The SRAM timing and power rest on typical-only views, and the memory clock saving is as those views charge clock
-  energy (1.345 pJ on every edge, whatever the enables). A memory that gates its own clock would show less saving. The
-  IR figures rest on an assumed bump map.
-- Five survivors of the `--seed 2` and `--seed 3` mutant draws stay uncaught; the verification plan gives each one's
-  reason. The extra bench caught the other three. At a release only the locked bench counts for mutants.
-- Hold is thin (+3.8 ps); the block was not timed flat inside a chip.
+  energy (1.345 pJ on every edge, whatever the enables). The IR figures rest on an assumed bump map.
+- One survivor of the default control mutant draw (19 of 20) can't be caught: the verification plan shows that no
+  commit reaches it. The `--seed 2` and `--seed 3` draws were not run again on release 1.3's RTL.
+- `scan_en` reaches the clock gates' test enables through a chain of repair buffers, and its setup to the tap buffer
+  write gates in shift mode is the block's worst setup (+36.7 ps at SS, -140.6 ps before the ECO stage resized five
+  cells). A buffer tree for `scan_en` was not tried.
+- Release 1.2's hand-off shift-mode SDC and timing models, as released, leave the registers behind clock gates untimed.
+  Release 1.3's replace them.
+- Hold is thin (+8.5 ps); the block was not timed flat inside a chip.
 
 ## Releases
 
@@ -95,6 +120,7 @@ Each release is built from its own commit in a fresh clone with `make signoff`:
 
 | Release | Commit | Contents |
 |---|---|---|
+| 1.3 | `d3b8cc4` | counter 2, the core reset crossings and the shift-mode constraints mended, from RTL in release 1.0's outline (`make signoff SIGNOFF_RECORD=--release`, then `make handoff`) |
 | 1.2 | `a620e5c` | clock gates for power, from RTL in release 1.0's outline (`make signoff SIGNOFF_RECORD=--release`, then `make handoff`) |
 | 1.1 | `23519f1` | release 1.0's layout with the capture error filter added as an ECO (`make signoff`, then `make eco-handoff`) |
 | 1.0 | `eba4344` | the first signed-off layout (`make signoff`, then `make handoff`) |
@@ -115,7 +141,7 @@ It runs the reference model's self-test, the four-state reset simulation, the tr
 the RTL with one more trigger stage (which must fail), the sign-off's lock, design, bench, coverage and mutant checks
 (the mutant and coverage checks also run the extra bench of tests/extra), the flow through global placement with its
 constraint, macro and supply checks, the floorplan check and the starting utilization, and the sign-off's early
-checks on the placed database. In a fresh clone of `690d3a7` with an empty HOME, `.ci/run` passed in 22 minutes. The main build steps are:
+checks on the placed database. In a fresh clone of `eb7933d` with an empty HOME, `.ci/run` passed in 24 minutes. The later commits change the stand-alone SDC check, the records and the documents, which CI does not run. The main build steps are:
 
 | Command | Result |
 |---|---|
@@ -128,7 +154,7 @@ checks on the placed database. In a fresh clone of `690d3a7` with an empty HOME,
 | `make power-split` | the workload power by unit and kind, from a sign-off run's activity and parasitics |
 | `make signoff` | every stage and the views, then the whole sign-off run and the own checks; fails if any fails |
 | `make handoff` | the hand-off folder, build/pcs_monitor/handoff, after `make signoff` has passed, with the stand-alone SDC check |
-| `make sdc-check` | each stand-alone SDC read alone, against the flow's timing report on the same layout |
+| `make sdc-check` | each stand-alone SDC read alone, against the flow's timing report on the same layout and the sign-off's count of timed endpoints |
 | `make bump-sources` | the supply feed points of the sign-off configuration, from the power grid settings |
 
 `make signoff SIGNOFF_RECORD=--record` also renews runs/signoff.csv, which the sign-off writes and its record check
