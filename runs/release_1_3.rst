@@ -159,7 +159,12 @@ checks. Its routed and ECO databases are byte for byte those of the record run (
     SIGNOFF PASS pcs_monitor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff: sign-off and own checks passed
 
-This run is release 1.3's sign-off. The own checks' figures are those of the record run above.
+This run is release 1.3's sign-off. The own checks' figures are those of the record run above. ``make handoff`` in the
+same clone then built the hand-off folder, and every stand-alone SDC gave the flow's slacks, constraints and the
+sign-off's timed endpoints::
+
+    sdc-check: every stand-alone SDC gave the flow's slacks and constraints, and the sign-off's timed endpoints
+    handoff: 19 files and SHA256SUMS in build/pcs_monitor/handoff
 
 Not done
 --------

@@ -82,7 +82,7 @@ release runs' figures.
 Closed in release 1.3: counter 2 counts every lost frame, also past 255 between two written frames and before a tap
 reset; the read count and the configuration word cross into the rx domains whole through a core reset; the shift-mode
 constraints time every register behind a clock gate, so the tree stage's own shift repair now reaches them (146 hold
-buffers in the record run); and the stand-alone SDC check compares timed endpoints. `make handoff` in the record run's clone built the hand-off folder (19 files and SHA256SUMS) after `make sdc-check` passed for both modes at SS, TT and FF with equal counts of timed endpoints, and `make sdc-check-fails` saw the check fail on each of its bad inputs. The pending list
+buffers in the record run); and the stand-alone SDC check compares timed endpoints. `make handoff` in the release run's clone built the hand-off folder (19 files and SHA256SUMS) after `make sdc-check` passed for both modes at SS, TT and FF with equal counts of timed endpoints. In the record run's clone `make sdc-check-fails` saw the check fail on each of its bad inputs. The pending list
 ([signoff/pending](signoff/pending)) is empty.
 
 Open:
