@@ -9,6 +9,7 @@ module tap_reader
   // Receivers and buffers
   input  logic [TAPS-1:0][3:0]             written_blocks_gray,
   input  logic [TAPS-1:0][3:0]             lost_frames_gray,
+  input  logic [TAPS-1:0][1:0]             truncated_frames_gray,
   input  logic [TAPS-1:0]                  tap_locked,
   input  logic [TAPS-1:0]                  tap_reset_n,
   output logic [TAPS-1:0][3:0]             read_blocks_gray,
@@ -74,6 +75,7 @@ module tap_reader
   // Synchronize the receiver status
   logic [TAPS-1:0][3:0] written_gray_synchronized;
   logic [TAPS-1:0][3:0] lost_gray_synchronized;
+  logic [TAPS-1:0][1:0] truncated_gray_synchronized;
   logic [TAPS-1:0]      tap_reset_synchronized_n;
   logic [TAPS-1:0]      tap_in_reset;
 
@@ -89,6 +91,14 @@ module tap_reader
         .clock    (clock),
         .data_in  (lost_frames_gray[tap][bit_index]),
         .data_out (lost_gray_synchronized[tap][bit_index])
+      );
+    end
+
+    for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_truncated_bit
+      sync_cell u_sync_truncated_gray (
+        .clock    (clock),
+        .data_in  (truncated_frames_gray[tap][bit_index]),
+        .data_out (truncated_gray_synchronized[tap][bit_index])
       );
     end
 
@@ -437,8 +447,6 @@ module tap_reader
   end
 
   // Update the per-tap state
-  logic [TAPS-1:0] open_frame_discarded;
-
   always_ff @(posedge clock) begin
     for (int tap = 0; tap < TAPS; tap++) begin
       logic this_tap;
@@ -534,10 +542,14 @@ module tap_reader
   logic [TAPS-1:0][3:0] lost_count;
   logic [TAPS-1:0][3:0] lost_seen;
   logic [TAPS-1:0][2:0] lost_hold_stages;
+  logic [TAPS-1:0][1:0] truncated_count;
+  logic [TAPS-1:0][1:0] truncated_seen;
 
   always_ff @(posedge clock) begin
     for (int tap = 0; tap < TAPS; tap++) begin
       lost_count[tap]       <= gray_to_binary(lost_gray_synchronized[tap]);
+      truncated_count[tap]  <= {truncated_gray_synchronized[tap][1],
+                                truncated_gray_synchronized[tap][1] ^ truncated_gray_synchronized[tap][0]};
       lost_hold_stages[tap] <= {lost_hold_stages[tap][1:0], tap_in_reset[tap]};
     end
   end
@@ -545,16 +557,96 @@ module tap_reader
   always_ff @(posedge clock) begin
     for (int tap = 0; tap < TAPS; tap++) begin
       if (reset_n && lost_hold_stages[tap][2]) begin
-        lost_seen[tap] <= 4'd0;
+        lost_seen[tap]      <= 4'd0;
+        truncated_seen[tap] <= 2'd0;
       end else begin
-        lost_seen[tap] <= lost_count[tap];
+        lost_seen[tap]      <= lost_count[tap];
+        truncated_seen[tap] <= truncated_count[tap];
+      end
+    end
+  end
+
+  // Find the frame of each truncation.
+  // A truncation is of the receiver's newest frame. The open frame is that frame while the receiver has written
+  // at most 17 of its blocks, and a truncation after all 18 is of a later frame. Of the frames that the receiver
+  // has started and the core has not opened, all but the newest are truncated, since no whole frame fits in the
+  // buffer. So while truncations are counted ahead, the next frame that the core opens is a truncated one.
+  logic [TAPS-1:0]      truncation;
+  logic [TAPS-1:0]      opening;
+  logic [TAPS-1:0][4:0] open_read_blocks;
+  logic [TAPS-1:0][4:0] open_written_blocks;
+  logic [TAPS-1:0][4:0] open_written_at_reset;
+  logic [TAPS-1:0]      open_is_newest;
+  logic [TAPS-1:0]      open_truncation;
+  logic [TAPS-1:0][3:0] truncated_ahead;
+  logic [TAPS-1:0][3:0] ahead_total;
+  logic [TAPS-1:0]      open_truncated;
+  logic [TAPS-1:0]      reset_discard_pending;
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      logic [3:0] unread_blocks;
+      unread_blocks            = written_blocks[tap] - read_blocks[tap];
+      truncation[tap]          = !lost_hold_stages[tap][2] && truncated_count[tap] != truncated_seen[tap];
+      opening[tap]             = commit && start_frame && current_tap == 2'(tap);
+      open_written_blocks[tap] = {1'b0, unread_blocks} + open_read_blocks[tap];
+      open_is_newest[tap]      = tap_in_reset[tap] ? open_written_at_reset[tap] <= 5'd17 :
+                                                     open_written_blocks[tap] <= 5'd17;
+      open_truncation[tap]     = truncation[tap] && !opening[tap] && !open_truncated[tap] &&
+                                 (frame_open[tap] || reset_discard_pending[tap]) && open_is_newest[tap];
+      ahead_total[tap]         = truncated_ahead[tap] + 4'(truncation[tap] && !open_truncation[tap]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (opening[tap]) begin
+        open_read_blocks[tap] <= 5'd0;
+      end else if (block_done && current_tap == 2'(tap)) begin
+        open_read_blocks[tap] <= open_read_blocks[tap] + 5'd1;
+      end
+      if (!tap_in_reset[tap]) begin
+        open_written_at_reset[tap] <= open_written_blocks[tap];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (!reset_n || lost_hold_stages[tap][2]) begin
+        open_truncated[tap]  <= 1'b0;
+        truncated_ahead[tap] <= 4'd0;
+      end else if (opening[tap]) begin
+        open_truncated[tap]  <= ahead_total[tap] != 4'd0;
+        truncated_ahead[tap] <= ahead_total[tap] - 4'(ahead_total[tap] != 4'd0);
+      end else begin
+        if (open_truncation[tap]) begin
+          open_truncated[tap] <= 1'b1;
+        end
+        truncated_ahead[tap] <= ahead_total[tap];
+      end
+    end
+  end
+
+  // Count the open frame that a tap reset discards once the last truncation before the reset is in, unless
+  // the receiver truncated it and so has counted it already
+  logic [TAPS-1:0] open_frame_discarded;
+
+  always_ff @(posedge clock) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (!reset_n) begin
+        reset_discard_pending[tap] <= 1'b0;
+      end else if (tap_in_reset[tap] && frame_open[tap]) begin
+        reset_discard_pending[tap] <= 1'b1;
+      end else if (lost_hold_stages[tap][2]) begin
+        reset_discard_pending[tap] <= 1'b0;
       end
     end
   end
 
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      open_frame_discarded[tap] = tap_in_reset[tap] && frame_open[tap];
+      open_frame_discarded[tap] = reset_discard_pending[tap] && lost_hold_stages[tap][2] && !open_truncated[tap];
     end
   end
 

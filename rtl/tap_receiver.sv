@@ -18,6 +18,7 @@ module tap_receiver
   output logic [3:0]             written_blocks_gray,
   input  logic [3:0]             read_blocks_gray,
   output logic [3:0]             lost_frames_gray,
+  output logic [1:0]             truncated_frames_gray,
   output logic                   locked
 );
 
@@ -339,6 +340,21 @@ module tap_receiver
       lost_frames_gray <= 4'd0;
     end else if (frame_lost) begin
       lost_frames_gray <= binary_to_gray(gray_to_binary(lost_frames_gray) + 4'd1);
+    end
+  end
+
+  // Count truncated frames in Gray code.
+  // A truncated frame has its block 1 in the buffer, so the core must know it apart from a whole drop to count
+  // the frame once when a tap reset discards it.
+  logic frame_truncated;
+
+  assign frame_truncated = frame_lost && block_number != 5'd1;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      truncated_frames_gray <= 2'b00;
+    end else if (frame_truncated) begin
+      truncated_frames_gray <= {truncated_frames_gray[0], ~truncated_frames_gray[1]};
     end
   end
 

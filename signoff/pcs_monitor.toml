@@ -79,8 +79,8 @@ reason = "the stage-1 slicer keeps bits 7 to 3 of each symbol (the label and the
 # Crossings between the rx domains and the core, and the asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_tap[*].u_receiver.config_acknowledge", "g_tap[*].u_receiver.locked", "g_tap[*].u_receiver.written_blocks_gray", "g_tap[*].u_receiver.lost_frames_gray", "u_register_file.config_request", "u_tap_reader.read_blocks_gray"]
-reason = "Gray block and lost-frame counts, which change by one count at a time also in a core reset, lock status and the four-phase configuration handshake, each bit through its own sync_cell"
+from = ["g_tap[*].u_receiver.config_acknowledge", "g_tap[*].u_receiver.locked", "g_tap[*].u_receiver.written_blocks_gray", "g_tap[*].u_receiver.lost_frames_gray", "g_tap[*].u_receiver.truncated_frames_gray", "u_register_file.config_request", "u_tap_reader.read_blocks_gray"]
+reason = "Gray block, lost-frame and truncated-frame counts, which change by one count at a time also in a core reset, lock status and the four-phase configuration handshake, each bit through its own sync_cell"
 
 [[crossing]]
 scheme = "qualified"
