@@ -106,6 +106,8 @@ module arrival_path_tb;
   logic [TAPS-1:0]                  config_acknowledge;
   logic [TAPS-1:0][3:0]             written_blocks_gray;
   logic [TAPS-1:0][3:0]             read_blocks_gray;
+  logic [TAPS-1:0][3:0]             lost_frames_gray;
+  logic [TAPS-1:0][1:0]             truncated_frames_gray;
   logic [TAPS-1:0]                  tap_locked;
   logic [TAPS-1:0]                  buffer_read_enable;
   logic [5:0]                       buffer_read_address;
@@ -141,21 +143,23 @@ module arrival_path_tb;
     end
 
     tap_receiver u_receiver (
-      .clock                (rx_clock[tap]),
-      .reset_n              (tap_reset_n[tap]),
-      .symbol_valid         (symbol_valid[tap]),
-      .symbol0              (symbol0[tap]),
-      .symbol1              (symbol1[tap]),
-      .config_request       (config_request[tap]),
-      .config_value         (config_value[tap]),
-      .config_acknowledge   (config_acknowledge[tap]),
-      .buffer_write_enable  (write_enable),
-      .buffer_write_address (write_address),
-      .buffer_write_data    (write_data),
-      .buffer_write_mask    (write_mask),
-      .written_blocks_gray  (written_blocks_gray[tap]),
-      .read_blocks_gray     (read_blocks_gray[tap]),
-      .locked               (tap_locked[tap])
+      .clock                 (rx_clock[tap]),
+      .reset_n               (tap_reset_n[tap]),
+      .symbol_valid          (symbol_valid[tap]),
+      .symbol0               (symbol0[tap]),
+      .symbol1               (symbol1[tap]),
+      .config_request        (config_request[tap]),
+      .config_value          (config_value[tap]),
+      .config_acknowledge    (config_acknowledge[tap]),
+      .buffer_write_enable   (write_enable),
+      .buffer_write_address  (write_address),
+      .buffer_write_data     (write_data),
+      .buffer_write_mask     (write_mask),
+      .written_blocks_gray   (written_blocks_gray[tap]),
+      .read_blocks_gray      (read_blocks_gray[tap]),
+      .lost_frames_gray      (lost_frames_gray[tap]),
+      .truncated_frames_gray (truncated_frames_gray[tap]),
+      .locked                (tap_locked[tap])
     );
 
     tap_buffer u_tap_buffer (
@@ -199,9 +203,8 @@ module arrival_path_tb;
   logic                                  pilot_event_valid;
   logic [1:0]                            pilot_event_tap;
   logic [5:0]                            pilot_event_errors;
-  logic                                  lost_event_valid;
-  logic [1:0]                            lost_event_tap;
-  logic [7:0]                            lost_event_frames;
+  logic [TAPS-1:0]                       lost_event_valid;
+  logic [TAPS-1:0][4:0]                  lost_event_frames;
   logic [1:0][63:0]                      store_write_data;
   logic [1:0][7:0]                       store_address;
   logic [1:0]                            store_enable;
@@ -209,43 +212,44 @@ module arrival_path_tb;
   logic [1:0][63:0]                      store_ram_read_data;
 
   tap_reader u_tap_reader (
-    .clock                (clk_core),
-    .reset_n              (core_reset_n),
-    .written_blocks_gray  (written_blocks_gray),
-    .tap_locked           (tap_locked),
-    .tap_reset_n          (tap_reset_n),
-    .read_blocks_gray     (read_blocks_gray),
-    .tap_locked_core      (tap_locked_core),
-    .tap_in_reset_core    (tap_in_reset_core),
-    .buffer_read_enable   (buffer_read_enable),
-    .buffer_read_address  (buffer_read_address),
-    .buffer_read_data     (buffer_read_data),
-    .row_valid            (row_valid),
-    .row_bank             (row_bank),
-    .row_clear            (row_clear),
-    .row_bits             (row_bits),
-    .row_close            (row_close),
-    .close_gap            (close_gap),
-    .close_ring_start     (close_ring_start),
-    .bank_release_valid   (bank_release_valid),
-    .bank_release_index   (bank_release_index),
-    .ring_release_valid   (ring_release_valid),
-    .ring_release_tap     (ring_release_tap),
-    .store_read_valid     (store_read_valid),
-    .store_read_tap       (store_read_tap),
-    .store_read_address   (store_read_address),
-    .store_read_data      (store_read_data),
-    .store_enable         (store_enable),
-    .store_write_enable   (store_write_enable),
-    .store_address        (store_address),
-    .store_write_data     (store_write_data),
-    .store_ram_read_data  (store_ram_read_data),
-    .pilot_event_valid    (pilot_event_valid),
-    .pilot_event_tap      (pilot_event_tap),
-    .pilot_event_errors   (pilot_event_errors),
-    .lost_event_valid     (lost_event_valid),
-    .lost_event_tap       (lost_event_tap),
-    .lost_event_frames    (lost_event_frames)
+    .clock                 (clk_core),
+    .reset_n               (core_reset_n),
+    .written_blocks_gray   (written_blocks_gray),
+    .lost_frames_gray      (lost_frames_gray),
+    .truncated_frames_gray (truncated_frames_gray),
+    .tap_locked            (tap_locked),
+    .tap_reset_n           (tap_reset_n),
+    .read_blocks_gray      (read_blocks_gray),
+    .tap_locked_core       (tap_locked_core),
+    .tap_in_reset_core     (tap_in_reset_core),
+    .buffer_read_enable    (buffer_read_enable),
+    .buffer_read_address   (buffer_read_address),
+    .buffer_read_data      (buffer_read_data),
+    .row_valid             (row_valid),
+    .row_bank              (row_bank),
+    .row_clear             (row_clear),
+    .row_bits              (row_bits),
+    .row_close             (row_close),
+    .close_gap             (close_gap),
+    .close_ring_start      (close_ring_start),
+    .bank_release_valid    (bank_release_valid),
+    .bank_release_index    (bank_release_index),
+    .ring_release_valid    (ring_release_valid),
+    .ring_release_tap      (ring_release_tap),
+    .store_read_valid      (store_read_valid),
+    .store_read_tap        (store_read_tap),
+    .store_read_address    (store_read_address),
+    .store_read_data       (store_read_data),
+    .store_enable          (store_enable),
+    .store_write_enable    (store_write_enable),
+    .store_address         (store_address),
+    .store_write_data      (store_write_data),
+    .store_ram_read_data   (store_ram_read_data),
+    .pilot_event_valid     (pilot_event_valid),
+    .pilot_event_tap       (pilot_event_tap),
+    .pilot_event_errors    (pilot_event_errors),
+    .lost_event_valid      (lost_event_valid),
+    .lost_event_frames     (lost_event_frames)
   );
 
   syndrome_unit u_syndrome_unit (
@@ -335,9 +339,11 @@ module arrival_path_tb;
       pilot_count[pilot_event_tap]++;
       pilot_queue[pilot_event_tap].push_back(int'(pilot_event_errors));
     end
-    if (lost_event_valid) begin
-      lost_total[lost_event_tap] += lost_event_frames;
-      $display("%0t: tap %0d lost %0d frames", $time, lost_event_tap, lost_event_frames);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (lost_event_valid[tap]) begin
+        lost_total[tap] += lost_event_frames[tap];
+        $display("%0t: tap %0d lost %0d frames", $time, tap, lost_event_frames[tap]);
+      end
     end
   end
 
