@@ -329,6 +329,19 @@ module arrival_path_tb;
   int check_epoch[TAPS];
   bit stalled = 1'b0;
 
+  // Reset cases
+  string case_name[TAPS];
+  bit    case_open[TAPS];
+  int    case_lost[TAPS];
+  int    case_skipped[TAPS];
+  int    reset_frame[TAPS];
+  int    reset_lost[TAPS];
+  int    discarded_first[TAPS];
+  int    discarded_last[TAPS];
+  int    discarded_source[TAPS];
+  bit    discarded_valid[TAPS];
+  string case_report[$];
+
   task automatic fail(input string message);
     errors++;
     $display("FAIL %0t: %s", $time, message);
@@ -346,6 +359,11 @@ module arrival_path_tb;
       end
     end
   end
+
+  // Line position of each tap, from the symbols sent
+  function automatic int line_frame(input int tap);
+    return (line_index[tap] - PREAMBLE[tap]) / FRAME_SYMBOLS;
+  endfunction
 
   // Job queue, as the decoder keeps it
   typedef struct packed {
@@ -414,6 +432,7 @@ module arrival_path_tb;
       if (frame >= 0) begin
         $display("%0t: tap %0d starts epoch %0d", $time, tap, check_epoch[tap] + 1);
         check_epoch[tap]++;
+        if (case_open[tap]) check_reset_count(tap);
         next_frame[tap] = -1;
       end
     end
@@ -458,6 +477,11 @@ module arrival_path_tb;
           for (int skipped = next_frame[tap]; skipped < frame; skipped++) begin
             if (pilot_queue[tap][0] == $countones(pilot_errors(source, skipped))) known = 1'b1;
           end
+          if (discarded_valid[tap]) begin
+            for (int skipped = discarded_first[tap]; skipped <= discarded_last[tap]; skipped++) begin
+              if (pilot_queue[tap][0] == $countones(pilot_errors(discarded_source[tap], skipped))) known = 1'b1;
+            end
+          end
           if (!known) fail($sformatf("tap %0d pilot event of %0d errors before frame %0d", tap, pilot_queue[tap][0],
                                      frame));
           void'(pilot_queue[tap].pop_front());
@@ -473,6 +497,7 @@ module arrival_path_tb;
         end
       end
       next_frame[tap] = frame + 1;
+      discarded_valid[tap] = 1'b0;
     end
     jobs_per_tap[tap]++;
     jobs_done++;
@@ -499,6 +524,48 @@ module arrival_path_tb;
     end
   end
 
+  // Reset cases.
+  // A case starts before its tap loses anything, and its tap reset falls in a data block after block 1. Every frame
+  // from the first one not delivered to the one on the line at the reset is then lost, and each counts once.
+  task automatic start_case(input int tap, input string name);
+    case_name[tap]    = name;
+    case_open[tap]    = 1'b1;
+    case_lost[tap]    = lost_total[tap];
+    case_skipped[tap] = skipped_total[tap];
+    $display("%0t: tap %0d case: %s", $time, tap, name);
+  endtask
+
+  task automatic reset_tap(input int tap);
+    reset_frame[tap] = line_frame(tap);
+    tap_reset_request[tap] = 1'b1;
+    repeat (40) @(negedge clk_core);
+    if (!tap_in_reset_core[tap]) fail("tap reset not seen by the core");
+    tap_reset_request[tap] = 1'b0;
+    $display("%0t: tap %0d reset in frame %0d", $time, tap, reset_frame[tap]);
+  endtask
+
+  // Called at the tap's first frame after the reset, with next_frame still that of the old line
+  task automatic check_reset_count(input int tap);
+    int lost;
+    int counted;
+    int expected;
+    lost     = reset_frame[tap] - next_frame[tap] + 1;
+    counted  = lost_total[tap] - case_lost[tap];
+    expected = skipped_total[tap] - case_skipped[tap] + lost;
+    reset_lost[tap] += lost;
+    discarded_first[tap]  = next_frame[tap];
+    discarded_last[tap]   = reset_frame[tap];
+    discarded_source[tap] = tap + 4 * (check_epoch[tap] - 1);
+    discarded_valid[tap]  = 1'b1;
+    case_open[tap]        = 1'b0;
+    case_report.push_back($sformatf("tap %0d, %s: frames %0d to %0d lost, %0d counted, %0d expected", tap,
+                                    case_name[tap], next_frame[tap], reset_frame[tap], counted, expected));
+    $display("%0t: %s", $time, case_report[$]);
+    if (counted != expected) begin
+      fail($sformatf("tap %0d %s: counted %0d lost frames, expected %0d", tap, case_name[tap], counted, expected));
+    end
+  endtask
+
   // Configuration handshake for tap 3
   initial begin
     wait (tap_reset_n[3]);
@@ -516,7 +583,7 @@ module arrival_path_tb;
   int reset_jobs;
 
   initial begin
-    $display("arrival path test: four taps, backpressure, tap reset");
+    $display("arrival path test: four taps, backpressure, tap resets");
     repeat (20) @(negedge clk_core);
     core_reset_n = 1'b1;
 
@@ -544,13 +611,11 @@ module arrival_path_tb;
     wait (jobs_done >= STALL_START_JOB + 30);
     reset_jobs = jobs_per_tap[RESET_TAP];
     wait (g_tap[RESET_TAP].u_receiver.block_writing && g_tap[RESET_TAP].u_receiver.position > 10'd300);
-    tap_reset_request[RESET_TAP] = 1'b1;
-    repeat (40) @(negedge clk_core);
-    if (!tap_in_reset_core[RESET_TAP]) fail("tap reset not seen by the core");
-    tap_reset_request[RESET_TAP] = 1'b0;
-    $display("%0t: tap %0d reset", $time, RESET_TAP);
+    start_case(RESET_TAP, "open frame not truncated");
+    reset_tap(RESET_TAP);
 
     wait (jobs_done >= TOTAL_JOBS);
+    wait (case_open[RESET_TAP] == 1'b0);
     wait (job_queue.size() == 0);
     repeat (200) @(negedge clk_core);
 
@@ -558,10 +623,12 @@ module arrival_path_tb;
     for (int tap = 0; tap < TAPS; tap++) begin
       $display("tap %0d: %0d jobs, %0d skipped, %0d lost, %0d pilot events", tap, jobs_per_tap[tap],
                skipped_total[tap], lost_total[tap], pilot_count[tap]);
-      if (tap != RESET_TAP && lost_total[tap] != skipped_total[tap]) begin
-        fail($sformatf("tap %0d lost %0d, skipped %0d", tap, lost_total[tap], skipped_total[tap]));
+      if (tap != RESET_TAP && lost_total[tap] != skipped_total[tap] + reset_lost[tap]) begin
+        fail($sformatf("tap %0d lost %0d, skipped %0d, lost in resets %0d", tap, lost_total[tap], skipped_total[tap],
+                       reset_lost[tap]));
       end
     end
+    foreach (case_report[i]) $display("%s", case_report[i]);
     if (skipped_total[0] == 0) fail("the held decoder made no tap lose a frame");
 
     // The reset discards the open frame of its tap and reports it lost
