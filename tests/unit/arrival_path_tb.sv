@@ -14,7 +14,10 @@ module arrival_path_tb;
   localparam int STALL_START_JOB = 40;
   localparam int STALL_CYCLES = 45000;
   localparam int RESET_TAP = 1;
-  localparam int TOTAL_JOBS = 110;
+  localparam int TOTAL_JOBS = 150;
+
+  // Taps of the reset cases
+  localparam int HOLD_TAP = 2;
 
   // Clocks
   logic            clk_core = 1'b0;
@@ -342,6 +345,10 @@ module arrival_path_tb;
   bit    discarded_valid[TAPS];
   string case_report[$];
 
+  // Decoder holds
+  bit         bank_hold[TAPS];
+  logic [2:0] held_banks[TAPS][$];
+
   task automatic fail(input string message);
     errors++;
     $display("FAIL %0t: %s", $time, message);
@@ -360,9 +367,22 @@ module arrival_path_tb;
     end
   end
 
+  // Rows of each tap's open frame at the syndrome unit
+  int open_rows[TAPS];
+
+  always @(posedge clk_core) begin
+    if (row_valid) begin
+      open_rows[row_bank[2:1]] = row_clear ? 1 : open_rows[row_bank[2:1]] + 1;
+    end
+  end
+
   // Line position of each tap, from the symbols sent
   function automatic int line_frame(input int tap);
     return (line_index[tap] - PREAMBLE[tap]) / FRAME_SYMBOLS;
+  endfunction
+
+  function automatic int line_offset(input int tap);
+    return (line_index[tap] - PREAMBLE[tap]) % FRAME_SYMBOLS;
   endfunction
 
   // Job queue, as the decoder keeps it
@@ -406,10 +426,14 @@ module arrival_path_tb;
     syndrome_select = job.bank;
     repeat (2) @(negedge clk_core);
     syndromes = level1_syndromes;
-    bank_release_valid = 1'b1;
-    bank_release_index = job.bank;
-    @(negedge clk_core);
-    bank_release_valid = 1'b0;
+    if (bank_hold[tap]) begin
+      held_banks[tap].push_back(job.bank);
+    end else begin
+      bank_release_valid = 1'b1;
+      bank_release_index = job.bank;
+      @(negedge clk_core);
+      bank_release_valid = 1'b0;
+    end
 
     // Read the ring words back
     for (int word = 0; word < WORDS_PER_FRAME; word++) begin
@@ -518,6 +542,17 @@ module arrival_path_tb;
     wait (core_reset_n);
     forever begin
       @(negedge clk_core);
+
+      // Release held banks
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (!bank_hold[tap] && held_banks[tap].size() > 0) begin
+          bank_release_valid = 1'b1;
+          bank_release_index = held_banks[tap].pop_front();
+          @(negedge clk_core);
+          bank_release_valid = 1'b0;
+        end
+      end
+
       if (!stalled && job_queue.size() > 0) begin
         run_job(job_queue.pop_front());
       end
@@ -581,6 +616,8 @@ module arrival_path_tb;
 
   // Sequence
   int reset_jobs;
+  int hold_pilots;
+  int hold_lost;
 
   initial begin
     $display("arrival path test: four taps, backpressure, tap resets");
@@ -614,8 +651,46 @@ module arrival_path_tb;
     start_case(RESET_TAP, "open frame not truncated");
     reset_tap(RESET_TAP);
 
+    // Hold both banks of a tap, so that the frame after its next two jobs waits unopened in the buffer and the
+    // receiver truncates it. Release the banks once two more frames are dropped, and reset the tap as soon as the
+    // reader has opened the truncated frame and read its blocks.
+    start_case(HOLD_TAP, "truncated frame opened after its truncation");
+    bank_hold[HOLD_TAP] = 1'b1;
+    wait (held_banks[HOLD_TAP].size() == 2);
+    hold_pilots = pilot_count[HOLD_TAP];
+    hold_lost   = lost_total[HOLD_TAP];
+    $display("%0t: tap %0d holds both banks", $time, HOLD_TAP);
+    wait (lost_total[HOLD_TAP] >= hold_lost + 3);
+    if (pilot_count[HOLD_TAP] != hold_pilots) begin
+      fail($sformatf("tap %0d opened a frame with both banks held", HOLD_TAP));
+    end
+    do @(negedge clk_core); while (line_offset(HOLD_TAP) < 4 * 64 || line_offset(HOLD_TAP) >= 8 * 64);
+    bank_hold[HOLD_TAP] = 1'b0;
+    $display("%0t: tap %0d banks released", $time, HOLD_TAP);
+    do @(negedge clk_core);
+    while (pilot_count[HOLD_TAP] == hold_pilots || read_blocks_gray[HOLD_TAP] != written_blocks_gray[HOLD_TAP]);
+    repeat (20) @(negedge clk_core);
+    begin
+      int truncated_frame;
+      int expected_pilot;
+      int blocks_read;
+      truncated_frame = next_frame[HOLD_TAP];
+      expected_pilot  = $countones(pilot_errors(HOLD_TAP + 4 * check_epoch[HOLD_TAP], truncated_frame));
+      blocks_read     = open_rows[HOLD_TAP] / ROWS_PER_BLOCK;
+      $display("%0t: tap %0d opened frame %0d and read its blocks 1 to %0d", $time, HOLD_TAP, truncated_frame,
+               blocks_read);
+      if (pilot_count[HOLD_TAP] != hold_pilots + 1 || pilot_queue[HOLD_TAP][$] != expected_pilot) begin
+        fail($sformatf("tap %0d opened no frame %0d after the release", HOLD_TAP, truncated_frame));
+      end
+      if (blocks_read < 1 || blocks_read > 8) begin
+        fail($sformatf("tap %0d frame %0d has %0d blocks, not truncated at data block 2 to 9", HOLD_TAP,
+                       truncated_frame, blocks_read));
+      end
+    end
+    reset_tap(HOLD_TAP);
+
     wait (jobs_done >= TOTAL_JOBS);
-    wait (case_open[RESET_TAP] == 1'b0);
+    wait (case_open[HOLD_TAP] == 1'b0);
     wait (job_queue.size() == 0);
     repeat (200) @(negedge clk_core);
 
