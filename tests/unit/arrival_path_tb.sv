@@ -18,6 +18,7 @@ module arrival_path_tb;
 
   // Taps of the reset cases
   localparam int HOLD_TAP = 2;
+  localparam int FREEZE_TAP = 0;
 
   // Clocks
   logic            clk_core = 1'b0;
@@ -68,6 +69,13 @@ module arrival_path_tb;
 
   function automatic logic [4:0] expected_record(input int tap, input int frame, input int position);
     return 5'(mix(tap + 16, frame, position));
+  endfunction
+
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] value);
+    logic [3:0] result;
+    result[3] = value[3];
+    for (int i = 2; i >= 0; i--) result[i] = result[i + 1] ^ value[i];
+    return result;
   endfunction
 
   function automatic logic [7:0] level_symbol(input logic bit_value);
@@ -348,6 +356,7 @@ module arrival_path_tb;
   // Decoder holds
   bit         bank_hold[TAPS];
   logic [2:0] held_banks[TAPS][$];
+  bit         freeze_reader = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -543,6 +552,15 @@ module arrival_path_tb;
     forever begin
       @(negedge clk_core);
 
+      // Keep the store port of one tap's memory busy, so that the reader's store writes wait
+      if (freeze_reader) begin
+        store_read_valid   = 1'b1;
+        store_read_tap     = 2'(FREEZE_TAP);
+        store_read_address = '0;
+        continue;
+      end
+      store_read_valid = 1'b0;
+
       // Release held banks
       for (int tap = 0; tap < TAPS; tap++) begin
         if (!bank_hold[tap] && held_banks[tap].size() > 0) begin
@@ -618,6 +636,8 @@ module arrival_path_tb;
   int reset_jobs;
   int hold_pilots;
   int hold_lost;
+  int freeze_lost;
+  int freeze_frame;
 
   initial begin
     $display("arrival path test: four taps, backpressure, tap resets");
@@ -689,8 +709,46 @@ module arrival_path_tb;
     end
     reset_tap(HOLD_TAP);
 
+    // Freeze the reader in data block 12 of a frame of one tap, so that the receiver writes the rest of that frame
+    // and truncates the next one. Reset the tap with the complete frame still open in the reader. The freeze makes
+    // every tap lose frames, so it waits until the other reset taps deliver again.
+    wait (case_open[RESET_TAP] == 1'b0 && case_open[HOLD_TAP] == 1'b0);
+    wait (open_rows[FREEZE_TAP] < ROWS_PER_BLOCK);
+    wait (open_rows[FREEZE_TAP] >= 11 * ROWS_PER_BLOCK);
+    start_case(FREEZE_TAP, "complete open frame, later frame truncated");
+    freeze_lost   = lost_total[FREEZE_TAP];
+    freeze_frame  = line_frame(FREEZE_TAP);
+    freeze_reader = 1'b1;
+    $display("%0t: reader frozen in tap %0d frame %0d", $time, FREEZE_TAP, freeze_frame);
+
+    // With k blocks read, the next frame is truncated at data block k - 9, so wait two blocks past that
+    do @(negedge clk_core);
+    while (line_frame(FREEZE_TAP) == freeze_frame ||
+           line_offset(FREEZE_TAP) < 64 * (open_rows[FREEZE_TAP] / ROWS_PER_BLOCK - 7));
+    begin
+      int blocks_read;
+      int unread;
+      blocks_read = open_rows[FREEZE_TAP] / ROWS_PER_BLOCK;
+      unread      = int'(4'(gray_to_binary(written_blocks_gray[FREEZE_TAP]) -
+                            gray_to_binary(read_blocks_gray[FREEZE_TAP])));
+      $display("%0t: tap %0d frame %0d blocks 1 to %0d read, %0d blocks unread, frame %0d truncated at block %0d",
+               $time, FREEZE_TAP, freeze_frame, blocks_read, unread, freeze_frame + 1,
+               unread - (DATA_BLOCKS - blocks_read) + 1);
+      if (unread != 8) fail($sformatf("tap %0d buffer holds %0d blocks, not 8", FREEZE_TAP, unread));
+      if (DATA_BLOCKS - blocks_read >= unread) begin
+        fail($sformatf("tap %0d frame %0d is not complete in the buffer", FREEZE_TAP, freeze_frame));
+      end
+      if (lost_total[FREEZE_TAP] != freeze_lost + 1) begin
+        fail($sformatf("tap %0d lost %0d frames in the freeze, expected the one truncation", FREEZE_TAP,
+                       lost_total[FREEZE_TAP] - freeze_lost));
+      end
+    end
+    reset_tap(FREEZE_TAP);
+    freeze_reader = 1'b0;
+    $display("%0t: reader released", $time);
+
     wait (jobs_done >= TOTAL_JOBS);
-    wait (case_open[HOLD_TAP] == 1'b0);
+    wait (case_open[FREEZE_TAP] == 1'b0);
     wait (job_queue.size() == 0);
     repeat (200) @(negedge clk_core);
 
