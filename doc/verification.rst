@@ -341,6 +341,33 @@ What the extra bench does not cover
   a commit of tap 0 while tap 0 is in reset. A commit needs the reader busy and no abort, and a busy reader aborts in
   every cycle in which its tap is in reset, so no such commit exists.
 
+Arrival path unit bench
+-----------------------
+
+The unit bench ``arrival_path_tb`` (``tests/unit/arrival_path_tb.sv``) drives four tap receivers, their buffers, the
+tap reader and the syndrome unit with line symbols, and plays the decoder itself. It checks each job's syndromes,
+store words, gap flag and pilot event against the frame that it sent. Because it makes the bank and ring releases
+and the pass engine's store reads, it can hold the reader in ways that the top-level bench cannot.
+``BENCHES=arrival_path_tb tests/unit/run_arrival.sh`` lints the units, builds the bench in about 10 s and runs it. The
+run simulates 224 us in under 1 s, prints each step and each lost-frame event, and ends with a PASS or FAIL line.
+
+The bench adds up each tap's lost-frame events. Without a tap reset, a tap's events must equal the frames that its
+delivered frames skip, and a hold of the decoder for 45,000 core cycles makes every tap lose frames this way. Each
+tap reset falls in a data block after block 1, and it loses every frame from the first one not delivered to the one
+on the line at the reset. Each of these frames must count exactly once, as below.
+
+=== =================================================================================================== ======
+Tap Reset case                                                                                          Counts
+=== =================================================================================================== ======
+1   The reset falls in data block 9 of frame 30, which is open in the reader and was not truncated.     1
+2   Both banks of the tap are kept closed through two jobs, so frame 32 waits unopened and is           3
+    truncated at data block 9, and frames 33 and 34 are dropped whole. After the release the reader
+    opens frame 32 and reads its 8 blocks, and the reset falls in frame 34.
+0   The store port of the tap's memory is kept busy from block 12 of frame 39, which stops the reader.  2
+    The receiver writes the rest of frame 39 and truncates frame 40 at data block 2. The reset falls in
+    frame 40, with frame 39 open in the reader.
+=== =================================================================================================== ======
+
 What is not covered
 -------------------
 
