@@ -14,7 +14,11 @@ module arrival_path_tb;
   localparam int STALL_START_JOB = 40;
   localparam int STALL_CYCLES = 45000;
   localparam int RESET_TAP = 1;
-  localparam int TOTAL_JOBS = 110;
+  localparam int TOTAL_JOBS = 150;
+
+  // Taps of the reset cases
+  localparam int HOLD_TAP = 2;
+  localparam int FREEZE_TAP = 0;
 
   // Clocks
   logic            clk_core = 1'b0;
@@ -67,6 +71,13 @@ module arrival_path_tb;
     return 5'(mix(tap + 16, frame, position));
   endfunction
 
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] value);
+    logic [3:0] result;
+    result[3] = value[3];
+    for (int i = 2; i >= 0; i--) result[i] = result[i + 1] ^ value[i];
+    return result;
+  endfunction
+
   function automatic logic [7:0] level_symbol(input logic bit_value);
     return bit_value ? 8'sd120 : -8'sd120;
   endfunction
@@ -106,6 +117,8 @@ module arrival_path_tb;
   logic [TAPS-1:0]                  config_acknowledge;
   logic [TAPS-1:0][3:0]             written_blocks_gray;
   logic [TAPS-1:0][3:0]             read_blocks_gray;
+  logic [TAPS-1:0][3:0]             lost_frames_gray;
+  logic [TAPS-1:0][1:0]             truncated_frames_gray;
   logic [TAPS-1:0]                  tap_locked;
   logic [TAPS-1:0]                  buffer_read_enable;
   logic [5:0]                       buffer_read_address;
@@ -141,21 +154,23 @@ module arrival_path_tb;
     end
 
     tap_receiver u_receiver (
-      .clock                (rx_clock[tap]),
-      .reset_n              (tap_reset_n[tap]),
-      .symbol_valid         (symbol_valid[tap]),
-      .symbol0              (symbol0[tap]),
-      .symbol1              (symbol1[tap]),
-      .config_request       (config_request[tap]),
-      .config_value         (config_value[tap]),
-      .config_acknowledge   (config_acknowledge[tap]),
-      .buffer_write_enable  (write_enable),
-      .buffer_write_address (write_address),
-      .buffer_write_data    (write_data),
-      .buffer_write_mask    (write_mask),
-      .written_blocks_gray  (written_blocks_gray[tap]),
-      .read_blocks_gray     (read_blocks_gray[tap]),
-      .locked               (tap_locked[tap])
+      .clock                 (rx_clock[tap]),
+      .reset_n               (tap_reset_n[tap]),
+      .symbol_valid          (symbol_valid[tap]),
+      .symbol0               (symbol0[tap]),
+      .symbol1               (symbol1[tap]),
+      .config_request        (config_request[tap]),
+      .config_value          (config_value[tap]),
+      .config_acknowledge    (config_acknowledge[tap]),
+      .buffer_write_enable   (write_enable),
+      .buffer_write_address  (write_address),
+      .buffer_write_data     (write_data),
+      .buffer_write_mask     (write_mask),
+      .written_blocks_gray   (written_blocks_gray[tap]),
+      .read_blocks_gray      (read_blocks_gray[tap]),
+      .lost_frames_gray      (lost_frames_gray[tap]),
+      .truncated_frames_gray (truncated_frames_gray[tap]),
+      .locked                (tap_locked[tap])
     );
 
     tap_buffer u_tap_buffer (
@@ -199,9 +214,8 @@ module arrival_path_tb;
   logic                                  pilot_event_valid;
   logic [1:0]                            pilot_event_tap;
   logic [5:0]                            pilot_event_errors;
-  logic                                  lost_event_valid;
-  logic [1:0]                            lost_event_tap;
-  logic [7:0]                            lost_event_frames;
+  logic [TAPS-1:0]                       lost_event_valid;
+  logic [TAPS-1:0][4:0]                  lost_event_frames;
   logic [1:0][63:0]                      store_write_data;
   logic [1:0][7:0]                       store_address;
   logic [1:0]                            store_enable;
@@ -209,43 +223,44 @@ module arrival_path_tb;
   logic [1:0][63:0]                      store_ram_read_data;
 
   tap_reader u_tap_reader (
-    .clock                (clk_core),
-    .reset_n              (core_reset_n),
-    .written_blocks_gray  (written_blocks_gray),
-    .tap_locked           (tap_locked),
-    .tap_reset_n          (tap_reset_n),
-    .read_blocks_gray     (read_blocks_gray),
-    .tap_locked_core      (tap_locked_core),
-    .tap_in_reset_core    (tap_in_reset_core),
-    .buffer_read_enable   (buffer_read_enable),
-    .buffer_read_address  (buffer_read_address),
-    .buffer_read_data     (buffer_read_data),
-    .row_valid            (row_valid),
-    .row_bank             (row_bank),
-    .row_clear            (row_clear),
-    .row_bits             (row_bits),
-    .row_close            (row_close),
-    .close_gap            (close_gap),
-    .close_ring_start     (close_ring_start),
-    .bank_release_valid   (bank_release_valid),
-    .bank_release_index   (bank_release_index),
-    .ring_release_valid   (ring_release_valid),
-    .ring_release_tap     (ring_release_tap),
-    .store_read_valid     (store_read_valid),
-    .store_read_tap       (store_read_tap),
-    .store_read_address   (store_read_address),
-    .store_read_data      (store_read_data),
-    .store_enable         (store_enable),
-    .store_write_enable   (store_write_enable),
-    .store_address        (store_address),
-    .store_write_data     (store_write_data),
-    .store_ram_read_data  (store_ram_read_data),
-    .pilot_event_valid    (pilot_event_valid),
-    .pilot_event_tap      (pilot_event_tap),
-    .pilot_event_errors   (pilot_event_errors),
-    .lost_event_valid     (lost_event_valid),
-    .lost_event_tap       (lost_event_tap),
-    .lost_event_frames    (lost_event_frames)
+    .clock                 (clk_core),
+    .reset_n               (core_reset_n),
+    .written_blocks_gray   (written_blocks_gray),
+    .lost_frames_gray      (lost_frames_gray),
+    .truncated_frames_gray (truncated_frames_gray),
+    .tap_locked            (tap_locked),
+    .tap_reset_n           (tap_reset_n),
+    .read_blocks_gray      (read_blocks_gray),
+    .tap_locked_core       (tap_locked_core),
+    .tap_in_reset_core     (tap_in_reset_core),
+    .buffer_read_enable    (buffer_read_enable),
+    .buffer_read_address   (buffer_read_address),
+    .buffer_read_data      (buffer_read_data),
+    .row_valid             (row_valid),
+    .row_bank              (row_bank),
+    .row_clear             (row_clear),
+    .row_bits              (row_bits),
+    .row_close             (row_close),
+    .close_gap             (close_gap),
+    .close_ring_start      (close_ring_start),
+    .bank_release_valid    (bank_release_valid),
+    .bank_release_index    (bank_release_index),
+    .ring_release_valid    (ring_release_valid),
+    .ring_release_tap      (ring_release_tap),
+    .store_read_valid      (store_read_valid),
+    .store_read_tap        (store_read_tap),
+    .store_read_address    (store_read_address),
+    .store_read_data       (store_read_data),
+    .store_enable          (store_enable),
+    .store_write_enable    (store_write_enable),
+    .store_address         (store_address),
+    .store_write_data      (store_write_data),
+    .store_ram_read_data   (store_ram_read_data),
+    .pilot_event_valid     (pilot_event_valid),
+    .pilot_event_tap       (pilot_event_tap),
+    .pilot_event_errors    (pilot_event_errors),
+    .lost_event_valid      (lost_event_valid),
+    .lost_event_frames     (lost_event_frames)
   );
 
   syndrome_unit u_syndrome_unit (
@@ -325,6 +340,24 @@ module arrival_path_tb;
   int check_epoch[TAPS];
   bit stalled = 1'b0;
 
+  // Reset cases
+  string case_name[TAPS];
+  bit    case_open[TAPS];
+  int    case_lost[TAPS];
+  int    case_skipped[TAPS];
+  int    reset_frame[TAPS];
+  int    reset_lost[TAPS];
+  int    discarded_first[TAPS];
+  int    discarded_last[TAPS];
+  int    discarded_source[TAPS];
+  bit    discarded_valid[TAPS];
+  string case_report[$];
+
+  // Decoder holds
+  bit         bank_hold[TAPS];
+  logic [2:0] held_banks[TAPS][$];
+  bit         freeze_reader = 1'b0;
+
   task automatic fail(input string message);
     errors++;
     $display("FAIL %0t: %s", $time, message);
@@ -335,11 +368,31 @@ module arrival_path_tb;
       pilot_count[pilot_event_tap]++;
       pilot_queue[pilot_event_tap].push_back(int'(pilot_event_errors));
     end
-    if (lost_event_valid) begin
-      lost_total[lost_event_tap] += lost_event_frames;
-      $display("%0t: tap %0d lost %0d frames", $time, lost_event_tap, lost_event_frames);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (lost_event_valid[tap]) begin
+        lost_total[tap] += lost_event_frames[tap];
+        $display("%0t: tap %0d lost %0d frames", $time, tap, lost_event_frames[tap]);
+      end
     end
   end
+
+  // Rows of each tap's open frame at the syndrome unit
+  int open_rows[TAPS];
+
+  always @(posedge clk_core) begin
+    if (row_valid) begin
+      open_rows[row_bank[2:1]] = row_clear ? 1 : open_rows[row_bank[2:1]] + 1;
+    end
+  end
+
+  // Line position of each tap, from the symbols sent
+  function automatic int line_frame(input int tap);
+    return (line_index[tap] - PREAMBLE[tap]) / FRAME_SYMBOLS;
+  endfunction
+
+  function automatic int line_offset(input int tap);
+    return (line_index[tap] - PREAMBLE[tap]) % FRAME_SYMBOLS;
+  endfunction
 
   // Job queue, as the decoder keeps it
   typedef struct packed {
@@ -382,10 +435,14 @@ module arrival_path_tb;
     syndrome_select = job.bank;
     repeat (2) @(negedge clk_core);
     syndromes = level1_syndromes;
-    bank_release_valid = 1'b1;
-    bank_release_index = job.bank;
-    @(negedge clk_core);
-    bank_release_valid = 1'b0;
+    if (bank_hold[tap]) begin
+      held_banks[tap].push_back(job.bank);
+    end else begin
+      bank_release_valid = 1'b1;
+      bank_release_index = job.bank;
+      @(negedge clk_core);
+      bank_release_valid = 1'b0;
+    end
 
     // Read the ring words back
     for (int word = 0; word < WORDS_PER_FRAME; word++) begin
@@ -408,6 +465,7 @@ module arrival_path_tb;
       if (frame >= 0) begin
         $display("%0t: tap %0d starts epoch %0d", $time, tap, check_epoch[tap] + 1);
         check_epoch[tap]++;
+        if (case_open[tap]) check_reset_count(tap);
         next_frame[tap] = -1;
       end
     end
@@ -452,6 +510,11 @@ module arrival_path_tb;
           for (int skipped = next_frame[tap]; skipped < frame; skipped++) begin
             if (pilot_queue[tap][0] == $countones(pilot_errors(source, skipped))) known = 1'b1;
           end
+          if (discarded_valid[tap]) begin
+            for (int skipped = discarded_first[tap]; skipped <= discarded_last[tap]; skipped++) begin
+              if (pilot_queue[tap][0] == $countones(pilot_errors(discarded_source[tap], skipped))) known = 1'b1;
+            end
+          end
           if (!known) fail($sformatf("tap %0d pilot event of %0d errors before frame %0d", tap, pilot_queue[tap][0],
                                      frame));
           void'(pilot_queue[tap].pop_front());
@@ -467,6 +530,7 @@ module arrival_path_tb;
         end
       end
       next_frame[tap] = frame + 1;
+      discarded_valid[tap] = 1'b0;
     end
     jobs_per_tap[tap]++;
     jobs_done++;
@@ -487,11 +551,73 @@ module arrival_path_tb;
     wait (core_reset_n);
     forever begin
       @(negedge clk_core);
+
+      // Keep the store port of one tap's memory busy, so that the reader's store writes wait
+      if (freeze_reader) begin
+        store_read_valid   = 1'b1;
+        store_read_tap     = 2'(FREEZE_TAP);
+        store_read_address = '0;
+        continue;
+      end
+      store_read_valid = 1'b0;
+
+      // Release held banks
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (!bank_hold[tap] && held_banks[tap].size() > 0) begin
+          bank_release_valid = 1'b1;
+          bank_release_index = held_banks[tap].pop_front();
+          @(negedge clk_core);
+          bank_release_valid = 1'b0;
+        end
+      end
+
       if (!stalled && job_queue.size() > 0) begin
         run_job(job_queue.pop_front());
       end
     end
   end
+
+  // Reset cases.
+  // A case starts before its tap loses anything, and its tap reset falls in a data block after block 1. Every frame
+  // from the first one not delivered to the one on the line at the reset is then lost, and each counts once.
+  task automatic start_case(input int tap, input string name);
+    case_name[tap]    = name;
+    case_open[tap]    = 1'b1;
+    case_lost[tap]    = lost_total[tap];
+    case_skipped[tap] = skipped_total[tap];
+    $display("%0t: tap %0d case: %s", $time, tap, name);
+  endtask
+
+  task automatic reset_tap(input int tap);
+    reset_frame[tap] = line_frame(tap);
+    tap_reset_request[tap] = 1'b1;
+    repeat (40) @(negedge clk_core);
+    if (!tap_in_reset_core[tap]) fail("tap reset not seen by the core");
+    tap_reset_request[tap] = 1'b0;
+    $display("%0t: tap %0d reset in frame %0d", $time, tap, reset_frame[tap]);
+  endtask
+
+  // Called at the tap's first frame after the reset, with next_frame still that of the old line
+  task automatic check_reset_count(input int tap);
+    int lost;
+    int counted;
+    int expected;
+    lost     = reset_frame[tap] - next_frame[tap] + 1;
+    counted  = lost_total[tap] - case_lost[tap];
+    expected = skipped_total[tap] - case_skipped[tap] + lost;
+    reset_lost[tap] += lost;
+    discarded_first[tap]  = next_frame[tap];
+    discarded_last[tap]   = reset_frame[tap];
+    discarded_source[tap] = tap + 4 * (check_epoch[tap] - 1);
+    discarded_valid[tap]  = 1'b1;
+    case_open[tap]        = 1'b0;
+    case_report.push_back($sformatf("tap %0d, %s: frames %0d to %0d lost, %0d counted, %0d expected", tap,
+                                    case_name[tap], next_frame[tap], reset_frame[tap], counted, expected));
+    $display("%0t: %s", $time, case_report[$]);
+    if (counted != expected) begin
+      fail($sformatf("tap %0d %s: counted %0d lost frames, expected %0d", tap, case_name[tap], counted, expected));
+    end
+  endtask
 
   // Configuration handshake for tap 3
   initial begin
@@ -508,9 +634,13 @@ module arrival_path_tb;
 
   // Sequence
   int reset_jobs;
+  int hold_pilots;
+  int hold_lost;
+  int freeze_lost;
+  int freeze_frame;
 
   initial begin
-    $display("arrival path test: four taps, backpressure, tap reset");
+    $display("arrival path test: four taps, backpressure, tap resets");
     repeat (20) @(negedge clk_core);
     core_reset_n = 1'b1;
 
@@ -538,13 +668,87 @@ module arrival_path_tb;
     wait (jobs_done >= STALL_START_JOB + 30);
     reset_jobs = jobs_per_tap[RESET_TAP];
     wait (g_tap[RESET_TAP].u_receiver.block_writing && g_tap[RESET_TAP].u_receiver.position > 10'd300);
-    tap_reset_request[RESET_TAP] = 1'b1;
-    repeat (40) @(negedge clk_core);
-    if (!tap_in_reset_core[RESET_TAP]) fail("tap reset not seen by the core");
-    tap_reset_request[RESET_TAP] = 1'b0;
-    $display("%0t: tap %0d reset", $time, RESET_TAP);
+    start_case(RESET_TAP, "open frame not truncated");
+    reset_tap(RESET_TAP);
+
+    // Hold both banks of a tap, so that the frame after its next two jobs waits unopened in the buffer and the
+    // receiver truncates it. Release the banks once two more frames are dropped, and reset the tap as soon as the
+    // reader has opened the truncated frame and read its blocks.
+    start_case(HOLD_TAP, "truncated frame opened after its truncation");
+    bank_hold[HOLD_TAP] = 1'b1;
+    wait (held_banks[HOLD_TAP].size() == 2);
+    hold_pilots = pilot_count[HOLD_TAP];
+    hold_lost   = lost_total[HOLD_TAP];
+    $display("%0t: tap %0d holds both banks", $time, HOLD_TAP);
+    wait (lost_total[HOLD_TAP] >= hold_lost + 3);
+    if (pilot_count[HOLD_TAP] != hold_pilots) begin
+      fail($sformatf("tap %0d opened a frame with both banks held", HOLD_TAP));
+    end
+    do @(negedge clk_core); while (line_offset(HOLD_TAP) < 4 * 64 || line_offset(HOLD_TAP) >= 8 * 64);
+    bank_hold[HOLD_TAP] = 1'b0;
+    $display("%0t: tap %0d banks released", $time, HOLD_TAP);
+    do @(negedge clk_core);
+    while (pilot_count[HOLD_TAP] == hold_pilots || read_blocks_gray[HOLD_TAP] != written_blocks_gray[HOLD_TAP]);
+    repeat (20) @(negedge clk_core);
+    begin
+      int truncated_frame;
+      int expected_pilot;
+      int blocks_read;
+      truncated_frame = next_frame[HOLD_TAP];
+      expected_pilot  = $countones(pilot_errors(HOLD_TAP + 4 * check_epoch[HOLD_TAP], truncated_frame));
+      blocks_read     = open_rows[HOLD_TAP] / ROWS_PER_BLOCK;
+      $display("%0t: tap %0d opened frame %0d and read its blocks 1 to %0d", $time, HOLD_TAP, truncated_frame,
+               blocks_read);
+      if (pilot_count[HOLD_TAP] != hold_pilots + 1 || pilot_queue[HOLD_TAP][$] != expected_pilot) begin
+        fail($sformatf("tap %0d opened no frame %0d after the release", HOLD_TAP, truncated_frame));
+      end
+      if (blocks_read < 1 || blocks_read > 8) begin
+        fail($sformatf("tap %0d frame %0d has %0d blocks, not truncated at data block 2 to 9", HOLD_TAP,
+                       truncated_frame, blocks_read));
+      end
+    end
+    reset_tap(HOLD_TAP);
+
+    // Freeze the reader in data block 12 of a frame of one tap, so that the receiver writes the rest of that frame
+    // and truncates the next one. Reset the tap with the complete frame still open in the reader. The freeze makes
+    // every tap lose frames, so it waits until the other reset taps deliver again.
+    wait (case_open[RESET_TAP] == 1'b0 && case_open[HOLD_TAP] == 1'b0);
+    wait (open_rows[FREEZE_TAP] < ROWS_PER_BLOCK);
+    wait (open_rows[FREEZE_TAP] >= 11 * ROWS_PER_BLOCK);
+    start_case(FREEZE_TAP, "complete open frame, later frame truncated");
+    freeze_lost   = lost_total[FREEZE_TAP];
+    freeze_frame  = line_frame(FREEZE_TAP);
+    freeze_reader = 1'b1;
+    $display("%0t: reader frozen in tap %0d frame %0d", $time, FREEZE_TAP, freeze_frame);
+
+    // With k blocks read, the next frame is truncated at data block k - 9, so wait two blocks past that
+    do @(negedge clk_core);
+    while (line_frame(FREEZE_TAP) == freeze_frame ||
+           line_offset(FREEZE_TAP) < 64 * (open_rows[FREEZE_TAP] / ROWS_PER_BLOCK - 7));
+    begin
+      int blocks_read;
+      int unread;
+      blocks_read = open_rows[FREEZE_TAP] / ROWS_PER_BLOCK;
+      unread      = int'(4'(gray_to_binary(written_blocks_gray[FREEZE_TAP]) -
+                            gray_to_binary(read_blocks_gray[FREEZE_TAP])));
+      $display("%0t: tap %0d frame %0d blocks 1 to %0d read, %0d blocks unread, frame %0d truncated at block %0d",
+               $time, FREEZE_TAP, freeze_frame, blocks_read, unread, freeze_frame + 1,
+               unread - (DATA_BLOCKS - blocks_read) + 1);
+      if (unread != 8) fail($sformatf("tap %0d buffer holds %0d blocks, not 8", FREEZE_TAP, unread));
+      if (DATA_BLOCKS - blocks_read >= unread) begin
+        fail($sformatf("tap %0d frame %0d is not complete in the buffer", FREEZE_TAP, freeze_frame));
+      end
+      if (lost_total[FREEZE_TAP] != freeze_lost + 1) begin
+        fail($sformatf("tap %0d lost %0d frames in the freeze, expected the one truncation", FREEZE_TAP,
+                       lost_total[FREEZE_TAP] - freeze_lost));
+      end
+    end
+    reset_tap(FREEZE_TAP);
+    freeze_reader = 1'b0;
+    $display("%0t: reader released", $time);
 
     wait (jobs_done >= TOTAL_JOBS);
+    wait (case_open[FREEZE_TAP] == 1'b0);
     wait (job_queue.size() == 0);
     repeat (200) @(negedge clk_core);
 
@@ -552,10 +756,12 @@ module arrival_path_tb;
     for (int tap = 0; tap < TAPS; tap++) begin
       $display("tap %0d: %0d jobs, %0d skipped, %0d lost, %0d pilot events", tap, jobs_per_tap[tap],
                skipped_total[tap], lost_total[tap], pilot_count[tap]);
-      if (tap != RESET_TAP && lost_total[tap] != skipped_total[tap]) begin
-        fail($sformatf("tap %0d lost %0d, skipped %0d", tap, lost_total[tap], skipped_total[tap]));
+      if (tap != RESET_TAP && lost_total[tap] != skipped_total[tap] + reset_lost[tap]) begin
+        fail($sformatf("tap %0d lost %0d, skipped %0d, lost in resets %0d", tap, lost_total[tap], skipped_total[tap],
+                       reset_lost[tap]));
       end
     end
+    foreach (case_report[i]) $display("%s", case_report[i]);
     if (skipped_total[0] == 0) fail("the held decoder made no tap lose a frame");
 
     // The reset discards the open frame of its tap and reports it lost
