@@ -149,8 +149,8 @@ rx_clk0 to 3   162.5 MHz +-100 ppm  tap N's clock and data recovery             
 The rising edges of ``clk_half`` must coincide with rising edges of ``clk_core`` at the pins, because every path
 between the two is timed as synchronous in both directions. The core learns the phase of ``clk_half`` from a toggle
 register in the half domain, so it needs no phase signal from the clock generator. The four ``rx_clkN`` cross into the
-core only through the tap buffers, the Gray-coded block and lost-frame counts, the synchronized status and the
-configuration handshake.
+core only through the tap buffers, the Gray-coded block, lost-frame and truncated-frame counts, the synchronized status
+and the configuration handshake.
 
 Both clocks enter at the middle of the north edge, and the block balances them itself. The clock trees are built of
 BUFx12_ASAP7_75t_L (LVT) buffers. Each macro clock pin is driven by its own clock gate, and every clock gate is a sink
@@ -334,10 +334,11 @@ Each domain has its own active-low reset input.
 ============== ========== ===================================================================================
 Reset          Domain     Clears
 ============== ========== ===================================================================================
-tapN_rst_n     rx_clkN    tap N's receiver, its write count, its lost frames count and its configuration copy.
-                          The core counts the frames lost before the reset, discards the tap's open frame and
-                          reloads the tap's configuration once the reset has ended. Frames of the tap that are
-                          already jobs are still decoded and delivered.
+tapN_rst_n     rx_clkN    tap N's receiver, its write count, its lost and truncated frames counts and its
+                          configuration copy. The core counts the frames lost before the reset, discards the tap's
+                          open frame, which it counts as lost unless the receiver truncated it, and reloads the
+                          tap's configuration once the reset has ended. Frames of the tap that are already jobs
+                          are still decoded and delivered.
 core_rst_n     clk_core   the decoder, store pointers, counters, capture ring and configuration, and empties every
                           buffer. A configuration load in progress ends first, and the core then reloads every
                           tap's configuration with the reset values.

@@ -146,7 +146,7 @@ K   Counter                  Counts
 === ======================== ===============================================================================
 0   frames decoded           frames whose 68th block was delivered
 1   blocks delivered         blocks that left the block decoder
-2   frames lost              frames dropped or truncated by the receiver, and open frames discarded by a tap reset
+2   frames lost              frames dropped or truncated by the receiver, and other open frames discarded by a tap reset
 3   level-1 corrections      level-1 roots applied, in codewords that were not uncorrectable
 4   level-2 corrections      level-2 roots applied, in codewords that were not uncorrectable
 5   uncorrectable codewords  level-1 and level-2 codewords found uncorrectable (up to two per frame)
@@ -154,6 +154,10 @@ K   Counter                  Counts
 7   pilot errors             pilot symbols with the wrong sign, in frames whose data block 1 the core read,
                              including frames later truncated or discarded
 === ======================== ===============================================================================
+
+No frame counts twice in counter 2. A frame that the receiver truncated counts when it is truncated, and not again
+when a tap reset then discards its open part in the core. A frame is open from the core cycle in which the core reads
+its data block 1. A frame that a tap reset cuts before then, and that the receiver had not truncated, does not count.
 
 Counter 7 counts a frame when the core reads its data block 1, and counters 3 to 5 count it when its level-2 pass ends.
 

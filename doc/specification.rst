@@ -167,10 +167,12 @@ Bits      Field               Meaning
 
 The receiver decides at the start of every data block whether the buffer has room for the whole block. If it has not,
 the frame is truncated. The receiver writes no more blocks of that frame, and every later frame that finds no room for
-its block 1 is dropped whole. Each truncated or dropped frame adds one to the receiver's lost frames count. The buffer
-therefore holds whole blocks only. The receiver passes its count of written blocks and its lost frames count to the core
-as 4-bit Gray codes, and the core returns its count of read blocks in the same way. The core adds every step of the lost
-frames count to counter 2 of the tap as it arrives, so no number of losses between two written frames is missed.
+its block 1 is dropped whole. Each truncated or dropped frame adds one to the receiver's lost frames count, and each
+truncated frame also adds one to its truncated frames count. The buffer therefore holds whole blocks only. The receiver
+passes its count of written blocks and its lost frames count to the core as 4-bit Gray codes and its truncated frames
+count as a 2-bit Gray code, and the core returns its count of read blocks as a 4-bit Gray code. The core adds every step
+of the lost frames count to counter 2 of the tap as it arrives, so no number of losses between two written frames is
+missed.
 
 Decoder
 -------
@@ -182,6 +184,14 @@ The tap reader takes one complete block at a time, round robin over the taps, an
 feeds b0 of the eight records to the level-1 syndrome bank of that tap and writes the records to the store. A frame
 opens on a block with the frame start tag and closes on its block 18. A block with the frame start tag that arrives
 while a frame is open discards the open frame. Its syndrome bank is cleared and its store words are released.
+
+A tap reset also discards the tap's open frame, and the core adds it to counter 2 unless the receiver truncated it,
+because the receiver has then counted it already. A truncation is always of the receiver's newest frame. The core takes
+a step of the truncated frames count as a truncation of its open frame while the receiver has written at most 17 blocks
+of that frame, and otherwise as a truncation of a frame that it has not opened yet. Of the frames that the receiver has
+started and the core has not opened, all but the newest are truncated, because no whole frame fits in the buffer. The
+next frame that the core opens after such a step is therefore a truncated one. The core decides three core cycles after
+it sees the reset, so that a truncation just before the reset is taken into account.
 
 Each tap has two level-1 syndrome banks. When a frame closes, its bank closes and the frame becomes a job in the job
 queue. The tap's other bank opens for the next frame. A closed bank belongs to its job until the job starts. The tap
@@ -369,8 +379,8 @@ rx_clk0 to 3   162.5 MHz +-100 ppm  tap N's clock and data recovery             
 ``clk_core`` and ``clk_half`` are edge-aligned at the pins and timed as one synchronous pair in both directions. The core
 learns the phase of ``clk_half`` from a toggle register in the half domain. The rx clocks are asynchronous to each other
 and to the core. Each one crosses into the core only through its buffer, whose block counts cross in Gray code through
-two-stage synchronizers, through its lost frames count, also in Gray code, and through the synchronized lock and reset
-status. Every count changes by one step at a time, in a core reset too.
+two-stage synchronizers, through its lost and truncated frames counts, also in Gray code, and through the synchronized
+lock and reset status. Every count changes by one step at a time, in a core reset too.
 
 The tap configuration (enable, lock count and unlock count) is kept as a copy in each rx domain, loaded by a four-phase
 request and acknowledge handshake, so a write never reaches a receiver half-changed. The core holds the value steady
@@ -388,11 +398,11 @@ scan flops have no asynchronous reset.
 ============== ===========================================================================================================
 Reset          Effect
 ============== ===========================================================================================================
-tapN_rst_n     Clears tap N's receiver, its write count, its lost frames count and its configuration copy. The core
-               counts every frame that the receiver lost before the reset, takes no step from the clear, and discards
-               only the tap's open frame, which it counts as lost. It reloads the tap's configuration once the reset has
-               ended. Frames of that tap that are already jobs are decoded and delivered, and release their ring words
-               once.
+tapN_rst_n     Clears tap N's receiver, its write count, its lost and truncated frames counts and its configuration copy.
+               The core counts every frame that the receiver lost before the reset, takes no step from the clear, and
+               discards only the tap's open frame, which it counts as lost unless the receiver truncated it. It reloads
+               the tap's configuration once the reset has ended. Frames of that tap that are already jobs are decoded and
+               delivered, and release their ring words once.
 core_rst_n     Clears the decoder, store pointers, counters, capture ring and configuration, and empties every buffer.
                To empty a buffer, the core steps its read count by one a cycle up to the write count, in the reset and
                after it until the two meet (at most nine cycles), and discards those blocks. A configuration load in

@@ -83,6 +83,7 @@ module tap_receiver_tb;
   logic [3:0]             written_blocks_gray;
   logic [3:0]             read_blocks_gray = '0;
   logic [3:0]             lost_frames_gray;
+  logic [1:0]             truncated_frames_gray;
   logic                   locked;
   logic                   read_enable = 1'b0;
   logic [5:0]             read_address = '0;
@@ -106,6 +107,7 @@ module tap_receiver_tb;
     .written_blocks_gray  (written_blocks_gray),
     .read_blocks_gray     (read_blocks_gray),
     .lost_frames_gray     (lost_frames_gray),
+    .truncated_frames_gray (truncated_frames_gray),
     .locked               (locked)
   );
 
@@ -181,6 +183,9 @@ module tap_receiver_tb;
     if (rows[0][40] != (block == 1)) fail($sformatf("frame %0d block %0d frame start %b", frame, block, rows[0][40]));
     if (rows[0][48:41] != 8'd0) fail($sformatf("frame %0d tag bits 48:41 %h", frame, rows[0][48:41]));
     if (lost_frames_gray != 4'd0) fail($sformatf("frame %0d lost frames count %h", frame, lost_frames_gray));
+    if (truncated_frames_gray != 2'd0) begin
+      fail($sformatf("frame %0d truncated frames count %h", frame, truncated_frames_gray));
+    end
     if (rows[0][54:49] != 6'(pilot_count(frame))) begin
       fail($sformatf("frame %0d pilot errors %0d, expected %0d", frame, rows[0][54:49], pilot_count(frame)));
     end
