@@ -426,3 +426,24 @@ runs" covers them.
      - serious
      - The shift-mode constraints hold the scan flops' SE pins and leave the port free, so the gates pass the clock. The stand-alone SDC check also compares the count of timed endpoints with the sign-off's.
      - make sdc-check
+
+Findings on release 1.3
+-----------------------
+
+This was found on the signed-off release 1.3 by working a case through its RTL. The run record "Release 1.4 runs"
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 58
+     - ``out_ready`` low for 12 frame periods, then a tap reset as it rises. The receiver has truncated the frame that is open in the core and counted it, and the core counts the same frame again as discarded by the reset, so counter 2 reads 13 for 12 lost frames.
+     - serious
+     - The receiver also passes a 2-bit Gray count of the frames that it truncated. The core places each truncation on its open frame or on a frame that it has not opened yet, and at a tap reset counts the open frame only if the receiver did not truncate it.
+     - test=lost_reset and test=open_reset of the extra bench; the arrival path unit bench
