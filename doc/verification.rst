@@ -295,16 +295,16 @@ test=lost_stall     Tap 0 alone with the reset lock count of 4 and clean frames 
 test=lost_reset     The same start, then ``out_ready`` low for 51,600 core cycles, about 12 frame periods. In the
                     ``clk_half`` cycle in which ``out_ready`` rises, tap 0 is reset for 10 ``rx_clk0`` cycles. The
                     tap must lock again on the next four headers and deliver three frames whole, the first with the
-                    gap flag. Counter 2 must hold every frame lost in the stall, 12 here, and may hold one more. The
-                    frame open in the core at the reset is the one that the receiver truncated, and the interface
-                    can be read to count it both as truncated and as discarded. A frame that the reset cuts before
-                    its data block 1 does not count, and one cut within 16 symbols of it may.
+                    gap flag. The frame open in the core at the reset is the one that the receiver truncated.
+                    Counter 2 must read 12, the frames lost in the stall. A frame that the reset cuts before its data
+                    block 1 does not count, and one cut within 16 symbols of it may.
 =================== ===================================================================================================
 
 The first four runs take about 2 s together, test=lost_stall takes about 8 s and test=lost_reset under 1 s.
 
-A frame that starts while ``out_ready`` is low may be lost, as in the locked testbench, and the scoreboard counts
-every such frame that a delivered frame skips. The loss runs set the unlock count to 1, because with 4 the receiver
+A frame that starts while ``out_ready`` is low may be lost, as in the locked testbench, and the scoreboard counts every
+such frame that a delivered frame skips. Counter 2 must count each lost frame exactly once, also a frame that the
+receiver truncated and a tap reset then discarded. The loss runs set the unlock count to 1, because with 4 the receiver
 would stay locked on the idle line after the last frame and write frames of idle symbols.
 
 Gap flag of a half reset

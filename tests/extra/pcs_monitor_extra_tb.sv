@@ -1460,14 +1460,13 @@ module pcs_monitor_extra_tb;
 
   // Losses in a stall of about 12 frame periods, then a tap reset in the cycle in which out_ready rises. The reset
   // clears the receiver's lost count before any later block could carry it to the core, and discards the open
-  // frame in the core.
+  // frame in the core, which the receiver had truncated.
   task automatic run_lost_reset();
     int          value;
     int          symbol;
     int          ambiguous = 0;
     int          first_relock = 0;
-    int          low;
-    int          high;
+    string       expected;
     line_frame   cut;
     logic [31:0] status;
     go(200000.0);
@@ -1514,16 +1513,15 @@ module pcs_monitor_extra_tb;
     drain();
 
     // The frame open in the core at the reset is the one that the receiver truncated, since the frame before it
-    // closed and every later one was dropped whole. Counting it once as a lost frame or also as a discarded open
-    // frame are both readings of counter 2, so one more than the bench's count is accepted.
-    low = lost_frames[0];
-    high = lost_frames[0] + ambiguous + 1;
-    note($sformatf("lost reset: the bench counts %0d lost frames and %0d cut by the reset, and accepts %0d to %0d",
-                   lost_frames[0], skipped_optional[0], low, high));
+    // closed and every later one was dropped whole. It counts once, as every lost frame.
+    expected = $sformatf("%0d", lost_frames[0]);
+    if (ambiguous) expected = $sformatf("%0d or %0d", lost_frames[0], lost_frames[0] + 1);
+    note($sformatf("lost reset: the bench counts %0d lost frames and %0d cut by the reset, and expects %s",
+                   lost_frames[0], skipped_optional[0], expected));
     if (lost_frames[0] < 10) fail($sformatf("lost reset: only %0d frames were lost in the stall", lost_frames[0]));
     read_lost("lost reset", value);
-    if (value < low || value > high)
-      fail($sformatf("lost reset: counter 2 of tap 0 reads %0d, expected %0d to %0d", value, low, high));
+    if (value != lost_frames[0] && !(ambiguous && value == lost_frames[0] + 1))
+      fail($sformatf("lost reset: counter 2 of tap 0 reads %0d, expected %s", value, expected));
     check_counters("lost reset", 0, COUNTER_LOST);
     reg_read(ADDRESS_STATUS, status);
     if (status !== 32'h00000F00) fail($sformatf("lost reset: STATUS %08h at the end, expected 00000F00", status));
