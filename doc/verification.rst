@@ -238,10 +238,10 @@ Extra bench
 -----------
 
 The extra bench ``pcs_monitor_extra_tb`` (``tests/extra/pcs_monitor_extra_tb.sv``) drives the same top with the line
-transmitter of ``tb/pcs_line_pkg.sv``. It covers the capture ring around restarts, mid-run writes and half resets,
-the receiver's first header after reset, the block type check, the tap reader's round robin and the count of lost
-frames after long stalls. The sign-off configuration lists it as an extra bench, so its runs count for coverage and
-mutants but not for the bench check.
+transmitter of ``tb/pcs_line_pkg.sv``. It covers the capture ring around restarts, mid-run writes and half resets, the
+receiver's first header after reset, the block type check, the tap reader's round robin and the count of lost frames
+after long stalls and tap resets. The sign-off configuration lists it as an extra bench, so its runs count for coverage
+and mutants but not for the bench check.
 
 Every expected value comes from the PCS monitor interface and the PCS monitor specification. To know when a block
 left the block decoder, the bench arms the trigger that the run does not select with a zero mask and every tap. That
@@ -298,9 +298,15 @@ test=lost_reset     The same start, then ``out_ready`` low for 51,600 core cycle
                     gap flag. The frame open in the core at the reset is the one that the receiver truncated.
                     Counter 2 must read 12, the frames lost in the stall. A frame that the reset cuts before its data
                     block 1 does not count, and one cut within 16 symbols of it may.
+test=open_reset     The same start, with ``out_ready`` high throughout. Tap 0 is reset for 10 ``rx_clk0`` cycles at
+                    symbols 160, 600 and 1,100 of three frames, when the core holds data blocks 1, 1 to 8 and 1 to 16
+                    of the frame open and the receiver has truncated none of them. After each reset the tap must lock
+                    again on the next four headers and deliver two frames whole, the first with the gap flag, and
+                    counter 2 must have risen by one. It reads 3 at the end, and no other frame is lost.
 =================== ===================================================================================================
 
-The first four runs take about 2 s together, test=lost_stall takes about 8 s and test=lost_reset under 1 s.
+The first four runs take about 2 s together, test=lost_stall takes about 8 s, and test=lost_reset and test=open_reset
+take under 1 s each.
 
 A frame that starts while ``out_ready`` is low may be lost, as in the locked testbench, and the scoreboard counts every
 such frame that a delivered frame skips. Counter 2 must count each lost frame exactly once, also a frame that the

@@ -105,8 +105,8 @@ from = ["test_mode"]
 reason = "test_mode is held low in mission mode and changes only when the tester switches between test and mission"
 
 # Capture restarts and mid-run changes, half resets around capture, receiver start, block types, round robin and
-# lost frames in a stall and across a tap reset
+# lost frames in a stall and across tap resets
 [[extra_bench]]
 top = "pcs_monitor_extra_tb"
 files = ["tb/pcs_line_pkg.sv", "tests/extra/pcs_monitor_extra_tb.sv"]
-plusargs = ["+test=receiver", "+test=restart", "+test=switch", "+test=half_reset", "+test=lost_stall", "+test=lost_reset"]
+plusargs = ["+test=receiver", "+test=restart", "+test=switch", "+test=half_reset", "+test=lost_stall", "+test=lost_reset", "+test=open_reset"]

@@ -1527,6 +1527,54 @@ module pcs_monitor_extra_tb;
     if (status !== 32'h00000F00) fail($sformatf("lost reset: STATUS %08h at the end, expected 00000F00", status));
   endtask
 
+  // Tap resets with out_ready high, each in a frame that the core holds open and the receiver has not truncated,
+  // after the core has read data blocks 1, 1 to 8 and 1 to 16 of it. Each reset loses that frame alone.
+  task automatic run_open_reset();
+    int          cut_symbols[3] = '{160, 600, 1100};
+    int          number;
+    int          value;
+    line_frame   cut;
+    logic [31:0] status;
+    go(150000.0);
+    lock_tap_zero("open reset");
+    number = tx_started[0];
+
+    foreach (cut_symbols[i]) begin
+      // Reset tap 0 for 10 rx_clk0 cycles inside the frame
+      wait_at(0, number, cut_symbols[i]);
+      @(posedge rx_clk[0]);
+      #1.0;
+      tap_rst_n[0] = 1'b0;
+      feed_on[0] = 0;
+      cut = tx_current[0];
+      cut.outcome = EXPECT_LOSE;
+      note($sformatf("open reset: tap 0 reset at symbol %0d of frame %0d", tx_index[0], cut.number));
+
+      // Lock again on the next four headers, whose last frame is the first written
+      while (tx_queue[0].size() < 6) send(0, clean_frame(0));
+      for (int j = 0; j < 3; j++) tx_queue[0][j].outcome = EXPECT_NONE;
+      tx_queue[0][3].gap = 1;
+      repeat (10) @(posedge rx_clk[0]);
+      #1.0;
+      tap_rst_n[0] = 1'b1;
+      wait_tap_loaded(0, "open reset");
+
+      // Two whole frames after the relock, and one more loss on counter 2
+      wait_seen(0, cut.number + 5, FRAME_BLOCKS - 1);
+      note($sformatf("open reset: frames %0d and %0d delivered after the relock", cut.number + 4, cut.number + 5));
+      read_lost("open reset", value);
+      if (lost_frames[0] != i + 1)
+        fail($sformatf("open reset: the bench counts %0d lost frames after %0d resets", lost_frames[0], i + 1));
+      if (value != i + 1)
+        fail($sformatf("open reset: counter 2 of tap 0 reads %0d after %0d resets, expected %0d", value, i + 1, i + 1));
+      number = cut.number + 6;
+    end
+    drain();
+    check_counters("open reset");
+    reg_read(ADDRESS_STATUS, status);
+    if (status !== 32'h00000F00) fail($sformatf("open reset: STATUS %08h at the end, expected 00000F00", status));
+  endtask
+
   // Run selection
   initial begin : main
     real period_plusarg;
@@ -1548,6 +1596,7 @@ module pcs_monitor_extra_tb;
       "half_reset": run_half_reset();
       "lost_stall": run_lost_stall();
       "lost_reset": run_lost_reset();
+      "open_reset": run_open_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
