@@ -346,6 +346,12 @@ What the extra bench does not cover
   ``tap_in_reset[0]`` stuck at 0 in the logic of the tap reader's ``expected_block`` alone, that register would load on
   a commit of tap 0 while tap 0 is in reset. A commit needs the reader busy and no abort, and a busy reader aborts in
   every cycle in which its tap is in reset, so no such commit exists.
+- A frame that the receiver truncates before the core has read its data block 1, which no input can bring about. The
+  receiver truncates a frame only while the core has stopped reading its tap, and the core stops only on a full ring,
+  which then holds a job's 96 words and data blocks 1 to 6 of the open frame. The open frame has 12 blocks to come,
+  more than the buffer holds, so it is the frame that the receiver truncates, and no later frame is written until
+  the core reads again. The bank check never stops the core first, because a closed bank belongs to a job that still
+  holds its 96 words, and the ring has no room for a second closed frame of the tap.
 
 What is not covered
 -------------------
