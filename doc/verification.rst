@@ -238,10 +238,10 @@ Extra bench
 -----------
 
 The extra bench ``pcs_monitor_extra_tb`` (``tests/extra/pcs_monitor_extra_tb.sv``) drives the same top with the line
-transmitter of ``tb/pcs_line_pkg.sv``. It covers the capture ring around restarts, mid-run writes and half resets,
-the receiver's first header after reset, the block type check, the tap reader's round robin and the count of lost
-frames after long stalls. The sign-off configuration lists it as an extra bench, so its runs count for coverage and
-mutants but not for the bench check.
+transmitter of ``tb/pcs_line_pkg.sv``. It covers the capture ring around restarts, mid-run writes and half resets, the
+receiver's first header after reset, the block type check, the tap reader's round robin and the count of lost frames
+after long stalls and tap resets. The sign-off configuration lists it as an extra bench, so its runs count for coverage
+and mutants but not for the bench check.
 
 Every expected value comes from the PCS monitor interface and the PCS monitor specification. To know when a block
 left the block decoder, the bench arms the trigger that the run does not select with a zero mask and every tap. That
@@ -295,16 +295,22 @@ test=lost_stall     Tap 0 alone with the reset lock count of 4 and clean frames 
 test=lost_reset     The same start, then ``out_ready`` low for 51,600 core cycles, about 12 frame periods. In the
                     ``clk_half`` cycle in which ``out_ready`` rises, tap 0 is reset for 10 ``rx_clk0`` cycles. The
                     tap must lock again on the next four headers and deliver three frames whole, the first with the
-                    gap flag. Counter 2 must hold every frame lost in the stall, 12 here, and may hold one more. The
-                    frame open in the core at the reset is the one that the receiver truncated, and the interface
-                    can be read to count it both as truncated and as discarded. A frame that the reset cuts before
-                    its data block 1 does not count, and one cut within 16 symbols of it may.
+                    gap flag. The frame open in the core at the reset is the one that the receiver truncated.
+                    Counter 2 must read 12, the frames lost in the stall. A frame that the reset cuts before its data
+                    block 1 does not count, and one cut within 16 symbols of it may.
+test=open_reset     The same start, with ``out_ready`` high throughout. Tap 0 is reset for 10 ``rx_clk0`` cycles at
+                    symbols 160, 600 and 1,100 of three frames, when the core holds data blocks 1, 1 to 8 and 1 to 16
+                    of the frame open and the receiver has truncated none of them. After each reset the tap must lock
+                    again on the next four headers and deliver two frames whole, the first with the gap flag, and
+                    counter 2 must have risen by one. It reads 3 at the end, and no other frame is lost.
 =================== ===================================================================================================
 
-The first four runs take about 2 s together, test=lost_stall takes about 8 s and test=lost_reset under 1 s.
+The first four runs take about 2 s together, test=lost_stall takes about 8 s, and test=lost_reset and test=open_reset
+take under 1 s each.
 
-A frame that starts while ``out_ready`` is low may be lost, as in the locked testbench, and the scoreboard counts
-every such frame that a delivered frame skips. The loss runs set the unlock count to 1, because with 4 the receiver
+A frame that starts while ``out_ready`` is low may be lost, as in the locked testbench, and the scoreboard counts every
+such frame that a delivered frame skips. Counter 2 must count each lost frame exactly once, also a frame that the
+receiver truncated and a tap reset then discarded. The loss runs set the unlock count to 1, because with 4 the receiver
 would stay locked on the idle line after the last frame and write frames of idle symbols.
 
 Gap flag of a half reset
@@ -340,6 +346,12 @@ What the extra bench does not cover
   ``tap_in_reset[0]`` stuck at 0 in the logic of the tap reader's ``expected_block`` alone, that register would load on
   a commit of tap 0 while tap 0 is in reset. A commit needs the reader busy and no abort, and a busy reader aborts in
   every cycle in which its tap is in reset, so no such commit exists.
+- A frame that the receiver truncates before the core has read its data block 1, which no input can bring about. The
+  receiver truncates a frame only while the core has stopped reading its tap, and the core stops only on a full ring,
+  which then holds a job's 96 words and data blocks 1 to 6 of the open frame. The open frame has 12 blocks to come,
+  more than the buffer holds, so it is the frame that the receiver truncates, and no later frame is written until
+  the core reads again. The bank check never stops the core first, because a closed bank belongs to a job that still
+  holds its 96 words, and the ring has no room for a second closed frame of the tap.
 
 Arrival path unit bench
 -----------------------
