@@ -351,7 +351,8 @@ What the extra bench does not cover
   which then holds a job's 96 words and data blocks 1 to 6 of the open frame. The open frame has 12 blocks to come,
   more than the buffer holds, so it is the frame that the receiver truncates, and no later frame is written until
   the core reads again. The bank check never stops the core first, because a closed bank belongs to a job that still
-  holds its 96 words, and the ring has no room for a second closed frame of the tap.
+  holds its 96 words, and the ring has no room for a second closed frame of the tap. The arrival path unit bench
+  reaches this case, because it makes the bank releases itself.
 
 Arrival path unit bench
 -----------------------
@@ -405,3 +406,9 @@ What is not covered
 - A tap reset that lands exactly on the last block of a frame, where the open frame may or may not have closed.
 - Long runs of cycles with ``tapN_valid`` low, and noise large enough to move a symbol into another slice without
   a counted error.
+- The locked testbench's drain counts a frame marked "may lose" that is still pending at the end as lost, but does not
+  add it to the expected counter 2. A run that ended with such a frame would fail although the block counted right. No
+  run ends that way today.
+- The top-level benches cannot reach the tap reader's logic for a truncation of a frame that it has not opened (see
+  section "What the extra bench does not cover"). Only the arrival path unit bench covers it, and mutants are not drawn
+  on the unit benches.
