@@ -1575,6 +1575,167 @@ module pcs_monitor_extra_tb;
     if (status !== 32'h00000F00) fail($sformatf("open reset: STATUS %08h at the end, expected 00000F00", status));
   endtask
 
+  // Bring the block and the bench back to the state of a run's start: every reset low, the lines idle and the
+  // scoreboard empty
+  task automatic restart_block();
+    feed_on[0] = 0;
+    line_go = 0;
+    @(posedge clk_half);
+    #0.1;
+    monitor_on = 0;
+    hold_valid = 0;
+    core_rst_n = 1'b0;
+    half_rst_n = 1'b0;
+    tap_rst_n = '0;
+
+    // Line and scoreboard state
+    for (int t = 0; t < 4; t++) begin
+      tx_queue[t].delete();
+      tx_first[t].delete();
+      tx_current[t] = null;
+      tx_index[t] = 0;
+      tx_started[t] = 0;
+      tx_in_frame[t] = 0;
+      sb_queue[t].delete();
+      sb_next[t] = 0;
+      sb_half_gap[t] = 0;
+      delivered_frames[t] = 0;
+      lost_frames[t] = 0;
+      skipped_optional[t] = 0;
+      for (int k = 0; k < 8; k++) expected_counter[t][k] = 0;
+    end
+    half_lost_allowed = 0;
+    lose_from = 0;
+    lose_until = 0;
+    wait_ns(200.0);
+  endtask
+
+  // Wait until the bench drives the pair that starts with the given symbol of tap t's frame, and return in that
+  // rx cycle at the time the pair is driven
+  task automatic wait_pair(input int t, input int number, input int symbol);
+    // Look after the line driver, which moves 1 ns after the edge
+    forever begin
+      @(posedge rx_clk[t]);
+      #1.5;
+      if (tx_started[t] - 1 == number && tx_in_frame[t] && tx_index[t] == symbol) break;
+      if (tx_started[t] - 1 > number) begin
+        fail($sformatf("tap %0d passed frame %0d before its symbol %0d", t, number, symbol));
+        break;
+      end
+    end
+    @(posedge rx_clk[t]);
+    #1.0;
+  endtask
+
+  // Tap resets moved across the receiver's truncation of the open frame in a stall. The frame that closes first
+  // in the stall becomes a job and holds 96 of the ring's 128 words. The other 32 words take data blocks 1 to 6 of
+  // the next frame, the open one, and the buffer's eight slots take blocks 7 to 14, so the room check at the start
+  // of block 15 truncates it and every later frame is dropped at its block 1.
+  task automatic run_truncate_reset();
+    int          offsets[18] = '{-200, -12, -8, -6, -4, -3, -2, -1, 0, 1, 2, 3, 4, 6, 8, 12, 200, 820};
+    int          spare_blocks = 6;
+    int          buffer_blocks = 8;
+    int          truncated_block = spare_blocks + buffer_blocks + 1;
+    int          check_symbol = 64 * truncated_block;
+    int          race_symbols = 16;
+    int          only = -1;
+    int          expected[18];
+    int          counted[18];
+    int          read_back[18];
+    bit          either[18];
+    int          cut_frame[18];
+    int          cut_symbol[18];
+    longint      stall_cycles[18];
+    longint      stall_start;
+    int          job_frame;
+    int          open_frame;
+    int          line_symbol;
+    int          value;
+    string       what;
+    string       allowed;
+    line_frame   cut;
+    logic [31:0] status;
+
+    if ($value$plusargs("position=%d", only)) note($sformatf("truncate reset: position %0d alone", only));
+    go(only >= 0 ? 150000.0 : 2000000.0);
+
+    foreach (offsets[p]) begin
+      expected[p] = -1;
+      read_back[p] = -1;
+      if (only >= 0 && p != only) continue;
+      what = $sformatf("truncate reset %0d", p);
+      if (p != (only >= 0 ? only : 0)) restart_block();
+      lock_tap_zero(what);
+
+      // Stall the output. The first frame not yet delivered becomes the job, and the frame after it is the open one.
+      set_ready(0);
+      stall_start = core_cycle;
+      lose_from = $realtime;
+      lose_until = 1.0e15;
+      job_frame = sb_queue[0].size() > 0 ? sb_queue[0][0].number : tx_started[0];
+      open_frame = job_frame + 1;
+
+      // Place the reset in rx_clk0 cycles from the pair that starts block 15 of the open frame
+      line_symbol = check_symbol + 2 * offsets[p];
+      cut_frame[p] = open_frame + line_symbol / FRAME_SYMBOLS;
+      cut_symbol[p] = line_symbol % FRAME_SYMBOLS;
+      note($sformatf("%s: out_ready low, frame %0d holds the ring, frame %0d is truncated at symbol %0d", what,
+                     job_frame, open_frame, check_symbol));
+      wait_pair(0, cut_frame[p], cut_symbol[p]);
+      tap_rst_n[0] = 1'b0;
+      feed_on[0] = 0;
+      lose_until = $realtime;
+      stall_cycles[p] = core_cycle - stall_start;
+
+      // The open frame counts once on either side of its room check: as discarded before it, as truncated after
+      // it. Each later frame counts once if the reset comes after its block 1 check, where it was dropped.
+      cut = tx_current[0];
+      either[p] = 0;
+      if (cut_frame[p] == open_frame) begin
+        expected[p] = 1;
+      end else begin
+        expected[p] = cut_frame[p] - open_frame + (cut_symbol[p] >= 64 ? 1 : 0);
+        if (cut_symbol[p] < 64) cut.outcome = EXPECT_OPTIONAL;
+        either[p] = cut_symbol[p] >= 64 - race_symbols && cut_symbol[p] < 64 + race_symbols;
+      end
+      allowed = either[p] ? $sformatf("%0d or %0d", expected[p], expected[p] + 1) : $sformatf("%0d", expected[p]);
+      note($sformatf("%s: tap 0 reset %0d rx cycles from the room check, at symbol %0d of frame %0d after %0d stalled core cycles, expects %s",
+                     what, offsets[p], cut_symbol[p], cut_frame[p], stall_cycles[p], allowed));
+
+      // Relock on the next four headers, the fourth frame first with the gap flag, and one more whole frame
+      while (tx_queue[0].size() < 5) send(0, clean_frame(0));
+      for (int i = 0; i < 3; i++) tx_queue[0][i].outcome = EXPECT_NONE;
+      tx_queue[0][3].gap = 1;
+      repeat (10) @(posedge rx_clk[0]);
+      #1.0;
+      tap_rst_n[0] = 1'b1;
+      set_ready(1);
+      wait_tap_loaded(0, what);
+      drain();
+
+      // Counter 2 against the count from the specification, and the scoreboard against both
+      counted[p] = lost_frames[0];
+      read_lost(what, value);
+      read_back[p] = value;
+      if (counted[p] != expected[p] && !(either[p] && counted[p] == expected[p] + 1))
+        fail($sformatf("%s: the scoreboard counts %0d lost frames, the specification gives %s", what, counted[p],
+                       allowed));
+      if (value != expected[p] && !(either[p] && value == expected[p] + 1))
+        fail($sformatf("%s: counter 2 of tap 0 reads %0d, expected %s", what, value, allowed));
+      check_counters(what, 0, COUNTER_LOST);
+      reg_read(ADDRESS_STATUS, status);
+      if (status !== 32'h00000F00) fail($sformatf("%s: STATUS %08h at the end, expected 00000F00", what, status));
+    end
+
+    // Summary
+    note("truncate reset: position, rx cycles from the check, frame and symbol of the reset, expected (+ one more allowed), counter 2");
+    foreach (offsets[p]) begin
+      if (expected[p] < 0) continue;
+      note($sformatf("truncate reset: %2d %5d %3d %5d %2d%s %2d", p, offsets[p], cut_frame[p], cut_symbol[p],
+                     expected[p], either[p] ? "+" : " ", read_back[p]));
+    end
+  endtask
+
   // Run selection
   initial begin : main
     real period_plusarg;
@@ -1597,6 +1758,7 @@ module pcs_monitor_extra_tb;
       "lost_stall": run_lost_stall();
       "lost_reset": run_lost_reset();
       "open_reset": run_open_reset();
+      "truncate_reset": run_truncate_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
