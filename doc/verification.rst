@@ -303,10 +303,24 @@ test=open_reset     The same start, with ``out_ready`` high throughout. Tap 0 is
                     of the frame open and the receiver has truncated none of them. After each reset the tap must lock
                     again on the next four headers and deliver two frames whole, the first with the gap flag, and
                     counter 2 must have risen by one. It reads 3 at the end, and no other frame is lost.
+test=truncate_reset The same start, then ``out_ready`` low and one tap 0 reset of 10 ``rx_clk0`` cycles inside the
+                    stall, at 18 positions, each after a core reset and a new start-up. The frame that closes first
+                    in the stall holds 96 of the ring's 128 words, so the next frame, open in the core, keeps data
+                    blocks 1 to 6 in the ring and 7 to 14 in the buffer, and the receiver truncates it at the room
+                    check of data block 15. The bench places the reset at the ``rx_clk0`` cycle in which it drives
+                    symbol 960 of that frame, and 200, 12, 8, 6, 4, 3, 2 and 1 cycles before, 1, 2, 3, 4, 6, 8 and
+                    12 cycles after, and 200 and 820 cycles after, in data block 2 of each of the next two frames.
+                    ``out_ready`` rises as the reset ends. The open frame counts once on either side of the check,
+                    as discarded before it and as truncated after it, and each later frame that was dropped at its
+                    block 1 adds one. Counter 2 must read 1 at the first 16 positions, 2 and 3 at the last two. A
+                    reset within 16 symbols of a later frame's block 1 may or may not count that frame, but no
+                    position falls there. After each reset the tap must lock again on the next four headers and
+                    deliver two frames whole, the first with the gap flag, and the frame that held the ring must
+                    leave whole. ``+position=N`` runs position N alone.
 =================== ===================================================================================================
 
-The first four runs take about 2 s together, test=lost_stall takes about 8 s, and test=lost_reset and test=open_reset
-take under 1 s each.
+The first four runs take about 2 s together, test=lost_stall takes about 8 s, test=truncate_reset about 5 s, and
+test=lost_reset and test=open_reset take under 1 s each.
 
 A frame that starts while ``out_ready`` is low may be lost, as in the locked testbench, and the scoreboard counts every
 such frame that a delivered frame skips. Counter 2 must count each lost frame exactly once, also a frame that the
