@@ -366,6 +366,11 @@ What the extra bench does not cover
   more than the buffer holds, so it is the frame that the receiver truncates, and no later frame is written until
   the core reads again. The bank check never stops the core first, because a closed bank belongs to a job that still
   holds its 96 words, and the ring has no room for a second closed frame of the tap.
+- The side of the room check on which a reset of test=truncate_reset falls. Both sides give one count, so the ports
+  cannot show it, and the positions follow from the sizes alone.
+- The core's wait of three cycles after it sees a tap reset. In simulation the reset status and the truncated frames
+  count cross in synchronizers of the same depth, and the last truncation that the receiver makes comes no later than
+  the reset status, so a core that waited one cycle would pass test=truncate_reset as well.
 
 Arrival path unit bench
 -----------------------
