@@ -122,8 +122,36 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+
+  # Route, again with the wires of a pin's net destroyed where the router stops on that pin (DRT-1231).
+  # The router checks the whole block again and can lose the access point of a pin on a net that the ECO
+  # did not touch, and the net then routes from scratch.
+  set attempt 0
+  while 1 {
+    set route_log $reports/eco_route_${mode}_$attempt.log
+    utl::teeFileBegin $route_log
+    set failed [catch {
+      detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} break
+    set file [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || [incr attempt] > 3} {
+      error "ECO: detailed route failed: $message"
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "ECO: [$net getName] routes again, since its pin $pin had no access point"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
