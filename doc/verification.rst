@@ -367,8 +367,9 @@ What the extra bench does not cover
   the core reads again. The bank check never stops the core first, because a closed bank belongs to a job that still
   holds its 96 words, and the ring has no room for a second closed frame of the tap. The arrival path unit bench
   reaches this case, because it makes the bank releases itself.
-- The side of the room check on which a reset of test=truncate_reset falls. Both sides give one count, so the ports
-  cannot show it, and the positions follow from the sizes alone.
+- The side of the room check on which a reset of test=truncate_reset falls. Both sides give one count, so the run
+  cannot show it. On release 1.3's RTL, which counted a truncated open frame twice, counter 2 read one more from
+  position 8 (offset 0) on, so the positions straddle the check.
 - The core's wait of three cycles after it sees a tap reset. In simulation the reset status and the truncated frames
   count cross in synchronizers of the same depth, and the last truncation that the receiver makes comes no later than
   the reset status, so a core that waited one cycle would pass test=truncate_reset as well.
