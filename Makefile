@@ -144,13 +144,24 @@ $(REPORTS)/6_final_%.summary: $(BUILD_DIR)/6_final.odb
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DATABASE_NAME=6_final.odb \
 	  SPEF_NAME=6_final.spef $(OPENROAD_RUN) flow/report_corner.tcl > $(LOGS)/6_final_$*.log 2>&1
 
-# ECO on the routed layout, one pass for each mode
+# ECO on the routed layout, one pass for each mode. A pass that stops with exit code 3 has named a net
+# whose pin the router lost, and runs again from its input, at most three times.
+define eco_pass
+	rm -f $(BUILD_DIR)/objects/eco_$(1)_reroute_nets.txt
+	for attempt in 1 2 3 4; do \
+	  ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_REROUTE_NETS=$(BUILD_DIR)/objects/eco_$(1)_reroute_nets.txt \
+	    $(4) $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/$(5).log 2>&1; status=$$?; \
+	  cat $(LOGS)/$(5).log >> $(LOGS)/$(5)_attempts.log; tail -40 $(LOGS)/$(5).log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then echo "ECO: $(1) pass failed"; exit 1; fi; \
+	done
+endef
+
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
 	@mkdir -p $(BUILD_DIR)/objects
-	ECO_MODE=func ECO_INPUT=6_final ECO_OUTPUT=objects/7_1_eco_func $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
-	  | tee $(LOGS)/7_1_eco_func.log
-	ECO_MODE=shift ECO_INPUT=objects/7_1_eco_func ECO_OUTPUT=7_eco ECO_SPEF_DIR= $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
-	  | tee $(LOGS)/7_eco.log
+	rm -f $(LOGS)/7_1_eco_func_attempts.log $(LOGS)/7_eco_attempts.log
+	$(call eco_pass,func,6_final,objects/7_1_eco_func,,7_1_eco_func)
+	$(call eco_pass,shift,objects/7_1_eco_func,7_eco,ECO_SPEF_DIR=,7_eco)
 
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.odb
 	$(call stream_gds,$(BUILD_DIR)/7_eco.def,$@)

@@ -116,6 +116,13 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
+  if {[file exists $::env(ECO_REROUTE_NETS)]} {
+    set file [open $::env(ECO_REROUTE_NETS)]
+    foreach name [read $file] {
+      dict set touched $name [$block findNet $name]
+    }
+    close $file
+  }
   puts "ECO: [dict size $touched] nets to route again"
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -123,34 +130,33 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 
   }
   global_route -end_incremental
 
-  # Route, again with the wires of a pin's net destroyed where the router stops on that pin (DRT-1231).
-  # The router checks the whole block again and can lose the access point of a pin on a net that the ECO
-  # did not touch, and the net then routes from scratch.
-  set attempt 0
-  while 1 {
-    set route_log $reports/eco_route_${mode}_$attempt.log
-    utl::teeFileBegin $route_log
-    set failed [catch {
-      detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} break
+  # Route. The router checks the whole block again and can lose the access point of a pin on a net that the
+  # ECO did not touch (DRT-1231). Routing on from the aborted route leaves thousands of violations, so the
+  # stage names the pin's net in ECO_REROUTE_NETS and stops, and make runs the pass again from its input with
+  # that net's wires destroyed as well.
+  set route_log $reports/eco_route_$mode.log
+  utl::teeFileBegin $route_log
+  set failed [catch {
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  } message]
+  utl::teeFileEnd
+  if {$failed} {
     set file [open $route_log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
     close $file
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || [incr attempt] > 3} {
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
       error "ECO: detailed route failed: $message"
     }
-    global_route -start_incremental
+    set file [open $::env(ECO_REROUTE_NETS) a]
     foreach {line pin} $pins {
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
       set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      puts "ECO: [$net getName] routes again, since its pin $pin had no access point"
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts $file [$net getName]
+      puts "ECO: route again from the input, with net [$net getName] of pin $pin destroyed too"
     }
-    global_route -end_incremental
+    close $file
+    exit 3
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
