@@ -65,3 +65,7 @@ release_1_2_release,final,47.8,0.0,3.8,,0,7326.7,52406,3.42,"fresh clone of a620
 release_1_3_first,final,36.7,0.0,8.5,,0,7305.8,,,"working build, RTL of 0a17f27 with the new shift SDC; make eco; sign-off timing, logic and layout checks 16 of 16 (no bench, power, IR, DRC, LVS); clock tree check pass; routed databases equal to the record run's"
 release_1_3_record,final,36.7,0.0,8.5,,0,7305.8,52290,3.45,"fresh clone of be63ef3, empty build, --record; shift ECO -140.6 to +36.6 ps at SS (scan_en to write gates' SE), 1 hold buffer; SIGNOFF PASS 28 passed; every own check passed; power 30.444 mW; IR 0.88%/0.89%; router markers 614; sdc-check timed endpoints equal (14,001 shift, 20,541 func)"
 release_1_3_release,final,36.7,0.0,8.5,,0,7305.8,52290,3.45,"fresh clone made at eb7933d, empty build, make eco views, brought to d3b8cc4 (record and sdc-check only), then --release; databases equal to the record run's; SIGNOFF PASS 29 passed; signoff: sign-off and own checks passed; release 1.3; seven DRC draws reach 162 of 238 windows"
+release_1_4_first,final,47.6,0.0,3.4,0,0,,,,"fresh clone of 77b070a, empty build, make eco views; tap reader 5259 cells; 2389 hold buffers at the tree; routed 0 violations; functional ECO pass (1 slew buffer, 1 hold buffer) stopped with DRT-1231 on net803 (scan enable to a tap 2 receiver flop); no sign-off run"
+release_1_4_first_retry,eco,49.1,,7.0,,152,,,,"same clone at e41a012: the functional pass routed again in the same session after DRT-1231, from 16617 violations to 152 metal spacing violations (clock nets against supply rails, M1 and M2) that stayed to the 64th iteration; shift pass -210.3 ps before repair, stopped on the same pin; run stopped"
+release_1_4_eco_trial,eco,47.7,,6.0,,0,,,,"separate build, final layout of release_1_4_first, functional pass with net803 destroyed before the first route: 167, 152, 152, 0 violations"
+CI_14a98c0,place,,,,,,,,,".ci/run with an empty HOME: every step passed up to check_floorplan, which failed on g_tap[2] buffer (logic centre 285.3 um, macro middle 283.1 um, tie band 2.09 um); make early-place passed"

@@ -1,0 +1,140 @@
+Release 1.4 runs
+================
+
+Release 1.4 mends one fault of release 1.3, a frame counted twice in counter 2, in one new layout from RTL, in
+release 1.0's outline, pins and macro places. This record gives the fault's cause and fix, the tests that show it,
+the ECO stage's stop on the first run and its fix, and the record and release runs.
+
+Fault: a truncated open frame counts twice at a tap reset
+---------------------------------------------------------
+
+The core added one to counter 2 for the open frame that a tap reset discarded, whether or not the receiver had
+already counted that frame as truncated. The receiver counts a truncation at the data block that finds the buffer
+full, but the core keeps the truncated frame open until it reads the start of a later written frame, so a tap reset
+before that start found the frame still open and counted it again. The extra bench's ``test=lost_reset`` (tap 0
+alone, ``out_ready`` low for 51,600 core cycles, then a tap 0 reset of 10 ``rx_clk0`` cycles) read on release 1.3's
+RTL, once the run required exactly the number of lost frames (``3cb1d5f``)::
+
+    [91961.3 ns] lost reset: the bench counts 12 lost frames and 0 cut by the reset, and expects 12
+    [91973.9 ns] lost reset: counter 2 of tap 0 reads 13
+    BENCH FAIL at 91973.889 ns: lost reset: counter 2 of tap 0 reads 13, expected 12
+
+Fix (``77b070a``): the receiver also passes a 2-bit Gray count of the frames that it truncated, each bit through its
+own ``sync_cell``. A truncation is always of the receiver's newest frame. The tap reader takes a step of that count
+as a truncation of its open frame while the receiver has written at most 17 blocks of that frame, and otherwise
+counts it ahead. Of the frames that the receiver has started and the core has not opened, all but the newest are
+truncated, since no whole frame fits in the 8-block buffer, so the next frame that the core opens after a step
+counted ahead is a truncated one. At a tap reset the core waits three core cycles, so that a truncation just before
+the reset is in, and then counts the open frame only if the receiver did not truncate it. The synthesized tap reader
+grew from 4,833 to 5,259 cells. On the mended RTL::
+
+    [91973.9 ns] lost reset: counter 2 of tap 0 reads 12
+    BENCH PASS
+
+Tests
+-----
+
+Three runs were added or changed in the extra bench, and the arrival path unit bench was brought up to the tap
+reader's ports of release 1.3, which it had not been, so it did not build.
+
+=================== ===================================================== ======================= =======================
+Run                 Case                                                  Release 1.3's RTL       Release 1.4's RTL
+=================== ===================================================== ======================= =======================
+test=lost_reset     truncated open frame, then a tap reset                FAIL, counter 2 13      PASS, 12
+test=open_reset     three resets of a frame open and not truncated        PASS, 1, 2 and 3        PASS, 1, 2 and 3
+test=truncate_reset the reset at 18 positions around the truncation       FAIL at 10 positions    PASS, 1 (16 times), 2, 3
+arrival_path_tb     unopened truncated frame, then a reset (tap 2)        did not build           PASS, 3 of 3
+arrival_path_tb     whole open frame, later frame truncated (tap 0)       did not build           PASS, 2 of 2
+=================== ===================================================== ======================= =======================
+
+Three changed copies of the tap reader, run on the arrival path unit bench and never committed, were caught: one
+that counted a truncated open frame again at the reset and one that dropped the truncation counted ahead (both read
+4 for 3 at tap 2), and one that took every truncation as the open frame's (1 for 2 at tap 0). No run from the
+block's ports reaches a truncation of a frame that the core has not opened, because the core stops reading a tap only
+on a full ring, with data blocks 1 to 6 of its open frame read. On release 1.3's RTL, ``test=truncate_reset`` read one
+more than expected from the position of the room check on (offset 0 rx cycles) to the last, and the expected count
+before it, so its positions straddle the check::
+
+    [869341.1 ns] truncate reset:  7    -1   6   958  1   1
+    [869341.1 ns] truncate reset:  8     0   6   960  1   2
+    [869341.1 ns] truncate reset: 17   820   8   168  3   4
+    BENCH FAIL: 10 errors
+
+A tap reader that waited one cycle instead of three after the reset also passes ``test=truncate_reset``, because in simulation the reset status and the truncated frames
+count cross in synchronizers of the same depth.
+
+The locked bench passed 20 of 20 on the mended RTL (``signoff --only bench``), and every extra bench run passed.
+
+First run
+---------
+
+A fresh clone of ``77b070a`` beside the locked limits ran ``make eco views`` with an empty build folder at 8 threads,
+beside a second clone doing the same. Synthesis gave the tap reader 5,259 cells (4,833 in release 1.3). The tree stage
+inserted 2,389 hold buffers, global routing had no overflow, and detailed routing ended with no violation::
+
+    After global route repair:  ss  setup WNS   36.6 ps   hold WNS   36.2 ps
+                                ff  setup WNS  287.6 ps   hold WNS   15.0 ps
+    [INFO DRT-0199]   Number of violations = 0.
+    Design area 11255 um^2 57% utilization.
+
+The ECO stage's functional pass then read, on the final layout::
+
+    Before the ECO (func mode)
+      ss  setup WNS     47.6 ps   hold WNS     35.2 ps
+      ff  setup WNS    303.8 ps   hold WNS      3.4 ps
+    ECO: 33 pins over their slew limit, worst slew slack -4.1% of the limit
+    [INFO RSZ-0038] Inserted 1 buffers in 2 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    ECO: 4 nets to route again
+
+The new cells lie at (71.0, 61.3) and (208.3, 53.5) um. The router checks the whole block again in an ECO, and its
+first iteration found 162 markers, as release 1.3's ECO found 216. In its third iteration it stopped on a pin that no
+new cell is near, on the scan enable net ``net803``::
+
+    [INFO DRT-0199]   Number of violations = 162.
+    [INFO DRT-0199]   Number of violations = 152.
+    [ERROR DRT-1231] Pin g_tap\[2\].u_receiver.buffer_write_data\[0\]$_DFFE_PP_/SE does not have access point
+
+Both clones stopped the same way. ``e41a012`` made the stage destroy that pin's net and route again in the same
+session. The second route started from the aborted route's state and did not converge::
+
+    ECO: net803 routes again, since its pin g_tap\[2\].u_receiver.buffer_write_data\[0\]$_DFFE_PP_/SE had no access point
+    [INFO DRT-0199]   Number of violations = 16617.
+    [INFO DRT-0199]   Number of violations = 2479.
+    [INFO DRT-0199]   Number of violations = 1622.
+    [INFO DRT-0199]   Number of violations = 251.
+    [INFO DRT-0199]   Number of violations = 152.     (the same count in every later iteration, up to the 64th)
+
+All 152 were metal spacing between clock nets and the supply rails, or between a clock net and a signal net, on M1
+and M2. The functional pass ended with setup +49.1 ps and hold +7.0 ps. The shift pass read -210.3 ps of setup at SS
+on that layout and stopped on the same pin. The run was stopped there, with no sign-off run.
+
+A trial in a separate build folder ran the functional pass from the final layout with ``net803`` added to the nets
+whose wires are destroyed before the first route. It routed clean::
+
+    [INFO DRT-0199]   Number of violations = 167.
+    [INFO DRT-0199]   Number of violations = 152.
+    [INFO DRT-0199]   Number of violations = 152.
+    [INFO DRT-0199]   Number of violations = 0.
+    After the ECO (func mode)
+      ss  setup WNS     47.7 ps   hold WNS     34.6 ps
+      ff  setup WNS    304.0 ps   hold WNS      6.0 ps
+
+So ``d54029c`` replaced the in-session retry: on DRT-1231 the stage lists the pin's net and exits with code 3, and
+make runs the pass again from its input with that net's wires destroyed too, at most three more times.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``14a98c0`` with an empty HOME passed the reference model, the four-state reset
+simulation, the trigger bound check, the sign-off's lock, design, bench (20 of 20), coverage and mutant checks, and
+the flow's checks at global placement in both modes. The floorplan check then failed::
+
+    FAIL g_tap\[2\].u_tap_buffer.u_macro (R0): pins face west, away from their logic
+
+The mean x of the standard cells on the tap 2 buffer's pins is 285.3 um, against the macro's middle at 283.1 um and
+a tie band of 2.09 um (a quarter of its width). In release 1.3's global placement it was 281.7 um. The tap reader
+holds its cells west of the buffer (mean 279.4 um), but the receiver's cells moved east, from a mean of 286.7 um to
+293.1 um, past the buffer's east edge at 287.3 um. The taps region keeps release 1.0's width while the tap reader grew
+by 426 cells. After detailed placement the mean is 284.9 um, inside the band, but CI judges the global placement.
+``make early-place`` passed in the same clone. No placement change was tried.

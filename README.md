@@ -15,7 +15,37 @@ are those of releases 1.0 to 1.2.
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
 
-## Status: release 1.3
+## Status: release 1.3 signed off, release 1.4 not yet
+
+Release 1.3 (`d3b8cc4`) is the latest signed-off release. Release 1.4 mends a double count in counter 2 of release
+1.3: a frame that the receiver truncated and that a tap reset then discarded in the core counted twice (13 for 12 lost
+frames in `test=lost_reset`). The mend is in the RTL at `77b070a`. The receiver also passes a 2-bit Gray count of the
+frames that it truncated, and the core counts the open frame at a tap reset only if the receiver did not truncate it.
+`test=lost_reset` now requires 12 and fails on release 1.3's RTL, and `test=open_reset`, `test=truncate_reset` and
+three reset cases of the arrival path unit bench were added. The locked bench passes 20 of 20 and every extra bench
+run passes on the mended RTL. The run record is [runs/release_1_4.rst](runs/release_1_4.rst).
+
+Release 1.4 is not signed off, and none of its figures is in the table below. Its first layout from RTL, in a fresh
+clone of `77b070a` with an empty build folder at 8 threads, routed with no violation, but the ECO stage did not route
+clean:
+
+- The functional pass added one slew buffer and one hold buffer (hold was +3.4 ps at FF, under the stage's 5 ps
+  margin, and 33 pins were up to 4.1% over their slew limit). Its detailed route, which checks the whole block again
+  and started from 162 markers, stopped with DRT-1231 on the SE pin of a tap 2 receiver flop that no ECO cell was near.
+  With `e41a012`, which routes again after destroying that pin's net, the second route started from the aborted one's
+  state with 16,617 violations and ended with 152 metal spacing violations between clock nets and the supply rails on
+  M1 and M2.
+- The shift pass read -210.3 ps of setup at SS before its repair and stopped on the same pin.
+- `d54029c` runs a pass again from its input instead, with the lost pin's net destroyed before the first route. A
+  trial of the functional pass that way routed clean (hold +6.0 ps at FF, setup +47.7 ps at SS).
+
+No sign-off run was made on that layout. CI at `14a98c0` (`.ci/run`, empty HOME) passed every step up to the floorplan
+check, which failed on tap 2's buffer: with the larger tap reader the receiver's cells sit east of the buffer, and the
+mean x of the logic on its pins lies 2.2 um east of the macro's middle, over the 2.09 um that the check takes as a tie
+(`FAIL g_tap\[2\].u_tap_buffer.u_macro (R0): pins face west, away from their logic`). The sign-off's early checks
+on that placement passed.
+
+### Release 1.3
 
 Release 1.3 is signed off. Its release run, `make signoff SIGNOFF_RECORD=--release` in a fresh clone of `d3b8cc4`
 beside the locked limits, read `SIGNOFF PASS pcs_monitor: 29 passed` and passed every own check (`signoff: sign-off
@@ -85,11 +115,13 @@ constraints time every register behind a clock gate, so the tree stage's own shi
 buffers in the record run); and the stand-alone SDC check compares timed endpoints. `make handoff` in the release run's clone built the hand-off folder (19 files and SHA256SUMS) after `make sdc-check` passed for both modes at SS, TT and FF with equal counts of timed endpoints. In the record run's clone `make sdc-check-fails` saw the check fail on each of its bad inputs. The pending list
 ([signoff/pending](signoff/pending)) is empty.
 
-Open:
+Open, in release 1.3 and at the head of main:
 
-- A truncated frame that is still open in the core when its tap is reset counts twice in counter 2, once as
-  truncated and once as discarded, as the specification's rule for counter 2 reads. In `test=lost_reset` counter 2
-  reads 13 for 12 lost frames. A user may expect such a frame to count once.
+- Release 1.4 is not signed off: its ECO stage does not route clean on the new layout, and CI's floorplan check fails
+  on tap 2's buffer (see above). Until it is, the released design (1.3) counts a truncated frame that a tap reset
+  discards twice in counter 2. The RTL at the head of main counts it once.
+- A frame whose data block 1 the core has not read when its tap is reset, and that the receiver had not truncated, is
+  not counted in counter 2. The interface states this. It is lost all the same.
 - The read count's stepping and the configuration hold in a core reset were checked by reading the RTL and by the
   sign-off's crossing check, which judges structure only. No simulation shows either case, since a two-state
   simulation cannot.
@@ -141,7 +173,7 @@ It runs the reference model's self-test, the four-state reset simulation, the tr
 the RTL with one more trigger stage (which must fail), the sign-off's lock, design, bench, coverage and mutant checks
 (the mutant and coverage checks also run the extra bench of tests/extra), the flow through global placement with its
 constraint, macro and supply checks, the floorplan check and the starting utilization, and the sign-off's early
-checks on the placed database. In a fresh clone of `eb7933d` with an empty HOME, `.ci/run` passed in 24 minutes. The later commits change the stand-alone SDC check, the records and the documents, which CI does not run. The main build steps are:
+checks on the placed database. In a fresh clone of `14a98c0` with an empty HOME, `.ci/run` failed after 25 minutes at the floorplan check on tap 2's buffer, after every earlier step had passed (lock, design, bench 20 of 20, coverage, mutants, the flow's constraint, macro and supply checks in both modes). `make early-place` then passed in the same clone. At `eb7933d` (release 1.3) `.ci/run` passed in 24 minutes. Later commits change the ECO stage, the records and the documents, which CI does not run. The main build steps are:
 
 | Command | Result |
 |---|---|
