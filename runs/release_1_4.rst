@@ -138,3 +138,50 @@ holds its cells west of the buffer (mean 279.4 um), but the receiver's cells mov
 293.1 um, past the buffer's east edge at 287.3 um. The taps region keeps release 1.0's width while the tap reader grew
 by 426 cells. After detailed placement the mean is 284.9 um, inside the band, but CI judges the global placement.
 ``make early-place`` passed in the same clone. No placement change was tried.
+
+Second ECO run
+--------------
+
+The first run's clone, brought to ``d54029c``, ran ``make eco views`` again from its final layout. The functional
+pass stopped with DRT-1231 on the same pin, as expected, listed ``net803``, and ran again from its input. The second
+attempt routed clean, as the trial did::
+
+    ECO: route again from the input, with net net803 of pin g_tap\[2\].u_receiver.buffer_write_data\[0\]$_DFFE_PP_/SE destroyed too
+    ECO: 5 nets to route again
+    [INFO DRT-0199]   Number of violations = 167.
+    [INFO DRT-0199]   Number of violations = 152.
+    [INFO DRT-0199]   Number of violations = 152.
+    [INFO DRT-0199]   Number of violations = 0.
+    After the ECO (func mode)
+      ss  setup WNS     47.7 ps   hold WNS     34.6 ps
+      ff  setup WNS    304.0 ps   hold WNS      6.0 ps
+
+The shift pass then read its worst setup from ``scan_en`` to a tap buffer write gate's SE, as in release 1.3 but
+further off (-140.6 ps there), and its timing repair stopped on a net of the ``scan_en`` tree that neither pass had
+changed::
+
+    Before the ECO (shift mode)
+      ss  setup WNS   -231.5 ps   hold WNS     33.3 ps
+      ff  setup WNS    819.7 ps   hold WNS      6.0 ps
+    ... | -231.486 | -231.5 | -259.5 | 2 | g_tap\[3\].u_tap_buffer.u_write_clock_gate.u_cell/SE
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire864/Y' and net 'net863' at grid (45315, 31065): found route to 1 pins, expected 26
+
+``net863`` drives 26 SE pins and has its wires and 65 route guides in the functional pass's output. A trial of the
+shift pass with placement parasitics for the repair ran, but its repair found no setup violation (it does not see
+the routed ``scan_en`` wires), so it was stopped. The stage therefore does not complete on release 1.4's layout, and
+no sign-off run was made.
+
+Not done
+--------
+
+- Release 1.4 has no ECO layout, no sign-off run, no hand-off and no release run. Release 1.3 stays the latest
+  signed-off release.
+- The shift pass's RSZ-0074 on ``net863`` was not traced. The ``scan_en`` tree, whose setup to the write gates is
+  -231.5 ps before repair, is the cause to remove (a buffer tree for ``scan_en`` was already listed as not tried in
+  release 1.3).
+- CI fails on the floorplan check for tap 2's buffer. A placement that keeps each receiver over its buffer, as the
+  floorplan intends, was not tried.
+- The ECO stage's restart from its input was run only on the functional pass of this layout. An ECO route still
+  rechecks the whole block (162 to 167 markers at its first iteration), which was not traced.
+- The mutant check was run on the mended RTL by ``signoff --only mutants`` with the extra bench, not in a whole
+  sign-off run. No mutants are drawn on the unit benches.

@@ -69,3 +69,4 @@ release_1_4_first,final,47.6,0.0,3.4,0,0,,,,"fresh clone of 77b070a, empty build
 release_1_4_first_retry,eco,49.1,,7.0,,152,,,,"same clone at e41a012: the functional pass routed again in the same session after DRT-1231, from 16617 violations to 152 metal spacing violations (clock nets against supply rails, M1 and M2) that stayed to the 64th iteration; shift pass -210.3 ps before repair, stopped on the same pin; run stopped"
 release_1_4_eco_trial,eco,47.7,,6.0,,0,,,,"separate build, final layout of release_1_4_first, functional pass with net803 destroyed before the first route: 167, 152, 152, 0 violations"
 CI_14a98c0,place,,,,,,,,,".ci/run with an empty HOME: every step passed up to check_floorplan, which failed on g_tap[2] buffer (logic centre 285.3 um, macro middle 283.1 um, tie band 2.09 um); make early-place passed"
+release_1_4_eco_restart,eco,-231.5,,6.0,,0,,,,"first run's clone at d54029c, make eco views: functional pass stopped on DRT-1231, ran again from its input with net803 destroyed and routed 0 violations (setup +47.7, hold +6.0 ps); shift pass -231.5 ps at SS (scan_en to tap 3 write gate SE) before repair, repair stopped with RSZ-0074 on net863 (scan_en tree); no sign-off run"

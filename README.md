@@ -36,8 +36,10 @@ clean:
   state with 16,617 violations and ended with 152 metal spacing violations between clock nets and the supply rails on
   M1 and M2.
 - The shift pass read -210.3 ps of setup at SS before its repair and stopped on the same pin.
-- `d54029c` runs a pass again from its input instead, with the lost pin's net destroyed before the first route. A
-  trial of the functional pass that way routed clean (hold +6.0 ps at FF, setup +47.7 ps at SS).
+- `d54029c` runs a pass again from its input instead, with the lost pin's net destroyed before the first route. The
+  functional pass then routed clean (hold +6.0 ps at FF, setup +47.7 ps at SS). The shift pass read -231.5 ps of setup
+  at SS from `scan_en` to a tap buffer write gate's SE, and its timing repair stopped with RSZ-0074 on a net of the
+  `scan_en` tree, so the stage does not complete on this layout.
 
 No sign-off run was made on that layout. CI at `14a98c0` (`.ci/run`, empty HOME) passed every step up to the floorplan
 check, which failed on tap 2's buffer: with the larger tap reader the receiver's cells sit east of the buffer, and the
@@ -117,7 +119,7 @@ buffers in the record run); and the stand-alone SDC check compares timed endpoin
 
 Open, in release 1.3 and at the head of main:
 
-- Release 1.4 is not signed off: its ECO stage does not route clean on the new layout, and CI's floorplan check fails
+- Release 1.4 is not signed off: its ECO stage does not complete on the new layout, and CI's floorplan check fails
   on tap 2's buffer (see above). Until it is, the released design (1.3) counts a truncated frame that a tap reset
   discards twice in counter 2. The RTL at the head of main counts it once.
 - A frame whose data block 1 the core has not read when its tap is reset, and that the receiver had not truncated, is
