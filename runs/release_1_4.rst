@@ -183,5 +183,5 @@ Not done
   floorplan intends, was not tried.
 - The ECO stage's restart from its input was run only on the functional pass of this layout. An ECO route still
   rechecks the whole block (162 to 167 markers at its first iteration), which was not traced.
-- The mutant check was run on the mended RTL by ``signoff --only mutants`` with the extra bench, not in a whole
-  sign-off run. No mutants are drawn on the unit benches.
+- The coverage and mutant checks passed on the mended RTL only in CI at ``14a98c0`` and in ``signoff --only`` runs,
+  not in a whole sign-off run. No mutants are drawn on the unit benches.
