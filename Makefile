@@ -59,7 +59,7 @@ $(STAMPS)/pdn.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call write_stamp,flow/pdn.tcl flow/pdn_tap_buffers.tcl flow/common.tcl $<,$(PDN_VARS))
 
 $(STAMPS)/global_place.sha: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call write_stamp,flow/global_place.tcl flow/scan_chains.tcl flow/common.tcl $(SDC_FUNC) $<,$(PLACE_VARS))
+	$(call write_stamp,flow/global_place.tcl flow/scan_chains.tcl flow/scan_enable_tree.tcl flow/common.tcl $(SDC_FUNC) $<,$(PLACE_VARS))
 
 $(STAMPS)/detail_place.sha: $(BUILD_DIR)/4_1_global.odb FORCE
 	$(call write_stamp,flow/detail_place.tcl flow/common.tcl $(SDC_FUNC) $<,$(PLACE_VARS) $(REPAIR_VARS))

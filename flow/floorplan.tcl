@@ -213,6 +213,46 @@ foreach inst $buffers {
   set x [expr {$x + $pitch}]
 }
 
+# Fence each tap receiver for global placement to the rows beside and above its buffer, in its span,
+# together with the tap reader's cells on the buffer's read pins, and as high as holds these cells at
+# the design's density. Without the fence the placer pulls the cells of the two middle buffers east
+# toward the rest of the tap reader, away from their buffer's pins. Global placement releases the
+# fences.
+foreach span $tap_span buffer $buffers tap {0 1 2 3} {
+  lassign $span west east
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[string first "g_tap\[$tap\].u_receiver." [string map {\\ {}} [$inst getName]]] == 0} {
+      dict set members $inst 1
+    }
+  }
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        dict set members [$other getInst] 1
+      }
+    }
+  }
+  set area 0.0
+  dict for {inst _} $members {
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
+  }
+  set macro_area [expr {[[$buffer getMaster] getWidth] * [[$buffer getMaster] getHeight] / 1e6}]
+  set height [expr {min(($area / $density + $macro_area) / ($east - $west), $core_height)}]
+  set region [odb::dbRegion_create $block receiver_$tap]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($west * 1000)}] [expr {round($core_ly * 1000)}] \
+    [expr {round($east * 1000)}] [expr {round(($core_ly + $height) * 1000)}]
+  set group [odb::dbGroup_create $region receiver_$tap]
+  dict for {inst _} $members {
+    $group addInst $inst
+  }
+  puts [format "Region receiver_%d: x %.2f to %.2f um, height %.2f um, %d cells of %.1f um2" $tap $west $east \
+    $height [dict size $members] $area]
+}
+
 # Store RAMs: north edge at the east end of the decoder region, pins facing east (mirrored) to the
 # tap reader, which owns both store ports. Their channels end at the placed west edge of tap 0, since
 # the RAMs and the tap buffers both reach the middle rows, and each RAM is snapped west onto the grid so

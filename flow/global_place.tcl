@@ -26,8 +26,18 @@ puts [format "Placement: cells fill %.1f%% of the free rows, target density %.3f
   [expr {100 * $cell_area / $free_area}] $density]
 global_placement -timing_driven -routability_driven -density $density
 
-# Stitch the scan chains along the placement
+# Release the receiver fences, so that legalization and the cells that later stages add see none
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  puts "Region [$region getName] released"
+  odb::dbRegion_destroy $region
+}
+
+# Stitch the scan chains along the placement and buffer scan_en
 source flow/scan_chains.tcl
+source flow/scan_enable_tree.tcl
 global_connect
 
 # Report and save
