@@ -21,8 +21,8 @@ of standard cells and macros over the core. Coordinates in these notes count fro
 Item            Size
 =============== ==============================================================
 Die             334.80 x 66.96 um (22,418 um2), 5.000:1
-Core            316.44 x 62.64 um, from (9.18, 2.16) to (325.62, 64.80) um
-Margins         9.18 um east and west, 2.16 um north and south
+Core            319.46 x 62.64 um, from (9.18, 2.16) to (328.64, 64.80) um
+Margins         9.18 um west, 6.16 um east, 2.16 um north and south
 =============== ==============================================================
 
 The pin placer places every pin inside the span of its group below, at least two tracks from the next pin and 2 um
@@ -282,7 +282,7 @@ trig_out
 Tester interface
 ----------------
 
-Scan is full. Placement stitches the 6,548 scan flops into eight chains, and chain N runs from ``scan_in[N]`` on the
+Scan is full. Placement stitches the 6,624 scan flops into eight chains, and chain N runs from ``scan_in[N]`` on the
 west edge to ``scan_out[N]`` on the east edge. In scan shift, drive ``clk_core``, ``clk_half`` and the four ``rx_clkN``
 with the tester's shift clock at up to 200 MHz, from one origin, hold ``scan_en`` and ``test_mode`` high and hold the
 functional inputs still. In mission mode, tie ``scan_en`` and ``test_mode`` low.

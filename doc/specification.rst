@@ -494,15 +494,19 @@ height whose 5:1 die leaves at least 2.16 um east and west of the core is 62.64 
 margins. One row group lower, a 60.48 um core would be 327.7 um wide, more than its 324.0 um die holds. The die stays
 under the 22,500 um2 that the outline allows.
 
+Release 1.4's netlist holds 7,060 um2 of standard cells after the scan swap. The die, the west, north and south core
+edges, every macro and every pin keep release 1.0's places, and the core reaches 3.024 um further east, to a width of
+319.46 um, so that the starting utilization stays at 54.0%.
+
 =============== ===================
 Item            Size
 =============== ===================
-Core            316.44 x 62.64 um
-Core area       19,822 um2
+Core            319.46 x 62.64 um
+Core area       20,011 um2
 Die             334.80 x 66.96 um
 Die area        22,418 um2
 Die aspect      5.000:1
-Margins         9.18 um east and west, 2.16 um north and south
+Margins         9.18 um west, 6.16 um east, 2.16 um north and south
 Utilization     54.0% at the floorplan
 =============== ===================
 
@@ -517,11 +521,17 @@ west       88.0 um   register port pins, register_file, tap_counters, capture_ri
 output     9.4 um    descrambler, block_decoder, trigger_unit, under the output and trigger pins
 decoder    131.6 um  key_equation as one cluster, chien_search, decoder_control, payload_packer, both store
                      RAMs on the north edge
-taps       87.4 um   tap_reader, syndrome_unit, the four tap_receivers over their buffers on the south edge
+taps       90.4 um   tap_reader, syndrome_unit, the four tap_receivers over their buffers on the south edge
 ========== ========= ==================================================================================
 
 Macros sit flush with the core edge, because rows under 14 um beside a macro get no taps, and keep 8 um channels in
 front of their pin edges. Every macro's pins face the logic that drives them. Signals use M1 to M7.
+
+During global placement each tap receiver is fenced to its buffer's 16.36 um span, from the south core edge up to the
+height that holds the receiver at the design's density (about 38 um), and the tap reader is fenced to the rows above
+the receivers across the four spans. Without the fences the placer pulls the tap reader east of the buffers, and the
+logic of the middle buffers follows it, away from the buffer's pins. The fences are released after global placement,
+so legalization and the later stages add and move cells freely.
 
 The power grid uses the M1 and M2 followpin rails, M8 straps east-west and M9 straps north-south, joined to the rails by
 single-cut via stacks, and two rings on M8 and M9 in the die margin. The block's supply pins are the M9 straps, which
@@ -541,7 +551,7 @@ Rings           0.8 um on M8 and M9   feed the M9 straps over the macros on the 
 Scan chains
 ~~~~~~~~~~~
 
-Placement stitches the 6,548 scan flops into eight chains of 818 and 819 flops, from scan_in[N] on the west edge to
+Placement stitches the 6,624 scan flops into eight chains of 828 flops, from scan_in[N] on the west edge to
 scan_out[N] on the east edge. Chain 0 changes domain once, between clk_half and clk_core, and chain 7 crosses from
 clk_core into the four rx domains, with a DLLx1 lockup latch at each of these five changes. The other chains stay in clk_core.
 A chain never hands over to another domain right after a synchronizer's first stage: where a domain's run would end on
@@ -551,6 +561,12 @@ synchronizers are not scanned.
 Release 1.1 added the error filter's flop to chain 1 by its ECO, which gave 6,549 scan flops. Release 1.2 synthesizes
 the filter from the RTL, and its placement stitches 6,548 scan flops into eight chains of 818 and 819 flops with five
 lockup latches.
+
+``scan_en`` reaches its 6,646 loads, the scan flops' and clock gates' enables, through a buffer tree that is built by location after global placement. Each of
+277 leaf buffers (BUFx4) drives at most 24 enables, and 35 branch buffers and 5 top buffers drive at most 8 buffers
+each. The placer's own repair buffers are taken out first, because they follow the net's Steiner tree in one chain
+across the strip. Such a chain of 37 buffers took 2.8 ns at SS, more than the 2.85 ns that the shift mode leaves from
+``scan_en`` to the tap buffers' write gates after the port budget and the rx clock uncertainty.
 
 Timing plan
 -----------

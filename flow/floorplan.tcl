@@ -213,45 +213,45 @@ foreach inst $buffers {
   set x [expr {$x + $pitch}]
 }
 
-# Fence each tap receiver for global placement to the rows beside and above its buffer, in its span,
-# together with the tap reader's cells on the buffer's read pins, and as high as holds these cells at
-# the design's density. Without the fence the placer pulls the cells of the two middle buffers east
-# toward the rest of the tap reader, away from their buffer's pins. Global placement releases the
-# fences.
-foreach span $tap_span buffer $buffers tap {0 1 2 3} {
-  lassign $span west east
-  set members [dict create]
-  foreach inst [$block getInsts] {
-    if {[string first "g_tap\[$tap\].u_receiver." [string map {\\ {}} [$inst getName]]] == 0} {
-      dict set members $inst 1
-    }
-  }
-  foreach iterm [$buffer getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach other [$net getITerms] {
-      if {![[[$other getInst] getMaster] isBlock]} {
-        dict set members [$other getInst] 1
-      }
-    }
-  }
+# Fence each tap receiver for global placement to the rows beside and above its buffer, in its span
+# and as high as holds the receiver at the design's density, and the tap reader to the rows above the
+# receivers, across the four spans. Without the fences the placer pulls the tap reader east of the
+# buffers, and the logic of the middle buffers follows it, away from the buffer's pins. Global placement
+# releases the fences.
+proc fence {name box members} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap edge $box {expr {round($edge * 1000)}}]
+  set group [odb::dbGroup_create $region $name]
   set area 0.0
-  dict for {inst _} $members {
+  foreach inst $members {
+    $group addInst $inst
     set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
   }
-  set macro_area [expr {[[$buffer getMaster] getWidth] * [[$buffer getMaster] getHeight] / 1e6}]
-  set height [expr {min(($area / $density + $macro_area) / ($east - $west), $core_height)}]
-  set region [odb::dbRegion_create $block receiver_$tap]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($west * 1000)}] [expr {round($core_ly * 1000)}] \
-    [expr {round($east * 1000)}] [expr {round(($core_ly + $height) * 1000)}]
-  set group [odb::dbGroup_create $region receiver_$tap]
-  dict for {inst _} $members {
-    $group addInst $inst
-  }
-  puts [format "Region receiver_%d: x %.2f to %.2f um, height %.2f um, %d cells of %.1f um2" $tap $west $east \
-    $height [dict size $members] $area]
+  puts [format "Region %s: x %.2f to %.2f um, y %.2f to %.2f um, %d cells of %.1f um2" $name {*}[lmap i {0 2 1 3} {lindex $box $i}] \
+    [llength $members] $area]
 }
+proc unit_cells {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set reader_floor $core_ly
+foreach span $tap_span buffer $buffers tap {0 1 2 3} {
+  lassign $span west east
+  set members [unit_cells "g_tap\[$tap\].u_receiver."]
+  set area [tcl::mathop::+ {*}[lmap inst $members {expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}}]]
+  set macro_area [expr {[[$buffer getMaster] getWidth] * [[$buffer getMaster] getHeight] / 1e6}]
+  set top [expr {$core_ly + ($area / $density + $macro_area) / ($east - $west)}]
+  set top [expr {$row_height * ceil($top / $row_height)}]
+  fence receiver_$tap [list $west $core_ly $east $top] $members
+  set reader_floor [expr {max($reader_floor, $top)}]
+}
+fence tap_reader [list [lindex $tap_span 0 0] $reader_floor [lindex $tap_span end 1] $core_uy] [unit_cells "u_tap_reader."]
 
 # Store RAMs: north edge at the east end of the decoder region, pins facing east (mirrored) to the
 # tap reader, which owns both store ports. Their channels end at the placed west edge of tap 0, since

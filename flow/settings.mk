@@ -53,12 +53,14 @@ PIN_LAYER_HORIZONTAL := M4
 PIN_LAYER_VERTICAL   := M5
 SCAN_FLOPS       := DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
                     DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
-# Release 1.2 keeps release 1.0's die, core and region edges (die width and height, side and north-south
-# margins, core width and height; region x and width), so that every macro keeps its place, and its pin
-# places, which flow/held_pins.tcl wrote from release 1.0's floorplan. The floorplan still derives the
-# outline and regions from the synthesized areas and reports both.
-HELD_OUTLINE     := 334.80 66.96 9.18 2.16 316.44 62.64
-HELD_REGIONS     := west {9.18 87.99} output {97.17 9.44} decoder {106.61 131.60} taps {238.21 87.41}
+# The floorplan holds release 1.0's die, its west, north and south core edges and its region edges (die width and
+# height, west and north-south margins, core width and height; region x and width), so that every macro keeps its
+# place, and its pin places, which flow/held_pins.tcl wrote from release 1.0's floorplan. Release 1.4's netlist is
+# 0.5% larger, so the core reaches 3.024 um further east, into the east margin, to keep the starting utilization at
+# 54%, and the taps region grows with it. The floorplan still derives the outline and regions from the synthesized
+# areas and reports both.
+HELD_OUTLINE     := 334.80 66.96 9.18 2.16 319.464 62.64
+HELD_REGIONS     := west {9.18 87.99} output {97.17 9.44} decoder {106.61 131.60} taps {238.21 90.434}
 HELD_PINS        := flow/held_pins_1_0.tcl
 FLOORPLAN_VARS   := HELD_OUTLINE HELD_REGIONS HELD_PINS CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO TAP_CELL TAP_DISTANCE \
                     PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_FLOPS
