@@ -2,8 +2,8 @@ Release 1.4 runs
 ================
 
 Release 1.4 mends one fault of release 1.3, a frame counted twice in counter 2, in one new layout from RTL, in
-release 1.0's outline, pins and macro places. This record gives the fault's cause and fix, the tests that show it,
-the ECO stage's stop on the first run and its fix, and the record and release runs.
+release 1.0's die, pins and macro places. This record gives the fault's cause and fix, the tests that show it, the
+ECO stage's stops on the first layout, and the flow changes that followed.
 
 Fault: a truncated open frame counts twice at a tap reset
 ---------------------------------------------------------
@@ -171,17 +171,76 @@ shift pass with placement parasitics for the repair ran, but its repair found no
 the routed ``scan_en`` wires), so it was stopped. The stage therefore does not complete on release 1.4's layout, and
 no sign-off run was made.
 
+Third run: scan_en tree and fences
+----------------------------------
+
+The shift pass's setup miss came from the ``scan_en`` net. Global placement's timing repair had buffered it along
+its Steiner tree, which on this strip is one chain: 220 buffers, 37 in series, from the west edge to the east end.
+On the functional pass's routed layout the path from ``scan_en`` to tap 3's write gate read, at SS::
+
+    2000.0 2292.1 v input external delay
+    ...    (37 buffers, BUFx24 and BUFx12f, 19 to 36 loads each)
+    5097.6        v g_tap[3].u_tap_buffer.u_write_clock_gate.u_cell/SE (ICGx5_ASAP7_75t_L)
+    -231.6   slack (VIOLATED)
+
+``8c408db`` takes those buffers out after global placement and builds a tree by location
+(flow/scan_enable_tree.tcl): 277 leaf buffers of at most 24 enables, 35 branch buffers and 5 at the top. At detailed
+placement the same path took 535 ps from the port, and its slack with ideal clocks was +2261 ps. The shift hold
+repair of the tree stage then read +1992.6 ps of shift setup at SS.
+
+The same commit fenced each receiver, with the tap reader's cells on its buffer's pins, to the buffer's span for
+global placement. The floorplan check passed, but the global route stage ended at -51.1 ps of setup at SS, TNS
+-105.2 ps, on the tap reader's ``row_data`` flops::
+
+    u_tap_reader.current_tap[0]  ->  place3605/Y (34 loads)  ->  u_tap_reader.cell791/Y (NAND2x1, 21.2 fF, 386 ps slew)
+    u_tap_reader.row_data[32]$_DFFE_PN_/D   -81.6 (VIOLATED)   (global route parasitics)
+
+The fence had split the row mux: its first gates sat at each buffer, the rest with the tap reader east of the group.
+``bbfa90a`` fences the receivers alone and the whole tap reader to the rows above them, across the four spans. A
+trial build of that fence on release 1.0's core read at the global route stage::
+
+    Global route stage
+      ss  setup WNS      7.9 ps   hold WNS     34.6 ps
+      ff  setup WNS    295.0 ps   hold WNS     15.0 ps
+    tns max 0.0
+
+The build of ``8c408db`` was routed on (0 violations at the end of detailed routing) and finished. Its final layout
+read, with the flow's extraction::
+
+    6_final, shift mode
+      ss  setup WNS   2110.4 ps   hold WNS     30.3 ps
+      ff  setup WNS   2214.7 ps   hold WNS    -23.0 ps
+    Before the ECO (func mode)
+      ss  setup WNS    -89.7 ps   hold WNS     30.3 ps
+      ff  setup WNS    310.0 ps   hold WNS      4.1 ps
+    ECO: 163 pins over their slew limit, worst slew slack -53.8% of the limit
+
+So ``scan_en`` no longer binds in shift mode. The shift hold miss is on the ``rx_clk2`` to ``clk_core`` input of tap 2's
+truncated count synchronizer, which the shift pass repairs. The functional pass fixed the slew on 62 nets, after
+which its repair found no setup violation, and added one hold buffer. Its ECO route was still running when this
+record was written, so neither pass's result on that layout is known.
+
+In CI at ``8c408db`` the floorplan check passed, and the utilization check then failed on the floorplan::
+
+    utilization: 51338 instances, 54.5% of the core (limits 53.5% to 54.5%)
+    utilization: FAIL
+
+The mended netlist holds 7,060 um2 of cells after the scan swap, which filled release 1.0's core to just over the
+bound. ``bbfa90a`` lets the core reach 3.024 um further east inside the same die (319.464 um), for 54.0%, and keeps
+every macro and pin in place. CI at ``bbfa90a`` then stopped at its check of the supply feed points, whose bump
+checkerboard is centred on the core and had not been generated again; ``b35df10`` does that. ``.ci/run`` in a fresh
+clone of ``b35df10`` with an empty HOME passed in 30 minutes, with the floorplan check, the utilization check (54.0%)
+and the sign-off's early checks on its global placement.
+
 Not done
 --------
 
 - Release 1.4 has no ECO layout, no sign-off run, no hand-off and no release run. Release 1.3 stays the latest
   signed-off release.
-- The shift pass's RSZ-0074 on ``net863`` was not traced. The ``scan_en`` tree, whose setup to the write gates is
-  -231.5 ps before repair, is the cause to remove (a buffer tree for ``scan_en`` was already listed as not tried in
-  release 1.3).
-- CI fails on the floorplan check for tap 2's buffer. A placement that keeps each receiver over its buffer, as the
-  floorplan intends, was not tried.
-- The ECO stage's restart from its input was run only on the functional pass of this layout. An ECO route still
+- No layout of ``bbfa90a`` or later was routed. Its trial build stopped at the global route stage, and the build that
+  routed is of ``8c408db``, whose fence ``bbfa90a`` replaced.
+- The shift pass's RSZ-0074 on ``net863`` was not traced. The net it named is gone with the chain.
+- The ECO stage's restart from its input was run only on the functional pass of the first layout. An ECO route still
   rechecks the whole block (162 to 167 markers at its first iteration), which was not traced.
-- The coverage and mutant checks passed on the mended RTL only in CI at ``14a98c0`` and in ``signoff --only`` runs,
-  not in a whole sign-off run. No mutants are drawn on the unit benches.
+- The coverage and mutant checks passed on the mended RTL only in CI and in ``signoff --only`` runs, not in a whole
+  sign-off run. No mutants are drawn on the unit benches.

@@ -70,3 +70,9 @@ release_1_4_first_retry,eco,49.1,,7.0,,152,,,,"same clone at e41a012: the functi
 release_1_4_eco_trial,eco,47.7,,6.0,,0,,,,"separate build, final layout of release_1_4_first, functional pass with net803 destroyed before the first route: 167, 152, 152, 0 violations"
 CI_14a98c0,place,,,,,,,,,".ci/run with an empty HOME: every step passed up to check_floorplan, which failed on g_tap[2] buffer (logic centre 285.3 um, macro middle 283.1 um, tie band 2.09 um); make early-place passed"
 release_1_4_eco_restart,eco,-231.5,,6.0,,0,,,,"first run's clone at d54029c, make eco views: functional pass stopped on DRT-1231, ran again from its input with net803 destroyed and routed 0 violations (setup +47.7, hold +6.0 ps); shift pass -231.5 ps at SS (scan_en to tap 3 write gate SE) before repair, repair stopped with RSZ-0074 on net863 (scan_en tree); no sign-off run"
+release_1_4_tree,global_route,-51.1,-105.2,11.3,0,,,,,"working build at 8c408db (scan_en tree, receivers fenced with the tap reader's cells on their buffer's pins): placement +34.6 ps ideal clocks; tree stage 2074 func and 146 shift hold buffers, shift setup +1992.6 ps at SS; global route stage -51.1 ps at SS on tap_reader row_data (row mux split by the fence); then routed"
+CI_8c408db,place,,,,,,,,,".ci/run with an empty HOME: floorplan check passed on every buffer; utilization check failed at 54.5% of release 1.0's core (bound 54.5%)"
+release_1_4_fence_trial,global_route,35.7,0.0,15.0,0,,,,,"trial build at bbfa90a (receivers fenced alone, tap reader fenced above them, core 319.464 um): placement +15.8 ps ideal clocks, floorplan check passed (logic 3.5 to 7.6 um inside each band), utilization 54.0%; 2472 func and 147 shift hold buffers, shift setup +1988.0 ps at SS after the tree stage; not routed"
+release_1_4_tree,final,-89.7,-236.1,4.1,,0,,,,"same build, routed 0 violations; flow extraction: shift setup +2110.4 ps at SS, shift hold -23.0 ps at FF (rx_clk2 to clk_core truncated count synchronizer); 163 pins over slew limit (worst -53.8%); functional ECO pass repaired slew on 62 nets and found no setup violation, its route not awaited"
+CI_bbfa90a,,,,,,,,,,".ci/run with an empty HOME stopped at the supply feed point check: signoff/pcs_monitor.bumps.toml was not generated again for the wider core"
+CI_b35df10,place,,,,,,,,,".ci/run with an empty HOME passed in 30 minutes: floorplan check and utilization (54.0%) passed, early checks passed"

@@ -25,27 +25,25 @@ frames that it truncated, and the core counts the open frame at a tap reset only
 three reset cases of the arrival path unit bench were added. The locked bench passes 20 of 20 and every extra bench
 run passes on the mended RTL. The run record is [runs/release_1_4.rst](runs/release_1_4.rst).
 
-Release 1.4 is not signed off, and none of its figures is in the table below. Its first layout from RTL, in a fresh
-clone of `77b070a` with an empty build folder at 8 threads, routed with no violation, but the ECO stage did not route
-clean:
+Release 1.4 is not signed off, and none of its figures is in the table below. Its first layout from RTL (a fresh
+clone of `77b070a`) routed with no violation, but the ECO stage did not complete. The functional pass first stopped
+with DRT-1231 on a pin that no ECO cell was near, which `d54029c` handles by running the pass again from its input
+with that pin's net destroyed. The shift pass then read -231.5 ps of setup at SS from `scan_en` to a tap buffer write
+gate's SE, and its repair stopped with RSZ-0074 on a `scan_en` net. CI at `14a98c0` failed the floorplan check on tap
+2's buffer, whose logic had moved east with the larger tap reader.
 
-- The functional pass added one slew buffer and one hold buffer (hold was +3.4 ps at FF, under the stage's 5 ps
-  margin, and 33 pins were up to 4.1% over their slew limit). Its detailed route, which checks the whole block again
-  and started from 162 markers, stopped with DRT-1231 on the SE pin of a tap 2 receiver flop that no ECO cell was near.
-  With `e41a012`, which routes again after destroying that pin's net, the second route started from the aborted one's
-  state with 16,617 violations and ended with 152 metal spacing violations between clock nets and the supply rails on
-  M1 and M2.
-- The shift pass read -210.3 ps of setup at SS before its repair and stopped on the same pin.
-- `d54029c` runs a pass again from its input instead, with the lost pin's net destroyed before the first route. The
-  functional pass then routed clean (hold +6.0 ps at FF, setup +47.7 ps at SS). The shift pass read -231.5 ps of setup
-  at SS from `scan_en` to a tap buffer write gate's SE, and its timing repair stopped with RSZ-0074 on a net of the
-  `scan_en` tree, so the stage does not complete on this layout.
+Both causes are now mended in the flow:
 
-No sign-off run was made on that layout. CI at `14a98c0` (`.ci/run`, empty HOME) passed every step up to the floorplan
-check, which failed on tap 2's buffer: with the larger tap reader the receiver's cells sit east of the buffer, and the
-mean x of the logic on its pins lies 2.2 um east of the macro's middle, over the 2.09 um that the check takes as a tie
-(`FAIL g_tap\[2\].u_tap_buffer.u_macro (R0): pins face west, away from their logic`). The sign-off's early checks
-on that placement passed.
+- `8c408db` takes out the chain of 37 buffers that global placement's timing repair had built on `scan_en` and builds
+  a tree by location (277 leaves, 35 branches, 5 at the top). That commit's layout read +1992.6 ps of shift setup at
+  SS after the tree stage and +2110.4 ps when routed.
+- `bbfa90a` fences each receiver to its buffer's span, and the tap reader to the rows above them, for global
+  placement. It also lets the core reach 3.024 um further east in the same die, because the larger netlist filled
+  release 1.0's core to just over CI's 54.5% bound. Die, macros and pins keep their places. A trial of that commit
+  passed the floorplan check at global placement (each buffer's logic 3.5 to 7.6 um inside its band) and the
+  utilization check (54.0%).
+
+No layout of `bbfa90a` or later was routed, so its figures stop at global route, and no sign-off run was made.
 
 ### Release 1.3
 
@@ -119,9 +117,9 @@ buffers in the record run); and the stand-alone SDC check compares timed endpoin
 
 Open, in release 1.3 and at the head of main:
 
-- Release 1.4 is not signed off: its ECO stage does not complete on the new layout, and CI's floorplan check fails
-  on tap 2's buffer (see above). Until it is, the released design (1.3) counts a truncated frame that a tap reset
-  discards twice in counter 2. The RTL at the head of main counts it once.
+- Release 1.4 is not signed off: the flow at the head of main was not run to a routed layout (see above). Until it is,
+  the released design (1.3) counts a truncated frame that a tap reset discards twice in counter 2. The RTL at the
+  head of main counts it once.
 - A frame whose data block 1 the core has not read when its tap is reset, and that the receiver had not truncated, is
   not counted in counter 2. The interface states this. It is lost all the same.
 - The read count's stepping and the configuration hold in a core reset were checked by reading the RTL and by the
@@ -141,9 +139,9 @@ Open, in release 1.3 and at the head of main:
   energy (1.345 pJ on every edge, whatever the enables). The IR figures rest on an assumed bump map.
 - One survivor of the default control mutant draw (19 of 20) can't be caught: the verification plan shows that no
   commit reaches it. The `--seed 2` and `--seed 3` draws were not run again on release 1.3's RTL.
-- `scan_en` reaches the clock gates' test enables through a chain of repair buffers, and its setup to the tap buffer
-  write gates in shift mode is the block's worst setup (+36.7 ps at SS, -140.6 ps before the ECO stage resized five
-  cells). A buffer tree for `scan_en` was not tried.
+- In release 1.3 `scan_en` reaches the clock gates' test enables through a chain of repair buffers, and its setup to
+  the tap buffer write gates in shift mode is the block's worst setup (+36.7 ps at SS, -140.6 ps before the ECO stage
+  resized five cells). The flow at the head of main builds a tree instead, which no signed-off layout has yet.
 - Release 1.2's hand-off shift-mode SDC and timing models, as released, leave the registers behind clock gates untimed.
   Release 1.3's replace them.
 - Hold is thin (+8.5 ps); the block was not timed flat inside a chip.
@@ -175,7 +173,7 @@ It runs the reference model's self-test, the four-state reset simulation, the tr
 the RTL with one more trigger stage (which must fail), the sign-off's lock, design, bench, coverage and mutant checks
 (the mutant and coverage checks also run the extra bench of tests/extra), the flow through global placement with its
 constraint, macro and supply checks, the floorplan check and the starting utilization, and the sign-off's early
-checks on the placed database. In a fresh clone of `14a98c0` with an empty HOME, `.ci/run` failed after 25 minutes at the floorplan check on tap 2's buffer, after every earlier step had passed (lock, design, bench 20 of 20, coverage, mutants, the flow's constraint, macro and supply checks in both modes). `make early-place` then passed in the same clone. At `eb7933d` (release 1.3) `.ci/run` passed in 24 minutes. Later commits change the ECO stage, the records and the documents, which CI does not run. The main build steps are:
+checks on the placed database. In a fresh clone of `b35df10` with an empty HOME, `.ci/run` passed in 30 minutes (lock, design, bench 20 of 20, coverage, mutants, the flow's checks at global placement in both modes, the floorplan and utilization checks, and the sign-off's early checks). Later commits change only the records and the README. The main build steps are:
 
 | Command | Result |
 |---|---|
