@@ -87,7 +87,6 @@ module tap_receiver
   logic                   enable;
   logic [3:0]             lock_count;
   logic [3:0]             unlock_count;
-  logic                   enable_rise;
 
   sync_cell u_sync_config_request (
     .clock    (clock),
@@ -111,7 +110,6 @@ module tap_receiver
   assign enable       = config_copy[0];
   assign lock_count   = (config_copy[4:1] == 4'd0) ? 4'd1 : config_copy[4:1];
   assign unlock_count = (config_copy[8:5] == 4'd0) ? 4'd1 : config_copy[8:5];
-  assign enable_rise  = request_synchronized && !config_acknowledge && config_value[0] && !config_copy[0];
 
   // Synchronize the read block count
   logic [3:0] read_gray_synchronized;
@@ -301,14 +299,11 @@ module tap_receiver
       break_pending <= 1'b1;
       frame_break   <= 1'b0;
     end else begin
-      if (enable_rise) begin
-        break_pending <= 1'b1;
-      end
       if (input_valid) begin
         if (frame_decision) begin
           frame_writing <= locked_next && enable;
           block_writing <= 1'b0;
-          if (lock_reached) begin
+          if (lock_reached || (locked_next && !enable)) begin
             break_pending <= 1'b1;
           end
         end else if (block_start && frame_writing) begin
@@ -318,7 +313,7 @@ module tap_receiver
             break_pending <= 1'b1;
           end else if (block_number == 5'd1) begin
             frame_break   <= break_pending;
-            break_pending <= enable_rise;
+            break_pending <= 1'b0;
           end
         end
         if (block_end && block_writing) begin
