@@ -317,10 +317,21 @@ test=truncate_reset The same start, then ``out_ready`` low and one tap 0 reset o
                     position falls there. After each reset the tap must lock again on the next four headers and
                     deliver two frames whole, the first with the gap flag, and the frame that held the ring must
                     leave whole. ``+position=N`` runs position N alone.
+test=enable_toggle  Four taps with the reset lock counts and clean frames back to back, ``out_ready`` high. Once the
+                    receiver has decided on the header of tap 0's frame N, CONTROL is written to 0x0000000E and back to
+                    0x0000000F, either back to back in one reload or in two reloads, each waited for on STATUS bit 8.
+                    The writes start 0, 60, 1,000 and 3,000 core cycles after the header in one reload, 0 and 3,000 in
+                    two, and once more on tap 2 with 0x0000000B. At 0 core cycles the copy loads before data block 1,
+                    and at the others during the data blocks. Every load must be seen on STATUS before frame N + 1
+                    starts. The tap is locked and enabled at both headers, so frames N and N + 1 must leave whole
+                    without the gap flag. Tap 0 is then disabled across one header and tap 3 across two. The skipped
+                    frames must not be delivered or counted, and the next frame must carry the gap flag. STATUS must
+                    show the disabled tap locked. The unlock count is set to 1 before the lines go idle, and all 32
+                    counters and STATUS are checked at the end.
 =================== ===================================================================================================
 
-The first four runs take about 2 s together, test=lost_stall takes about 8 s, test=truncate_reset about 5 s, and
-test=lost_reset and test=open_reset take under 1 s each.
+The first four runs take about 2 s together, test=lost_stall takes about 8 s, test=truncate_reset about 5 s,
+test=enable_toggle about 1 s, and test=lost_reset and test=open_reset under 1 s each.
 
 A frame that starts while ``out_ready`` is low may be lost, as in the locked testbench, and the scoreboard counts every
 such frame that a delivered frame skips. Counter 2 must count each lost frame exactly once, also a frame that the

@@ -110,4 +110,4 @@ reason = "test_mode is held low in mission mode and changes only when the tester
 top = "pcs_monitor_extra_tb"
 files = ["tb/pcs_line_pkg.sv", "tests/extra/pcs_monitor_extra_tb.sv"]
 plusargs = ["+test=receiver", "+test=restart", "+test=switch", "+test=half_reset", "+test=lost_stall", "+test=lost_reset",
-            "+test=open_reset", "+test=truncate_reset"]
+            "+test=open_reset", "+test=truncate_reset", "+test=enable_toggle"]

@@ -184,6 +184,7 @@ module pcs_monitor_extra_tb;
   realtime   last_delivery = 0;
   int        order_tap[$];
   int        order_number[$];
+  bit        first_gap[4][int];
 
   // Line transmitters
   line_frame tx_queue[4][$];
@@ -438,6 +439,7 @@ module pcs_monitor_extra_tb;
     if (target_block == 0) begin
       order_tap.push_back(t);
       order_number.push_back(head.number);
+      first_gap[t][head.number] = flags[3];
     end
     block_log.push_back('{t, value, flags, target_block, half_gap});
     delivery_log.push_back(-1);
@@ -1736,6 +1738,158 @@ module pcs_monitor_extra_tb;
     end
   endtask
 
+  // All four taps with the reset lock counts and clean frames back to back, until frames 3 and 4 of every tap,
+  // the first two that each receiver writes, have left whole
+  task automatic lock_all_taps(input string what);
+    int offsets[4] = '{0, 300, 600, 900};
+    start_up(1);
+    reg_expect(ADDRESS_CONTROL, 32'h0000000F, {what, ": CONTROL"});
+    for (int t = 0; t < 4; t++) begin
+      line_frame frames[$];
+      for (int i = 0; i < 5; i++) begin
+        line_frame frame = clean_frame(t);
+        if (i < 3) frame.outcome = EXPECT_NONE;
+        if (i == 3) frame.gap = 1;
+        frames.push_back(frame);
+      end
+      send_all(t, offsets[t], frames);
+      feed_on[t] = 1;
+    end
+    line_go = 1;
+    note($sformatf("%s: four taps, lock count 4, clean frames back to back", what));
+    for (int t = 0; t < 4; t++) wait_seen(t, 4, FRAME_BLOCKS - 1);
+    note($sformatf("%s: frames 3 and 4 of every tap delivered", what));
+  endtask
+
+  // Return two rx cycles after the bench drove the last pair of the header (symbols 30 and 31) of tap t's frame with
+  // the given number. The receiver has decided on that frame by then. A write started here reaches the copy through
+  // the register port and the synchronizers tens of ns later, so the load cannot race the decision.
+  task automatic wait_header_decided(input int t, input int number);
+    wait_at(t, number, 36);
+  endtask
+
+  // Fail when STATUS showed a load only after the next frame started. The bench then cannot tell on which side of
+  // that frame's header the load fell, which it must know to expect a result.
+  function automatic void check_before_header(string what, int t, int number);
+    if (tx_started[t] - 1 != number)
+      fail($sformatf("%s: the copy of tap %0d was loaded only after frame %0d started, too near its header", what, t,
+                     number + 1));
+  endfunction
+
+  // Clear tap t's enable bit and set it again after the header of the tap's next frame N, either by two writes back
+  // to back or by two reloads, each waited for on STATUS. Tap t is locked and enabled at the headers of frames N and
+  // N + 1, so both are written, and no enable or loss lies between them, so neither carries the gap flag.
+  task automatic toggle_enable(input string what, input int t, input int delay_cycles, input bit two_reloads);
+    logic [31:0] cleared = 32'h0000000F & ~(32'd1 << t);
+    int          number;
+    int          first_symbol;
+    line_frame   frame;
+    line_frame   next;
+
+    // Take frames N and N + 1 before they start
+    while (tx_queue[t].size() < 2) send(t, clean_frame(t));
+    number = tx_started[t];
+    frame = tx_queue[t][0];
+    next = tx_queue[t][1];
+
+    // Clear and set the enable bit
+    wait_header_decided(t, number);
+    half_cycles(delay_cycles / 2);
+    first_symbol = tx_index[t];
+    reg_write_word(ADDRESS_CONTROL, cleared);
+    if (two_reloads) wait_tap_loaded(t, what);
+    reg_write_word(ADDRESS_CONTROL, 32'h0000000F);
+    wait_tap_loaded(t, what);
+    check_before_header(what, t, number);
+    note($sformatf("%s: tap %0d frame %0d, writes from symbol %0d, copy loaded by symbol %0d", what, t, number,
+                   first_symbol, tx_index[t]));
+
+    // Check frames N and N + 1
+    wait_seen(t, number + 1, FRAME_BLOCKS - 1);
+    if (!frame.delivered) fail($sformatf("%s: tap %0d frame %0d was not delivered", what, t, number));
+    if (!next.delivered) fail($sformatf("%s: tap %0d frame %0d was not delivered", what, t, number + 1));
+    note($sformatf("%s: frames %0d and %0d delivered, gap flags %0d and %0d", what, number, number + 1,
+                   first_gap[t][number], first_gap[t][number + 1]));
+  endtask
+
+  // Clear tap t's enable bit after the header of frame N and set it again after the header of frame N + skipped.
+  // The locked tap is disabled at the headers in between, so those frames are not written, and the first frame
+  // written after them carries the gap flag.
+  task automatic disable_across(input string what, input int t, input int skipped);
+    logic [31:0] cleared = 32'h0000000F & ~(32'd1 << t);
+    logic [31:0] status;
+    int          number;
+    line_frame   frame;
+    line_frame   resumed;
+
+    // Mark the skipped frames and the one after them
+    while (tx_queue[t].size() < skipped + 2) send(t, clean_frame(t));
+    number = tx_started[t];
+    frame = tx_queue[t][0];
+    for (int i = 1; i <= skipped; i++) tx_queue[t][i].outcome = EXPECT_NONE;
+    resumed = tx_queue[t][skipped + 1];
+    resumed.gap = 1;
+
+    // Clear the enable bit after the header of frame N
+    wait_header_decided(t, number);
+    reg_write_word(ADDRESS_CONTROL, cleared);
+    wait_tap_loaded(t, what);
+    check_before_header(what, t, number);
+    note($sformatf("%s: tap %0d disabled after the header of frame %0d", what, t, number));
+
+    // Set it again after the last skipped header, while the tap is still locked
+    wait_header_decided(t, number + skipped);
+    reg_read(ADDRESS_STATUS, status);
+    if (!status[t]) fail($sformatf("%s: STATUS %08h, disabled tap %0d not locked", what, status, t));
+    reg_write_word(ADDRESS_CONTROL, 32'h0000000F);
+    wait_tap_loaded(t, what);
+    check_before_header(what, t, number + skipped);
+    note($sformatf("%s: tap %0d enabled after the header of frame %0d", what, t, number + skipped));
+
+    // Check frame N and the first frame written after the skipped ones
+    wait_seen(t, number + skipped + 1, FRAME_BLOCKS - 1);
+    if (!frame.delivered) fail($sformatf("%s: tap %0d frame %0d was not delivered", what, t, number));
+    if (!resumed.delivered) fail($sformatf("%s: tap %0d frame %0d was not delivered", what, t, number + skipped + 1));
+    note($sformatf("%s: frames %0d and %0d delivered, gap flags %0d and %0d", what, number, number + skipped + 1,
+                   first_gap[t][number], first_gap[t][number + skipped + 1]));
+  endtask
+
+  // Enable bit cleared and set again on a locked tap, between two headers and across headers
+  task automatic run_enable_toggle();
+    int          delays[6] = '{0, 60, 1000, 3000, 0, 3000};
+    bit          reloads[6] = '{0, 0, 0, 0, 1, 1};
+    string       form;
+    logic [31:0] status;
+    go(250000.0);
+    lock_all_taps("enable toggle");
+
+    // Tap 0 between two headers, before data block 1 and early and late in the data blocks
+    foreach (delays[i]) begin
+      form = reloads[i] ? "two reloads" : "one reload";
+      toggle_enable($sformatf("enable toggle, %s %0d core cycles after the header", form, delays[i]), 0, delays[i],
+                    reloads[i]);
+    end
+    toggle_enable("enable toggle, tap 2, one reload 0 core cycles after the header", 2, 0, 0);
+
+    // Disabled across headers
+    disable_across("enable toggle, tap 0 disabled across one header", 0, 1);
+    disable_across("enable toggle, tap 3 disabled across two headers", 3, 2);
+
+    // Set the unlock count to 1, so that no receiver stays locked on the idle line and writes frames of idle symbols
+    reg_write_word(ADDRESS_LOCK_COUNTS, 32'h00000014);
+    wait_loaded("enable toggle");
+
+    // Three more frames on every tap, then drain
+    for (int t = 0; t < 4; t++) begin
+      feed_on[t] = 0;
+      while (tx_queue[t].size() < 3) send(t, clean_frame(t));
+    end
+    drain();
+    check_counters("enable toggle");
+    reg_read(ADDRESS_STATUS, status);
+    if (status !== 32'h00000F00) fail($sformatf("enable toggle: STATUS %08h at the end, expected 00000F00", status));
+  endtask
+
   // Run selection
   initial begin : main
     real period_plusarg;
@@ -1759,6 +1913,7 @@ module pcs_monitor_extra_tb;
       "lost_reset": run_lost_reset();
       "open_reset": run_open_reset();
       "truncate_reset": run_truncate_reset();
+      "enable_toggle": run_enable_toggle();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
