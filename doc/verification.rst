@@ -367,9 +367,9 @@ What the extra bench does not cover
   file is itself in reset. ``close_ring_start`` with its load enable inverted still takes the closing frame's ring
   start in the issue and fetch cycles before the block's first row. ``degree`` updated in every idle cycle of the key
   equation is recomputed from registers that do not change there, and is read only after the next FINISH.
-- One survivor of the default control draw on release 1.3's RTL (19 of 20 caught), which no test can catch. With
-  ``tap_in_reset[0]`` stuck at 0 in the logic of the tap reader's ``expected_block`` alone, that register would load on
-  a commit of tap 0 while tap 0 is in reset. A commit needs the reader busy and no abort, and a busy reader aborts in
+- One survivor of the default control draw on the RTL of releases 1.3 and 1.4 (19 of 20 caught), which no test can
+  catch. With ``tap_in_reset[0]`` stuck at 0 in the logic of the tap reader's ``expected_block`` alone, that register
+  would load on a commit of tap 0 while tap 0 is in reset. A commit needs the reader busy and no abort, and a busy reader aborts in
   every cycle in which its tap is in reset, so no such commit exists.
 - A frame that the receiver truncates before the core has read its data block 1, which no input can bring about. The
   receiver truncates a frame only while the core has stopped reading its tap, and the core stops only on a full ring,

@@ -1,9 +1,10 @@
 Release 1.4 runs
 ================
 
-Release 1.4 mends one fault of release 1.3, a frame counted twice in counter 2, in one new layout from RTL, in
-release 1.0's die, pins and macro places. This record gives the fault's cause and fix, the tests that show it, the
-ECO stage's stops on the first layout, and the flow changes that followed.
+Release 1.4 mends two faults of release 1.3 in one new layout from RTL, in release 1.0's die, pins and macro places:
+a frame counted twice in counter 2, and the gap flag on a frame that follows another without a break when the
+enable bit is cleared and set between their headers. This record gives each fault's cause and fix, the tests that
+show them, the ECO stage's stops on the first layout, and the flow changes that followed.
 
 Fault: a truncated open frame counts twice at a tap reset
 ---------------------------------------------------------
@@ -31,10 +32,44 @@ grew from 4,833 to 5,259 cells. On the mended RTL::
     [91973.9 ns] lost reset: counter 2 of tap 0 reads 12
     BENCH PASS
 
+Fault: an enable cleared and set between two headers marks a frame
+-------------------------------------------------------------------
+
+The receiver set its break in the cycle in which the configuration copy loaded an enable bit that was set over one
+that was clear, at whatever point of a frame the load landed, while the enable's effect on writing is taken at the
+frame decision. A clear and set between two headers at which the tap was enabled therefore marked the frame whose data
+block 1 came next: frame N when the load landed between its header and its data block 1, and frame N + 1 when it
+landed later. Both frames are written whole, and the marked one left with the gap flag. The extra bench's new run
+``test=enable_toggle`` read on the receiver of ``77b070a``::
+
+    [22839.7 ns] enable toggle, one reload 0 core cycles after the header: tap 0 frame 6, writes from symbol 36, copy loaded by symbol 64
+    BENCH FAIL at 26614.670 ns: tap 0 frame 6 block 0: gap flag 1, expected 0
+    BENCH FAIL at 41581.783 ns: tap 0 frame 10 block 0: gap flag 1, expected 0
+    ...
+    BENCH FAIL at 92070.678 ns: tap 2 frame 23 block 0: gap flag 1, expected 0
+    BENCH FAIL: 7 errors
+
+Fix (``d5a9c8e``): the receiver sets its break at a frame decision that reaches or keeps lock with the copy disabled,
+as it does on reaching lock, and data block 1 of the next written frame takes it and clears it. The load of the copy
+sets nothing. On the mended RTL every placement leaves both frames clean, and the frame after one or two skipped
+headers carries the gap flag::
+
+    [109048.5 ns] enable toggle, tap 0 disabled across one header: frames 26 and 28 delivered, gap flags 0 and 1
+    [126783.6 ns] enable toggle, tap 3 disabled across two headers: frames 29 and 32 delivered, gap flags 0 and 1
+    [143684.1 ns] enable toggle: counters checked, 9044 blocks delivered
+    BENCH PASS
+
+The cases across skipped headers pass on both receivers, so they keep the gap flag of a real skip covered but do not
+tell the two apart. The bench sees a load only through STATUS bit 8, so it places each write by its start (0, 60,
+1,000 and 3,000 core cycles after the header decision, two rx cycles after the header's last pair) and fails the run
+if a load is seen only after frame N + 1 starts. A load within a few rx cycles of a header, a clear and set on a tap
+whose frame N is truncated or lost, and a toggle together with a lock or unlock are not run. The tap receiver unit
+bench, which disables the tap for the headers of three frames, passed on the mended receiver.
+
 Tests
 -----
 
-Three runs were added or changed in the extra bench, and the arrival path unit bench was brought up to the tap
+Four runs were added or changed in the extra bench, and the arrival path unit bench was brought up to the tap
 reader's ports of release 1.3, which it had not been, so it did not build.
 
 =================== ===================================================== ======================= =======================
@@ -45,6 +80,7 @@ test=open_reset     three resets of a frame open and not truncated        PASS, 
 test=truncate_reset the reset at 18 positions around the truncation       FAIL at 10 positions    PASS, 1 (16 times), 2, 3
 arrival_path_tb     unopened truncated frame, then a reset (tap 2)        did not build           PASS, 3 of 3
 arrival_path_tb     whole open frame, later frame truncated (tap 0)       did not build           PASS, 2 of 2
+test=enable_toggle  enable cleared and set between headers, 7 placements  FAIL 7 of 7 at 77b070a  PASS, 7 of 7
 =================== ===================================================== ======================= =======================
 
 Three changed copies of the tap reader, run on the arrival path unit bench and never committed, were caught: one
