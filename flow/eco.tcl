@@ -88,12 +88,22 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 
 
   # Size and buffer on the extracted parasitics
   # A pin within ECO_SLEW_MARGIN percent of its slew limit is repaired to a 10% margin, because the
-  # sign-off's extraction of the same wires can read a few picoseconds more.
-  if {$slew_repair} { repair_design -slew_margin 10 -max_utilization 85 }
+  # sign-off's extraction of the same wires can read a few picoseconds more. The HB delay cells are barred
+  # from this repair, because as slew and wire buffers they took over 120 ps each on a clk_core path.
+  # Setup is read again after it, since the new buffers can slow a path that met before.
+  if {$slew_repair} {
+    set_dont_use [get_lib_cells HB*]
+    repair_design -slew_margin 10 -max_utilization 85
+    unset_dont_use [get_lib_cells HB*]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  }
   if {$setup < 0} { repair_timing -setup -skip_last_gasp -max_utilization 85 }
   if {$hold < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -max_utilization 85
   }
+
+  puts "ECO: after repair, setup WNS [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+    hold WNS [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, new wires not yet extracted"
 
   # Name the ECO's hold buffers apart from the flow's, by mode
   foreach inst [$block getInsts] {
