@@ -63,9 +63,9 @@ while 1 {
   incr level
   set index 0
   foreach cluster [split_loads $loads $max] {
-    set name scan_enable_${level}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # Name each buffer apart from the net it drives, since a Verilog netlist can't hold a cell and a net of one name
+    set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_enable_${level}_$index]
     set x [tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]]
     set y [tcl::mathop::+ {*}[lmap load $cluster {lindex $load 2}]]
     $buffer setLocation [expr {$x / [llength $cluster] - $half_width}] [expr {$y / [llength $cluster] - $half_height}]
