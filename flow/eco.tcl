@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-set corners {ss ff}
+set corners {ss tt ff}
 read_corners $corners
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -64,7 +64,79 @@ if {[sta::max_slew_check_limit] < 1e30} {
 }
 puts "ECO: $slow_pins pins over their slew limit, worst slew slack [format %.1f $slew_slack]% of the limit"
 set slew_repair [expr {$slew_slack < $::env(ECO_SLEW_MARGIN)}]
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 0 && !$slew_repair} {
+
+# Find the clock tree's misses on the routed wires, in the functional pass
+# A register clock pin over ECO_CLOCK_SLEW ps at the slow corner gets its clock buffer sized up to
+# ECO_CLOCK_BUFFER, which keeps the typical corner under the specification's 60 ps, as in the tree stage.
+# A register behind an output port with a budget whose clock arrives more than ECO_PORT_EARLY percent of
+# the period ahead of its clock's mean at SS gets a pad buffer on its clock pin. The sign-off allows 5%,
+# and its extraction can read a few picoseconds more than the flow's. The scan_out ports have only a
+# set_max_delay in this mode, so they are left out.
+proc sink_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc mean_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [[[$pin instance] cell] name]]} continue
+    if {[get_name [get_property $pin clocks]] ne $clock} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set clock [$driver findITerm CLK]
+    if {$clock ne "NULL"} { return $clock }
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set slow_clock_buffers [dict create]
+set early_port_pins [dict create]
+if {$mode eq "func"} {
+  foreach pin [all_registers -clock_pins] {
+    set slew [sink_slew $pin]
+    if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} continue
+      dict set slow_clock_buffers [$driver getName] 1
+      puts [format "ECO: %s at %.1f ps, behind %s" [get_full_name $pin] $slew [$driver getName]]
+    }
+  }
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set means [dict create]
+  foreach port [all_outputs] {
+    if {[string match scan_out* [get_name $port]] || [get_property $port slack_max] > 1e29} continue
+    set iterm [port_register [sta::sta_to_db_port $port]]
+    if {$iterm eq "" || ![dict exists $clock_pins $iterm]} continue
+    set pin [dict get $clock_pins $iterm]
+    set clock [get_name [get_property $pin clocks]]
+    if {[llength $clock] != 1} continue
+    if {![dict exists $means $clock]} { dict set means $clock [mean_latency $clock] }
+    set early [expr {[dict get $means $clock] - [get_property $pin arrival_max_rise]}]
+    set bound [expr {[get_property [get_clocks $clock] period] * $::env(ECO_PORT_EARLY) / 100.0}]
+    if {$early > $bound} {
+      dict set early_port_pins [get_full_name $pin] $pin
+      puts [format "ECO: port register %s %.1f ps ahead of the mean of %s" [get_full_name $pin] $early $clock]
+    }
+  }
+}
+set clock_repair [expr {[dict size $slow_clock_buffers] + [dict size $early_port_pins] > 0}]
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 0 && !$slew_repair && !$clock_repair} {
   puts "ECO: nothing to fix (setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps)"
 } else {
   set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -84,6 +156,22 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [llength $bare_ports] == 
     set box [$bterm getBBox]
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name eco_port_$name \
       -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  }
+
+  # Mend the clock misses
+  dict for {name unused} $slow_clock_buffers {
+    set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+    $inst setPlacementStatus PLACED
+    puts "ECO: clock buffer $name sized to $::env(ECO_CLOCK_BUFFER)"
+  }
+  set count 0
+  dict for {name pin} $early_port_pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -load_pins [list $pin] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_clock_pad$count
+    incr count
+    puts "ECO: pad buffer on the clock pin $name"
   }
 
   # Size and buffer on the extracted parasitics
