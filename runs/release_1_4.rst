@@ -268,15 +268,92 @@ checkerboard is centred on the core and had not been generated again; ``b35df10`
 clone of ``b35df10`` with an empty HOME passed in 30 minutes, with the floorplan check, the utilization check (54.0%)
 and the sign-off's early checks on its global placement.
 
+Fourth run: both mends, routed and judged
+-----------------------------------------
+
+Two fresh clones of ``d5a9c8e``, which adds the enable break mend to ``bc16f90``, ran ``make eco views`` beside the
+locked limits with empty build folders at 8 threads. Both gave the same databases up to the ECO stage::
+
+    Placement (ideal clocks)            worst slack max 43.83
+    Global route stage                  ss  setup WNS     38.9 ps   hold WNS     31.7 ps
+                                        ff  setup WNS    318.6 ps   hold WNS      9.5 ps
+    [INFO DRT-0199]   Number of violations = 20422.   ...   = 0.   (8 iterations)
+    Before the ECO (func mode)          ss  setup WNS     42.5 ps   ff  hold WNS      2.7 ps
+
+The global route had no overflow. The tree stage inserted 2,597 hold buffers, its shift pass 130 and the global route
+stage 105.
+
+The functional ECO pass then ended at -7.6 ps of setup at SS. It had judged setup before its slew repair, and that
+repair took the HB delay cells, which the stage frees for hold repair, as slew and wire buffers::
+
+    u_chien_search.evaluated_records[2][0]$_DFFE_PP_/QN     96.7   425.7
+    load_slew7580/Y (HB1xp67_ASAP7_75t_L)                   121.2   547.1
+    wire7579/Y (HB1xp67_ASAP7_75t_L)                        146.5   712.7
+    u_chien_search.level2_syndromes[67]$_SDFFE_PP0P_/D             1160.1   -7.6 slack (VIOLATED)
+
+``1cbb8f7`` bars the HB cells from that repair and reads setup again after it. The stage was run again from the
+routed layout in the same clones::
+
+    After the ECO (func mode)           ss  setup WNS     41.8 ps   ff  hold WNS      5.1 ps
+    Before the ECO (shift mode)         ss  setup WNS   2085.9 ps   ff  hold WNS     -4.3 ps
+    After the ECO (shift mode)          ss  setup WNS   2085.8 ps   ff  hold WNS      5.1 ps
+
+One clone then ran ``make signoff SIGNOFF_RECORD=--record`` at ``1cbb8f7`` on that layout. It read ``SIGNOFF FAIL``
+with 18 checks passed, among them slack (setup +41.8 ps at SS, hold +5.1 ps at FF), routing, DRC, LVS, electrical,
+bench (20 of 20), coverage (99.3% and 98.1%) and mutants (30 of 30, 19 of 20). The record it wrote was not
+committed. Eight checks failed on one cause, the scan_en tree's names::
+
+    ERROR rtl   error run: yosys exited with 1: .../layout/final.v:84838: ERROR: Cannot add cell `\scan_enable_1_0'
+                because a signal with the same name was already created at .../layout/final.v:19323.7-19323.22!
+    FAIL  parasitics  fail SS: 317 of 53965 loaded nets have no or partial parasitics (unrouted or open?):
+                scan_enable_1_266, scan_enable_1_265, ...
+
+flow/scan_enable_tree.tcl gave each buffer the name of the net that it drives, so the netlist could not be read
+(rtl, structure, crossings, equiv, gatesim, power, ir and goals), and the SPEF reader took the coupling entries of
+those nets for pins of the buffers. The scan shift simulation failed to compile for the same reason. ``aa2185f``
+names the buffers apart. The second clone's rebuild from global placement at that commit gave the same timing at the
+global route stage as before (+38.9 ps, hold +9.5 ps), so the names do not move the placement.
+
+The clock check read two real misses::
+
+    fail port_skew/func/SS/clk_core: 0.044981 ns (at most 0.044444), u_trigger_unit.trigger_out[0]$_SDFF_PN0_/CLK
+         at 0.2356, mean 0.2806; 1 of 2 port registers over
+    fail slew/func/TT: 60.271 ps (at most 60), u_syndrome_unit.bank[564]$_DFFE_PP_/CLK; 2 of 6641 pins over
+
+``99fee4a`` mends both in the functional ECO pass. A clock buffer whose register pins pass 60 ps at the slow corner
+is sized from BUFx12 to BUFx16f, and a register behind an output port with a budget whose clock arrives more than
+4% of the period ahead of its clock's mean gets a BUFx4 on its clock pin. On this layout the pass found two clock
+buffers (the syndrome bank leaf at 63.8 ps and a Chien search leaf at 63.1 ps, at the slowest corner) and both
+trigger_out registers (48.9 and 46.4 ps early). A trial of that pass on the routed layout had not finished routing
+when this record was written, and no sign-off has judged it.
+
+The own clock tree check failed on the same layout, and this is the main open item::
+
+    clock_tree: clk_core  5830 sinks  insertion  371.0 ps (mean  300.7, least  250.6)  skew 120.4 ps  slew  77.7 ps  FAIL
+
+In release 1.3 it read 322.9 ps and 71.1 ps. The sinks spread from 250 ps (the host interface's entry registers at the
+west end of the decoder, x about 100 um) to 347 ps (syndrome bank registers at x 310 to 326 um) and 371 ps (the
+capture and store RAM clock pins). The placement shows the cause. The fences of ``bbfa90a`` hold the receivers and
+the tap reader to the four buffer spans, x 238.2 to 303.7 um, but the taps region runs to the core's east edge at
+328.6 um. The 25 um east of the spans filled with decoder logic: 2,302 Chien search cells and 1,397 syndrome unit
+cells lie at x 300 to 340 um, beyond the taps, away from the rest of their units at x 120 to 238 um. Their clock
+gates and leaves stretch across the taps, and the timing repair that this forces is one likely reason why the SLVT
+share rose to 24.0% of cells, from 1.3% in release 1.3. The fix belongs in the floorplan, which must give the taps'
+fences the whole taps region or keep the decoder's units in their own, and it needs a new run from the floorplan.
+
+The own checks on that layout otherwise read: utilization 54.1% of the core, hold buffers 3.90% of standard-cell
+area (2,841), SLVT 24.0%, the four-state reset simulation passed, and 670 router markers, none on a net with a
+non-default rule or a supply.
+
 Not done
 --------
 
-- Release 1.4 has no ECO layout, no sign-off run, no hand-off and no release run. Release 1.3 stays the latest
+- Release 1.4 is not signed off, and has no record, hand-off or release run. Release 1.3 stays the latest
   signed-off release.
-- No layout of ``bbfa90a`` or later was routed. Its trial build stopped at the global route stage, and the build that
-  routed is of ``8c408db``, whose fence ``bbfa90a`` replaced.
-- The shift pass's RSZ-0074 on ``net863`` was not traced. The net it named is gone with the chain.
-- The ECO stage's restart from its input was run only on the functional pass of the first layout. An ECO route still
-  rechecks the whole block (162 to 167 markers at its first iteration), which was not traced.
-- The coverage and mutant checks passed on the mended RTL only in CI and in ``signoff --only`` runs, not in a whole
-  sign-off run. No mutants are drawn on the unit benches.
+- The clock tree of the fourth run misses the specification's skew (120.4 ps for 80 ps) and insertion (371.0 ps for
+  350 ps) on clk_core. The floorplan fix above was not written or run.
+- The clock mends of ``99fee4a`` and the names of ``aa2185f`` were not judged by a sign-off run. The rebuild at
+  ``aa2185f`` had reached its ECO stage when this record was written.
+- The shift pass's RSZ-0074 on ``net863`` of the second run was not traced. The net it named is gone with the chain.
+- An ECO route still rechecks the whole block (402 to 487 markers at its first iteration), which was not traced.
+- No mutants are drawn on the unit benches.

@@ -76,3 +76,6 @@ release_1_4_fence_trial,global_route,35.7,0.0,15.0,0,,,,,"trial build at bbfa90a
 release_1_4_tree,final,-89.7,-236.1,4.1,,0,,,,"same build, routed 0 violations; flow extraction: shift setup +2110.4 ps at SS, shift hold -23.0 ps at FF (rx_clk2 to clk_core truncated count synchronizer); 163 pins over slew limit (worst -53.8%); functional ECO pass repaired slew on 62 nets and found no setup violation, its route not awaited"
 CI_bbfa90a,,,,,,,,,,".ci/run with an empty HOME stopped at the supply feed point check: signoff/pcs_monitor.bumps.toml was not generated again for the wider core"
 CI_b35df10,place,,,,,,,,,".ci/run with an empty HOME passed in 30 minutes: floorplan check and utilization (54.0%) passed, early checks passed"
+release_1_4_fourth,global_route,38.9,0.0,9.5,0,,,,,"two fresh clones of d5a9c8e (both mends): placement +43.8 ps ideal clocks; tree stage 2597 func and 130 shift hold buffers; global route stage 105 more; identical in both clones"
+release_1_4_fourth,final,42.5,0.0,2.7,,0,,,,"same clones, routed 0 violations in 8 iterations; flow extraction before the ECO; shift setup +2085.9 ps and shift hold -4.3 ps at FF"
+release_1_4_fourth,eco,41.8,0.0,5.1,,0,7420.0,53894,3.90,"ECO at 1cbb8f7 (HB cells barred from slew repair; at d5a9c8e the functional pass ended at -7.6 ps); shift pass hold +5.1 ps at FF. Record run at 1cbb8f7: SIGNOFF FAIL, 18 passed; scan_en tree names broke the netlist read (8 checks) and parasitics (317 nets); clocks 28 of 31 (port skew 45.0 ps on trigger_out[0], TT clock-pin slew 60.3 ps); own clock tree check clk_core skew 120.4 ps, insertion 371.0 ps (decoder cells placed east of the tap spans); SLVT 24.0%"

@@ -17,33 +17,39 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status: release 1.3 signed off, release 1.4 not yet
 
-Release 1.3 (`d3b8cc4`) is the latest signed-off release. Release 1.4 mends a double count in counter 2 of release
-1.3: a frame that the receiver truncated and that a tap reset then discarded in the core counted twice (13 for 12 lost
-frames in `test=lost_reset`). The mend is in the RTL at `77b070a`. The receiver also passes a 2-bit Gray count of the
-frames that it truncated, and the core counts the open frame at a tap reset only if the receiver did not truncate it.
-`test=lost_reset` now requires 12 and fails on release 1.3's RTL, and `test=open_reset`, `test=truncate_reset` and
-three reset cases of the arrival path unit bench were added. The locked bench passes 20 of 20 and every extra bench
-run passes on the mended RTL. The run record is [runs/release_1_4.rst](runs/release_1_4.rst).
+Release 1.3 (`d3b8cc4`) is the latest signed-off release. Release 1.4 mends two faults of release 1.3 in its RTL:
 
-Release 1.4 is not signed off, and none of its figures is in the table below. Its first layout from RTL (a fresh
-clone of `77b070a`) routed with no violation, but the ECO stage did not complete. The functional pass first stopped
-with DRT-1231 on a pin that no ECO cell was near, which `d54029c` handles by running the pass again from its input
-with that pin's net destroyed. The shift pass then read -231.5 ps of setup at SS from `scan_en` to a tap buffer write
-gate's SE, and its repair stopped with RSZ-0074 on a `scan_en` net. CI at `14a98c0` failed the floorplan check on tap
-2's buffer, whose logic had moved east with the larger tap reader.
+- A frame that the receiver truncated and that a tap reset then discarded in the core counted twice in counter 2
+  (13 for 12 lost frames in `test=lost_reset`). The receiver also passes a 2-bit Gray count of the frames that it
+  truncated, and the core counts the open frame at a tap reset only if the receiver did not truncate it (`77b070a`).
+- An enable bit cleared and set between two headers put the gap flag on a frame that follows the one before it
+  without a break. The receiver now takes the break from the frame decision at a header where it is locked and its
+  copy is disabled, and the load of the copy sets nothing (`d5a9c8e`).
 
-Both causes are now mended in the flow:
+`test=lost_reset` and `test=truncate_reset` of the extra bench fail on release 1.3's RTL, `test=enable_toggle` fails
+on the receiver before `d5a9c8e`, and all three pass on the mended RTL. `test=open_reset` and three reset cases of
+the arrival path unit bench were added. The locked bench passes 20 of 20, and coverage and mutants pass (`signoff --only` at `e98ed81`). The run
+record is [runs/release_1_4.rst](runs/release_1_4.rst).
 
-- `8c408db` takes out the chain of 37 buffers that global placement's timing repair had built on `scan_en` and builds
-  a tree by location (277 leaves, 35 branches, 5 at the top). That commit's layout read +1992.6 ps of shift setup at
-  SS after the tree stage and +2110.4 ps when routed.
-- `bbfa90a` fences each receiver to its buffer's span, and the tap reader to the rows above them, for global
-  placement. It also lets the core reach 3.024 um further east in the same die, because the larger netlist filled
-  release 1.0's core to just over CI's 54.5% bound. Die, macros and pins keep their places. A trial of that commit
-  passed the floorplan check at global placement (each buffer's logic 3.5 to 7.6 um inside its band) and the
-  utilization check (54.0%).
+Release 1.4 is not signed off, and none of its figures is in the table below. Its fourth run, from fresh clones of
+`d5a9c8e` with the ECO stage at `1cbb8f7`, routed with no violation and met setup (+41.8 ps at SS) and hold (+5.1 ps
+at FF) in both modes with the flow's extraction. The sign-off run on that layout read `SIGNOFF FAIL` with 18 checks
+passed, slack, DRC, LVS and routing among them:
 
-No layout of `bbfa90a` or later was routed, so its figures stop at global route, and no sign-off run was made.
+- The scan_en tree gave each buffer its net's name, so the netlist could not be read and eight checks and the scan
+  shift simulation could not run, and the parasitics check missed 317 nets. `aa2185f` names them apart.
+- Port skew on `trigger_out[0]` read 45.0 ps (44.4 ps allowed) and clock-pin slew at TT 60.3 ps (60 ps). From
+  `99fee4a` the ECO's functional pass pads early port registers and sizes up slow clock leaves. No sign-off run has
+  judged either change.
+- The own clock tree check read 120.4 ps of clk_core skew (80 ps) and 371.0 ps of insertion (350 ps), and the SLVT
+  share rose to 24.0% (1.3% in release 1.3). 3,699 Chien search and syndrome cells were placed east of the tap
+  fences of `bbfa90a`, beyond the taps. The floorplan must be mended and run again from the floorplan. This and the
+  scan shift miss stand in [signoff/pending](signoff/pending).
+
+The flow mends of the earlier runs stay in: `8c408db` builds a tree on `scan_en` instead of the chain of 37 buffers
+that global placement's repair made, and `bbfa90a` fences the receivers and the tap reader for global placement and
+lets the core reach 3.024 um further east in the same die, because the larger netlist filled release 1.0's core to
+just over CI's 54.5% bound. Die, macros and pins keep their places.
 
 ### Release 1.3
 
@@ -117,9 +123,9 @@ buffers in the record run); and the stand-alone SDC check compares timed endpoin
 
 Open, in release 1.3 and at the head of main:
 
-- Release 1.4 is not signed off: the flow at the head of main was not run to a routed layout (see above). Until it is,
-  the released design (1.3) counts a truncated frame that a tap reset discards twice in counter 2. The RTL at the
-  head of main counts it once.
+- Release 1.4 is not signed off (see above). Until it is, the released design (1.3) counts a truncated frame that a
+  tap reset discards twice in counter 2, and puts the gap flag on a frame after an enable cleared and set between two
+  headers. The RTL at the head of main mends both.
 - A frame whose data block 1 the core has not read when its tap is reset, and that the receiver had not truncated, is
   not counted in counter 2. The interface states this. It is lost all the same.
 - The read count's stepping and the configuration hold in a core reset were checked by reading the RTL and by the
@@ -173,7 +179,7 @@ It runs the reference model's self-test, the four-state reset simulation, the tr
 the RTL with one more trigger stage (which must fail), the sign-off's lock, design, bench, coverage and mutant checks
 (the mutant and coverage checks also run the extra bench of tests/extra), the flow through global placement with its
 constraint, macro and supply checks, the floorplan check and the starting utilization, and the sign-off's early
-checks on the placed database. In a fresh clone of `b35df10` with an empty HOME, `.ci/run` passed in 30 minutes (lock, design, bench 20 of 20, coverage, mutants, the flow's checks at global placement in both modes, the floorplan and utilization checks, and the sign-off's early checks). Later commits change only the records and the README. The main build steps are:
+checks on the placed database. In a fresh clone of `b35df10` with an empty HOME, `.ci/run` passed in 30 minutes (lock, design, bench 20 of 20, coverage, mutants, the flow's checks at global placement in both modes, the floorplan and utilization checks, and the sign-off's early checks). The later commits change the receiver, the extra bench, the scan_en tree's names and the ECO stage. The main build steps are:
 
 | Command | Result |
 |---|---|
