@@ -90,10 +90,11 @@ sign-off supplies from the kit.
        rtl/pcs_pkg.sv rtl/*.sv models/*.v tb/pcs_line_pkg.sv tb/pcs_monitor_tb.sv
    ./obj_dir/Vpcs_monitor_tb +test=workload +period_ns=0.888889
 
-Run it from the project root, because the case files are read from ``tests/cases``. A run passes when its last line is
-``BENCH PASS``. Each failure prints ``BENCH FAIL`` with the simulation time, and a run stops after 12 failures. Every
-run has a watchdog on simulated time. With ``+dump``, the first mismatching frame is printed with its symbols and its
-moved labels, so that you can decode it with the reference model.
+Run it from the project root, because the case files are read from ``tests/cases``. A run passes when the bench's
+last line is ``BENCH PASS``, which Verilator follows with its own summary. Each failure prints ``BENCH FAIL`` with the
+simulation time, and a run stops after 12 failures. Every run has a watchdog on simulated time. With ``+dump``, the
+first mismatching frame is printed with its symbols and its moved labels, so that you can decode it with the
+reference model.
 
 Assertions
 ~~~~~~~~~~
