@@ -341,6 +341,12 @@ gates and leaves stretch across the taps, and the timing repair that this forces
 share rose to 24.0% of cells, from 1.3% in release 1.3. The fix belongs in the floorplan, which must give the taps'
 fences the whole taps region or keep the decoder's units in their own, and it needs a new run from the floorplan.
 
+One such fence was tried and not committed: the decoder region's units (21,417 cells of 2,895 um2) fenced to x 106.6
+to 238.2 um for global placement, in a build seeded with the fourth run's synthesis. Global placement held its
+overflow near 0.41 for about 3,000 iterations and then stopped::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
 The own checks on that layout otherwise read: utilization 54.1% of the core, hold buffers 3.90% of standard-cell
 area (2,841), SLVT 24.0%, the four-state reset simulation passed, and 670 router markers, none on a net with a
 non-default rule or a supply.
