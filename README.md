@@ -179,7 +179,7 @@ It runs the reference model's self-test, the four-state reset simulation, the tr
 the RTL with one more trigger stage (which must fail), the sign-off's lock, design, bench, coverage and mutant checks
 (the mutant and coverage checks also run the extra bench of tests/extra), the flow through global placement with its
 constraint, macro and supply checks, the floorplan check and the starting utilization, and the sign-off's early
-checks on the placed database. In a fresh clone of `b35df10` with an empty HOME, `.ci/run` passed in 30 minutes (lock, design, bench 20 of 20, coverage, mutants, the flow's checks at global placement in both modes, the floorplan and utilization checks, and the sign-off's early checks). The later commits change the receiver, the extra bench, the scan_en tree's names and the ECO stage. The main build steps are:
+checks on the placed database. In a fresh clone of `e7c3b5c` with an empty HOME, `.ci/run` passed in 27 minutes (lock, design, bench 20 of 20, coverage, mutants, the flow's checks at global placement in both modes, the floorplan and utilization checks, and the sign-off's early checks). The later commits change only the records and the verification plan. The main build steps are:
 
 | Command | Result |
 |---|---|
