@@ -324,8 +324,16 @@ The clock check read two real misses::
 is sized from BUFx12 to BUFx16f, and a register behind an output port with a budget whose clock arrives more than
 4% of the period ahead of its clock's mean gets a BUFx4 on its clock pin. On this layout the pass found two clock
 buffers (the syndrome bank leaf at 63.8 ps and a Chien search leaf at 63.1 ps, at the slowest corner) and both
-trigger_out registers (48.9 and 46.4 ps early). A trial of that pass on the routed layout had not finished routing
-when this record was written, and no sign-off has judged it.
+trigger_out registers (48.9 and 46.4 ps early). The second clone, rebuilt at ``99fee4a`` from global placement, ran
+that pass (setup +41.7 ps at SS, hold +4.7 ps at FF after it), and ``signoff --only clocks,parasitics`` on its
+output read::
+
+    PASS  parasitics   3 of 3 items passed, 198 s
+    PASS  clocks       31 of 31 items passed, 329 s
+    port_skew/func/SS/clk_core: 0.017631 ns (at most 0.044444), u_trigger_unit.trigger_out[0]$_SDFF_PN0_/CLK at 0.2631
+    slew/func/TT: 53.182 ps (at most 60), u_chien_search.words[213]$_DFF_P_/CLK; 0 of 6641 pins over
+
+So the names and both clock items are mended. The clock check's own skew figure for that layout is 95.0 ps.
 
 The own clock tree check failed on the same layout, and this is the main open item::
 
@@ -358,8 +366,8 @@ Not done
   signed-off release.
 - The clock tree of the fourth run misses the specification's skew (120.4 ps for 80 ps) and insertion (371.0 ps for
   350 ps) on clk_core. The floorplan fix above was not written or run.
-- The clock mends of ``99fee4a`` and the names of ``aa2185f`` were not judged by a sign-off run. The rebuild at
-  ``aa2185f`` had reached its ECO stage when this record was written.
+- The layout of ``99fee4a`` was judged only by the clock and parasitics checks, on its functional pass. Its shift
+  pass was still running when this record was written.
 - The shift pass's RSZ-0074 on ``net863`` of the second run was not traced. The net it named is gone with the chain.
 - An ECO route still rechecks the whole block (402 to 487 markers at its first iteration), which was not traced.
 - No mutants are drawn on the unit benches.

@@ -28,8 +28,8 @@ Release 1.3 (`d3b8cc4`) is the latest signed-off release. Release 1.4 mends two 
 
 `test=lost_reset` and `test=truncate_reset` of the extra bench fail on release 1.3's RTL, `test=enable_toggle` fails
 on the receiver before `d5a9c8e`, and all three pass on the mended RTL. `test=open_reset` and three reset cases of
-the arrival path unit bench were added. The locked bench passes 20 of 20, and coverage and mutants pass (`signoff --only` at `e98ed81`). The run
-record is [runs/release_1_4.rst](runs/release_1_4.rst).
+the arrival path unit bench were added. The locked bench passes 20 of 20, and coverage and mutants pass (`signoff --only`
+at `e98ed81`). The run record is [runs/release_1_4.rst](runs/release_1_4.rst).
 
 Release 1.4 is not signed off, and none of its figures is in the table below. Its fourth run, from fresh clones of
 `d5a9c8e` with the ECO stage at `1cbb8f7`, routed with no violation and met setup (+41.8 ps at SS) and hold (+5.1 ps
@@ -39,8 +39,10 @@ passed, slack, DRC, LVS and routing among them:
 - The scan_en tree gave each buffer its net's name, so the netlist could not be read and eight checks and the scan
   shift simulation could not run, and the parasitics check missed 317 nets. `aa2185f` names them apart.
 - Port skew on `trigger_out[0]` read 45.0 ps (44.4 ps allowed) and clock-pin slew at TT 60.3 ps (60 ps). From
-  `99fee4a` the ECO's functional pass pads early port registers and sizes up slow clock leaves. No sign-off run has
-  judged either change.
+  `99fee4a` the ECO's functional pass pads early port registers and sizes up slow clock leaves. On a rebuild at that
+  commit, `signoff --only clocks,parasitics` of the functional pass's database passed 31 of 31 and 3 of 3 (port skew
+  17.6 ps, clock-pin slew 53.2 ps at TT), so the names and both clock items are mended. No whole sign-off run has
+  judged that layout.
 - The own clock tree check read 120.4 ps of clk_core skew (80 ps) and 371.0 ps of insertion (350 ps), and the SLVT
   share rose to 24.0% (1.3% in release 1.3). 3,699 Chien search and syndrome cells were placed east of the tap
   fences of `bbfa90a`, beyond the taps. The floorplan must be mended and run again from the floorplan. This and the
