@@ -333,7 +333,8 @@ output read::
     port_skew/func/SS/clk_core: 0.017631 ns (at most 0.044444), u_trigger_unit.trigger_out[0]$_SDFF_PN0_/CLK at 0.2631
     slew/func/TT: 53.182 ps (at most 60), u_chien_search.words[213]$_DFF_P_/CLK; 0 of 6641 pins over
 
-So the names and both clock items are mended. The clock check's own skew figure for that layout is 95.0 ps.
+So the names and both clock items are mended. The sign-off's ``clock_skew`` figure for that layout is 95.0 ps,
+which its clock check passed, and the specification's 80 ps is judged by the own clock tree check.
 
 The own clock tree check failed on the same layout, and this is the main open item::
 
