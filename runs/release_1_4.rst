@@ -356,6 +356,11 @@ overflow near 0.41 for about 3,000 iterations and then stopped::
 
     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
 
+A second trial fenced the Chien search alone (8,446 cells) to the same box. Global placement converged, but its
+timing at the end of the stage read ``worst slack max -734.90`` (TNS -135,941 ps), against +33.5 ps in the fourth
+run, so the Chien search must stay near the syndrome unit. The syndrome unit's own place, between the decoder and
+the taps, is what the next floorplan has to settle.
+
 The own checks on that layout otherwise read: utilization 54.1% of the core, hold buffers 3.90% of standard-cell
 area (2,841), SLVT 24.0%, the four-state reset simulation passed, and 670 router markers, none on a net with a
 non-default rule or a supply.
