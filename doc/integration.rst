@@ -78,7 +78,7 @@ feed points are generated from the power grid settings into the bump file of the
 =============== ==============================================================================================
 Item            Assumed bump map
 =============== ==============================================================================================
-Bumps           24, in 12 columns and 2 rows at a 25 um pitch, centred on the core at (167.40, 33.48) um
+Bumps           24, in 12 columns and 2 rows at a 25 um pitch, centred on the die at (167.40, 33.48) um
 Rows            y = 20.98 and 45.98 um
 Columns         x = 29.90 to 304.90 um, every 25 um
 Nets            a checkerboard of VDD and VSS, with VDD at the south-west bump, so that the bumps of one net

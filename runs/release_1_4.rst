@@ -263,8 +263,10 @@ In CI at ``8c408db`` the floorplan check passed, and the utilization check then 
 
 The mended netlist holds 7,060 um2 of cells after the scan swap, which filled release 1.0's core to just over the
 bound. ``bbfa90a`` lets the core reach 3.024 um further east inside the same die (319.464 um), for 54.0%, and keeps
-every macro and pin in place. CI at ``bbfa90a`` then stopped at its check of the supply feed points, whose bump
-checkerboard is centred on the core and had not been generated again; ``b35df10`` does that. ``.ci/run`` in a fresh
+every macro and pin in place. CI at ``bbfa90a`` then stopped at its check of the supply feed points, which the
+generator derives from the core's width and which had not been written again. ``b35df10`` wrote them, but for a core
+centred in the die, so every point lay 1.5 um west of its own net's strap, on a strap of the other net. CI does not
+see that, and the sign-off's IR check does (section "Sign-off from a clean checkout"). ``.ci/run`` in a fresh
 clone of ``b35df10`` with an empty HOME passed in 30 minutes, with the floorplan check, the utilization check (54.0%)
 and the sign-off's early checks on its global placement.
 
