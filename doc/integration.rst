@@ -89,7 +89,8 @@ Feed points     on the five M9 straps of the pad's net that lie under each pad, 
 =============== ==============================================================================================
 
 On this bump map release 1.3 reads a static drop of 0.88% (6.2 mV) on VDD and 0.89% (6.2 mV) on VSS, against the 3%
-limit, with the workload's 30.4 mW. Release 1.1, at 52.7 mW, read 2.13% and 2.17%. If your bump map feeds fewer straps, or places the bumps of a net farther apart, the sign-off's
+limit, with the workload's 30.4 mW. Release 1.1, at 52.7 mW, read 2.13% and 2.17%. Release 1.4's record run, which is
+not signed off, reads 0.89% (6.2 mV) on each rail with 30.97 mW. If your bump map feeds fewer straps, or places the bumps of a net farther apart, the sign-off's
 analysis does not cover it, and you must check the drop again at chip level.
 
 Clock gates and power

@@ -367,15 +367,84 @@ The own checks on that layout otherwise read: utilization 54.1% of the core, hol
 area (2,841), SLVT 24.0%, the four-state reset simulation passed, and 670 router markers, none on a net with a
 non-default rule or a supply.
 
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` in a clean checkout of ``2685c73`` ended on four items that the pending list does not hold::
+
+    pcs_monitor:ir:drop/VDD: power.sources: ['M9', 23.42, 13.98] lies on no wire of VDD
+    pcs_monitor:ir:drop/VSS: power.sources: ['M9', 48.92, 13.98] lies on no wire of VSS
+    pcs_monitor:record:excepted_endpoints: 19562, recorded as 19274 (within 0.02)
+    pcs_monitor:record:wire_length_um: 3.6145e+05, recorded as 3.1664e+05 (within 6.33e+03)
+
+The M9 straps start at the core's west edge, which the held outline keeps at x = 9.18 um, so VDD straps stand at
+9.93 + 3k um and VSS straps at 11.43 + 3k um. The feed point generator placed the core in the middle of the die, 7.67
+um from its west edge, so every point lay 1.5 um west of its net's strap and within 0.01 um of a strap of the other
+net. ``f033180`` takes the west edge from the held outline and centres the bumps on the die. The feed points are
+again those of release 1.3.
+
+runs/signoff.csv held release 1.3's figures. Release 1.4's netlist and layout differ from them by more than the
+record allows: 288 more endpoints under exceptions, and 14% more wire. The wire grew with release 1.4's floorplan,
+which fences the taps and leaves decoder cells placed beyond them (section "Fourth run: both mends, routed and
+judged"). How much of the growth each change adds was not measured.
+
+Two fresh clones of ``f033180`` ran ``make signoff`` beside the locked limits with empty build folders at 8 threads,
+the first with ``SIGNOFF_RECORD=--record``. Both read the fourth run's figures at global route (+38.9 ps at SS and
+hold +9.5 ps at FF, no overflow) and before the ECO's functional pass (+42.5 ps and +2.7 ps). The ECO's functional pass sized two clock leaves to
+BUFx16f and padded both ``trigger_out`` registers, and ended at +41.7 ps setup at SS and +4.7 ps hold at FF. The shift
+pass took shift hold from -4.3 ps to +5.1 ps at FF, with +2029.9 ps of shift setup. The record run read::
+
+    PASS  ir           2 of 2 items passed, 3073 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pcs_monitor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================== ===================== =====================
+Figure                      Release 1.3's record  Record run, ``f033180``
+=========================== ===================== =====================
+Setup slack (SS)            +36.7 ps              +41.7 ps
+Hold slack (FF)             +8.5 ps               +5.1 ps
+Static IR drop              VDD 0.88%, VSS 0.89%  VDD 0.89%, VSS 0.89%
+Power on the workload       30.44 mW              30.97 mW
+Cell area                   7,305.8 um2           7,420.6 um2
+Core area                   19,821.8 um2          20,011.2 um2
+Synthesized cells           50,682                51,455
+Timed endpoints             34,542                35,034
+Endpoints under exceptions  19,274                19,562
+Signal wire length          316,641 um            361,454 um
+=========================== ===================== =====================
+
+The wire length and the endpoint count equal those of the clean checkout's run of ``2685c73``, so the figures repeat
+from a clean checkout. The record run's figures are committed in runs/signoff.csv.
+
+The second clone ran plain ``make signoff``. The record run's runs/signoff.csv was copied into it while its sign-off
+ran, before the record check, which then read::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pcs_monitor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks of the record run::
+
+    utilization: 51589 instances, 54.1% of the core (limits 53.5% to 54.5%)
+    hold_share: 3.91% (limit under 8.0%)
+    vt_share: SLVT 24.0% of 53898 cells (limit 28.0%)
+    clock_tree: clk_core  5830 sinks  insertion  371.0 ps (mean  300.7, least  250.7)  skew 120.3 ps  slew  77.7 ps  FAIL
+    clock_tree: clk_core - clk_half mean insertion +16.9 ps (limit 30 ps)
+    scan_shift: PASS
+    reset_x: PASS no control output unknown after reset
+    route_markers: 670 markers in all, 0 on a net with a non-default rule or a supply
+
+The scan shift simulation, which the scan_en tree's names had kept from compiling in the fourth run, passed through
+all 8 chains of 828 flops, so its pending row is removed. The clock tree miss stays pending with this run's figures.
+
 Not done
 --------
 
-- Release 1.4 is not signed off, and has no record, hand-off or release run. Release 1.3 stays the latest
-  signed-off release.
-- The clock tree of the fourth run misses the specification's skew (120.4 ps for 80 ps) and insertion (371.0 ps for
+- Release 1.4 is not signed off, and has no hand-off or release run. Release 1.3 stays the latest signed-off
+  release.
+- The clock tree of the record run misses the specification's skew (120.3 ps for 80 ps) and insertion (371.0 ps for
   350 ps) on clk_core. The floorplan fix above was not written or run.
-- The layout of ``99fee4a`` was judged only by the clock and parasitics checks, on its functional pass. Its shift
-  pass was still running when this record was written.
+- The record run's layout was not given the extra DRC draws, the hand-off, the stand-alone SDC check or the power
+  split.
 - The shift pass's RSZ-0074 on ``net863`` of the second run was not traced. The net it named is gone with the chain.
 - An ECO route still rechecks the whole block (402 to 487 markers at its first iteration), which was not traced.
 - No mutants are drawn on the unit benches.

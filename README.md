@@ -31,22 +31,20 @@ on the receiver before `d5a9c8e`, and all three pass on the mended RTL. `test=op
 the arrival path unit bench were added. The locked bench passes 20 of 20, and coverage and mutants pass (`signoff --only`
 at `e98ed81`). The run record is [runs/release_1_4.rst](runs/release_1_4.rst).
 
-Release 1.4 is not signed off, and none of its figures is in the table below. Its fourth run, from fresh clones of
-`d5a9c8e` with the ECO stage at `1cbb8f7`, routed with no violation and met setup (+41.8 ps at SS) and hold (+5.1 ps
-at FF) in both modes with the flow's extraction. The sign-off run on that layout read `SIGNOFF FAIL` with 18 checks
-passed, slack, DRC, LVS and routing among them:
+Release 1.4 is not signed off, and none of its figures is in the table below. Its record run, `make signoff
+SIGNOFF_RECORD=--record` in a fresh clone of `f033180` beside the locked limits with an empty build folder at 8
+threads, read `SIGNOFF PASS pcs_monitor: 28 passed` and wrote runs/signoff.csv. The layout routed with no violation,
+with setup +41.7 ps at SS and hold +5.1 ps at FF, static IR drop of 0.89% on each rail and 30.97 mW on the workload.
+A second fresh clone of `f033180` ran `make signoff`, with that record copied in before its record check, and read
+`SIGNOFF PASS pcs_monitor: 29 passed`, the record check 16 of 16. Of the own checks in the record run, utilization
+(54.1%), hold buffers (3.91%, 2,843), SLVT (24.0%, against 1.3% in release 1.3), scan shift (8 of 8 chains) and the
+four-state reset simulation passed, and the router markers check found 670 markers, none on a net with a
+non-default rule or a supply.
 
-- The scan_en tree gave each buffer its net's name, so the netlist could not be read and eight checks and the scan
-  shift simulation could not run, and the parasitics check missed 317 nets. `aa2185f` names them apart.
-- Port skew on `trigger_out[0]` read 45.0 ps (44.4 ps allowed) and clock-pin slew at TT 60.3 ps (60 ps). From
-  `99fee4a` the ECO's functional pass pads early port registers and sizes up slow clock leaves. On a rebuild at that
-  commit, `signoff --only clocks,parasitics` of the functional pass's database passed 31 of 31 and 3 of 3 (port skew
-  17.6 ps, clock-pin slew 53.2 ps at TT), so the names and both clock items are mended. No whole sign-off run has
-  judged that layout.
-- The own clock tree check read 120.4 ps of clk_core skew (80 ps) and 371.0 ps of insertion (350 ps), and the SLVT
-  share rose to 24.0% (1.3% in release 1.3). 3,699 Chien search and syndrome cells were placed east of the tap
-  fences of `bbfa90a`, beyond the taps. The floorplan must be mended and run again from the floorplan. This and the
-  scan shift miss stand in [signoff/pending](signoff/pending).
+The own clock tree check failed: clk_core skew read 120.3 ps (80 ps allowed) and insertion 371.0 ps (350 ps) at SS.
+Decoder cells are placed east of the tap fences of `bbfa90a`, beyond the taps, and their clock gates and leaves
+stretch across the taps. The floorplan must be mended and run again from the floorplan. This miss stands in
+[signoff/pending](signoff/pending).
 
 The flow mends of the earlier runs stay in: `8c408db` builds a tree on `scan_en` instead of the chain of 37 buffers
 that global placement's repair made, and `bbfa90a` fences the receivers and the tap reader for global placement and
@@ -181,7 +179,7 @@ It runs the reference model's self-test, the four-state reset simulation, the tr
 the RTL with one more trigger stage (which must fail), the sign-off's lock, design, bench, coverage and mutant checks
 (the mutant and coverage checks also run the extra bench of tests/extra), the flow through global placement with its
 constraint, macro and supply checks, the floorplan check and the starting utilization, and the sign-off's early
-checks on the placed database. In a fresh clone of `e7c3b5c` with an empty HOME, `.ci/run` passed in 27 minutes (lock, design, bench 20 of 20, coverage, mutants, the flow's checks at global placement in both modes, the floorplan and utilization checks, and the sign-off's early checks). The later commits change only the records and the verification plan. The main build steps are:
+checks on the placed database. In a fresh clone of `e7c3b5c` with an empty HOME, `.ci/run` passed in 27 minutes (lock, design, bench 20 of 20, coverage, mutants, the flow's checks at global placement in both modes, the floorplan and utilization checks, and the sign-off's early checks). The later commits change the records, the verification plan, the supply feed points and their generator, whose output CI compares with the committed file; CI was not run on them here. The main build steps are:
 
 | Command | Result |
 |---|---|
