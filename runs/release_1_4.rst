@@ -390,17 +390,18 @@ judged"). How much of the growth each change adds was not measured.
 
 Two fresh clones of ``f033180`` ran ``make signoff`` beside the locked limits with empty build folders at 8 threads,
 the first with ``SIGNOFF_RECORD=--record``. Both read the fourth run's figures at global route (+38.9 ps at SS and
-hold +9.5 ps at FF, no overflow) and before the ECO's functional pass (+42.5 ps and +2.7 ps). The ECO's functional pass sized two clock leaves to
-BUFx16f and padded both ``trigger_out`` registers, and ended at +41.7 ps setup at SS and +4.7 ps hold at FF. The shift
-pass took shift hold from -4.3 ps to +5.1 ps at FF, with +2029.9 ps of shift setup. The record run read::
+hold +9.5 ps at FF, no overflow) and before the ECO's functional pass (+42.5 ps and +2.7 ps). In the record run the
+functional pass sized two clock leaves to BUFx16f and padded both ``trigger_out`` registers, and ended at +41.7 ps
+setup at SS and +4.7 ps hold at FF. The shift pass took shift hold from -4.3 ps to +5.1 ps at FF, with +2029.9 ps of
+shift setup. The record run read::
 
     PASS  ir           2 of 2 items passed, 3073 s
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS pcs_monitor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-=========================== ===================== =====================
+=========================== ===================== =========================
 Figure                      Release 1.3's record  Record run, ``f033180``
-=========================== ===================== =====================
+=========================== ===================== =========================
 Setup slack (SS)            +36.7 ps              +41.7 ps
 Hold slack (FF)             +8.5 ps               +5.1 ps
 Static IR drop              VDD 0.88%, VSS 0.89%  VDD 0.89%, VSS 0.89%
@@ -411,10 +412,10 @@ Synthesized cells           50,682                51,455
 Timed endpoints             34,542                35,034
 Endpoints under exceptions  19,274                19,562
 Signal wire length          316,641 um            361,454 um
-=========================== ===================== =====================
+=========================== ===================== =========================
 
-The wire length and the endpoint count equal those of the clean checkout's run of ``2685c73``, so the figures repeat
-from a clean checkout. The record run's figures are committed in runs/signoff.csv.
+The wire length and the endpoint count agree with the figures that the clean checkout's run of ``2685c73`` printed
+(3.6145e+05 um and 19562), so the figures repeat from a clean checkout. The record run's figures are committed in runs/signoff.csv.
 
 The second clone ran plain ``make signoff``. The record run's runs/signoff.csv was copied into it while its sign-off
 ran, before the record check, which then read::
