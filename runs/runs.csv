@@ -82,3 +82,4 @@ release_1_4_fourth,eco,41.8,0.0,5.1,,0,7420.0,53894,3.90,"ECO at 1cbb8f7 (HB cel
 CI_e7c3b5c,place,,,,,,,,,".ci/run with an empty HOME passed in 27 minutes: bench 20 of 20, coverage, mutants, floorplan check, utilization 54.1%, early checks"
 release_1_4_fifth,eco,41.7,0.0,4.7,,0,,,,"second clone rebuilt from global placement at 99fee4a (scan_en tree names apart, ECO clock mends); same global route figures; functional ECO pass sized two clock leaves to BUFx16f and padded both trigger_out registers; signoff --only clocks,parasitics on its output: 31 of 31 and 3 of 3 (port skew 17.6 ps, TT clock-pin slew 53.2 ps); shift pass not awaited"
 release_1_4_record,eco,41.7,0.0,5.1,,0,7420.6,53898,3.91,"fresh clone of f033180 (supply feed points on their straps), make signoff SIGNOFF_RECORD=--record at 8 threads: SIGNOFF PASS, 28 passed, record written; IR 0.89% per rail; power 30.97 mW; wire 361454 um; shift hold +5.1 ps at FF; own clock tree check FAIL (clk_core skew 120.3 ps, insertion 371.0 ps); SLVT 24.0%; scan shift 8 of 8. Second fresh clone with the record copied in: SIGNOFF PASS, 29 passed, record 16 of 16"
+CI_f9bf9fa,place,,,,,,,,,".ci/run in a fresh clone with an empty HOME passed in 47 minutes beside another build: bench 20 of 20, coverage, mutants, feed points against their generator, floorplan check, early checks (35034 timed endpoints, 19562 under exceptions)"

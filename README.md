@@ -179,7 +179,7 @@ It runs the reference model's self-test, the four-state reset simulation, the tr
 the RTL with one more trigger stage (which must fail), the sign-off's lock, design, bench, coverage and mutant checks
 (the mutant and coverage checks also run the extra bench of tests/extra), the flow through global placement with its
 constraint, macro and supply checks, the floorplan check and the starting utilization, and the sign-off's early
-checks on the placed database. In a fresh clone of `e7c3b5c` with an empty HOME, `.ci/run` passed in 27 minutes (lock, design, bench 20 of 20, coverage, mutants, the flow's checks at global placement in both modes, the floorplan and utilization checks, and the sign-off's early checks). The later commits change the records, the verification plan, the supply feed points and their generator, whose output CI compares with the committed file; CI was not run on them here. The main build steps are:
+checks on the placed database. In a fresh clone of `f9bf9fa` with an empty HOME, `.ci/run` passed in 47 minutes, beside another build (lock, design, bench 20 of 20, coverage, mutants, the supply feed points against their generator, the flow's checks at global placement in both modes, the floorplan and utilization checks, and the sign-off's early checks). The later commits change only the run record and this file. The main build steps are:
 
 | Command | Result |
 |---|---|
