@@ -529,9 +529,11 @@ front of their pin edges. Every macro's pins face the logic that drives them. Si
 
 During global placement each tap receiver is fenced to its buffer's 16.36 um span, from the south core edge up to the
 height that holds the receiver at the design's density (about 38 um), and the tap reader is fenced to the rows above
-the receivers across the four spans. Without the fences the placer pulls the tap reader east of the buffers, and the
-logic of the middle buffers follows it, away from the buffer's pins. The fences are released after global placement,
-so legalization and the later stages add and move cells freely.
+the receivers across the four spans. The syndrome unit is fenced to the rest of the taps region, the 25 um east of the
+spans. Without the fences the placer pulls the tap reader east of the buffers, and the logic of the middle buffers
+follows it, away from the buffer's pins. Without the syndrome unit's fence, Chien search and syndrome cells fill the
+strip east of the spans, and the branches of their clock gates reach 150 um back to the rest of their units. The
+fences are released after global placement, so legalization and the later stages add and move cells freely.
 
 The power grid uses the M1 and M2 followpin rails, M8 straps east-west and M9 straps north-south, joined to the rails by
 single-cut via stacks, and two rings on M8 and M9 in the die margin. The block's supply pins are the M9 straps, which
@@ -582,6 +584,12 @@ compact cluster, because its discrepancy and scale factor fan out to every proce
 The clocks enter at the middle of the north edge. Flops and clock buffers are LVT, and clock wires are estimated on M5,
 because a tree of the platform's default RVT buffers reaches about 380 ps of insertion at the far corner against a
 limit of 350 ps. ``clk_half`` is padded to match ``clk_core`` within 30 ps.
+
+The tree builder balances every gated branch, and the whole register tree, to the delay that it estimates for the
+deepest gated branch, which put ``clk_core``'s insertion near 410 ps on this strip. Its delay buffers are therefore
+removed once the tree is built. Each clock gate of ``clk_core`` whose registers then arrive more than 20 ps off the mean
+of the ungated registers is fed from the clock buffer output, within 100 um, whose arrival balances them, and a gate
+still more than 20 ps early gets pad buffers on its clock input.
 
 Hold is the main risk. The 50 ps hold time of the macro inputs at every corner, the core-to-half crossings, the tap
 inputs and the domain changes on the scan chains all need hold repair, while hold buffers must stay under 8% of the

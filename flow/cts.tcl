@@ -30,29 +30,21 @@ foreach inst [macro_instances] {
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets
 
-# Remove the delay buffers at the root of the register tree
-# The tree builder gives the clock gates a tree of their own and then delays the whole register tree
-# to match it, with a chain of buffers between the port and the register tree's root buffer. At the
-# first placement of release 1.2 that chain added 35 ps and took clk_core's insertion to 376 ps, while
-# the gated registers arrived inside the spread of the others, so the chain is removed. The clock gate
-# check below then pads any gate whose registers arrive early.
+# Remove the tree builder's delay buffers
+# The tree builder gives the clock gates a tree of their own and delays each branch, and the whole
+# register tree, to the delay that it estimates for the deepest gated branch. On release 1.4's strip
+# that took clk_core's insertion to 410 ps. Every delay buffer is removed, and the gates are balanced
+# below from the measured arrivals.
 set chain {}
-foreach iterm [[$block findNet clk_core] getITerms] {
-  set inst [$iterm getInst]
-  while {[string match delaybuf_* [$inst getName]]} {
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
     lappend chain [$inst getName]
-    set next ""
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$load isInputSignal]} { set next [$load getInst] }
-    }
-    if {$next eq ""} break
-    set inst $next
   }
 }
 if {[llength $chain] > 0} {
   remove_buffers {*}$chain
 }
-puts "Clock tree: [llength $chain] delay buffers removed at the root of the register tree"
+puts "Clock tree: [llength $chain] delay buffers removed"
 
 # Propagate the clocks and refer the port budgets to the tree
 set ::clock_tree_built 1
@@ -156,6 +148,120 @@ proc gate_means {} {
   }
   return $means
 }
+# Feed each clock gate from the point of the tree that balances its registers
+# A gate's registers arrive at the arrival of its clock pin plus the delay of the gate and its own
+# tree. Each gate of clk_core whose registers are more than CTS_GATE_EARLY ps off the mean of the
+# ungated registers is moved to the output of the clock buffer, within CTS_GATE_REACH um, whose
+# arrival plus the wire to the gate best gives that mean less the gate's own delay. The three best
+# buffers by that estimate are tried, and the one that measures best is kept. Buffers of a gated
+# branch are never taken, and a buffer left without loads is removed.
+proc ungated_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [[[$pin instance] cell] name]]} continue
+    if {[get_name [get_property $pin clocks]] ne "clk_core"} continue
+    if {[gate_of [[sta::sta_to_db_pin $pin] getNet]] ne ""} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+proc clock_pin_of {gate} {
+  set iterm [$gate findITerm CLK]
+  foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+    if {[sta::sta_to_db_pin $pin] eq $iterm} { return $pin }
+  }
+  return ""
+}
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} return
+    if {![string match BUF* [[$driver getMaster] getName]]} return
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+proc pins_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set gate_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[string match ICG* [[[$pin instance] cell] name]]} continue
+  set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$gate ne ""} { dict lappend gate_pins $gate $pin }
+}
+proc feed_gate {gate pins target_mean} {
+  set mean [pins_mean $pins]
+  if {abs($mean - $target_mean) <= $::env(CTS_GATE_EARLY)} { return 0 }
+  set clock_pin [clock_pin_of $gate]
+  if {$clock_pin eq "" || [get_name [get_property $clock_pin clocks]] ne "clk_core"} { return 0 }
+  set own_delay [expr {$mean - [get_property $clock_pin arrival_max_rise]}]
+  set wanted [expr {$target_mean - $own_delay}]
+  lassign [$gate getLocation] gate_x gate_y
+
+  # Rank the buffers of the ungated tree by the estimated arrival at the gate
+  set ranked {}
+  foreach cell [get_cells clkbuf_*] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_name [get_property $output clocks]] ne "clk_core"} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set net [[$inst findITerm Y] getNet]
+    if {[gate_of $net] ne "" || $net eq [[$gate findITerm CLK] getNet]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
+    if {$distance > $::env(CTS_GATE_REACH)} continue
+    set estimate [expr {[get_property $output arrival_max_rise] + $::env(CTS_WIRE_PS_PER_UM) * $distance}]
+    lappend ranked [list [expr {abs($estimate - $wanted)}] $net]
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 2]
+
+  # Try the best three and keep the one that measures closest
+  set clock_iterm [$gate findITerm CLK]
+  set original [$clock_iterm getNet]
+  set best_net $original
+  set best_error [expr {abs($mean - $target_mean)}]
+  foreach entry $ranked {
+    set net [lindex $entry 1]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([pins_mean $pins] - $target_mean)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best_net
+  if {$best_net ne $original} {
+    remove_unloaded $original
+  }
+  estimate_parasitics -placement
+  puts [format "Clock tree: %s registers %+.1f ps off the ungated mean, %+.1f ps from %s" [$gate getName] \
+    [expr {$mean - $target_mean}] [expr {[pins_mean $pins] - $target_mean}] [$best_net getName]]
+  return [expr {$best_net ne $original}]
+}
+set target_mean [ungated_mean]
+set moved 0
+foreach pass {1 2} {
+  dict for {gate pins} $gate_pins {
+    incr moved [feed_gate $gate $pins $target_mean]
+  }
+}
+puts [format "Clock tree: %d clock gates fed from another point of the tree, ungated mean %.1f ps" $moved $target_mean]
+
 set count 0
 for {set round 0} {$round < 3} {incr round} {
   set clock_mean [mean_latency clk_core]

@@ -216,8 +216,10 @@ foreach inst $buffers {
 # Fence each tap receiver for global placement to the rows beside and above its buffer, in its span
 # and as high as holds the receiver at the design's density, and the tap reader to the rows above the
 # receivers, across the four spans. Without the fences the placer pulls the tap reader east of the
-# buffers, and the logic of the middle buffers follows it, away from the buffer's pins. Global placement
-# releases the fences.
+# buffers, and the logic of the middle buffers follows it, away from the buffer's pins. The syndrome unit
+# takes the rest of the taps region, east of the spans. Left open, that strip filled with Chien search
+# and syndrome cells whose clock gates also drive registers 150 um west, and clk_core's skew reached
+# 120 ps. Global placement releases the fences.
 proc fence {name box members} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
@@ -252,6 +254,7 @@ foreach span $tap_span buffer $buffers tap {0 1 2 3} {
   set reader_floor [expr {max($reader_floor, $top)}]
 }
 fence tap_reader [list [lindex $tap_span 0 0] $reader_floor [lindex $tap_span end 1] $core_uy] [unit_cells "u_tap_reader."]
+fence syndrome_unit [list [lindex $tap_span end 1] $core_ly $core_ux $core_uy] [unit_cells "u_syndrome_unit."]
 
 # Store RAMs: north edge at the east end of the decoder region, pins facing east (mirrored) to the
 # tap reader, which owns both store ports. Their channels end at the placed west edge of tap 0, since

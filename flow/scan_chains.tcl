@@ -141,14 +141,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set previous ""
   foreach flop $flops {
     if {$previous ne "" && [dict get $flop_domain $previous] ne [dict get $flop_domain $flop]} {
-      # Hold the previous domain's bit for half a cycle where the chain changes clock
+      # Hold the previous domain's bit for half a cycle where the chain changes clock. The latch is a
+      # sink of the previous flop's clock net, so it is placed at that flop.
       set name "scan_lockup_${chain}_$chain_lockups"
       set latch [odb::dbInst_create $block $latch_master $name]
       [$latch findITerm D] connect $source_net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       set source_net [odb::dbNet_create $block "${name}_q"]
       [$latch findITerm Q] connect $source_net
-      set box [$flop getBBox]
+      set box [$previous getBBox]
       $latch setLocation [$box xMin] [$box yMin]
       $latch setPlacementStatus PLACED
       incr chain_lockups
