@@ -447,3 +447,29 @@ covers it.
      - serious
      - The receiver also passes a 2-bit Gray count of the frames that it truncated. The core places each truncation on its open frame or on a frame that it has not opened yet, and at a tap reset counts the open frame only if the receiver did not truncate it.
      - test=lost_reset and test=open_reset of the extra bench; the arrival path unit bench
+
+Findings on release 1.4's layout
+--------------------------------
+
+These were found by the own clock tree check on the layout of release 1.4's record run, which missed the
+specification's skew and insertion on ``clk_core``. The run record "Release 1.4 runs" covers both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 59
+     - With the receivers and the tap reader fenced to the four tap spans, the 25 um of the taps region east of the spans had no owner. Global placement filled it with 2,302 Chien search and 1,397 syndrome unit cells, whose clock gates also drive registers 150 um west, and their leaves stretched 50 to 65 um.
+     - serious
+     - The syndrome unit is fenced to that strip for global placement, which the taps region's width was derived for.
+     - scripts/clock_tree.tcl at SS, TT and FF on every routed run
+   * - 60
+     - The tree builder delays every gated branch, and the register tree, to its estimate of the deepest gated branch (408 ps of insertion on ``clk_core``). With only the chain at the register root removed, the gated branches arrived 40 to 90 ps after the ungated registers, up to 412 ps at the capture RAMs.
+     - serious
+     - Every delay buffer is removed, and each gate of ``clk_core`` more than 20 ps off the ungated registers' mean is fed from the clock buffer output that balances it. Lockup latches are placed at their launching flop, whose clock net they are on.
+     - scripts/clock_tree.tcl at SS, TT and FF on every routed run

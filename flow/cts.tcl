@@ -153,7 +153,9 @@ proc gate_means {} {
 # tree. Each gate of clk_core whose registers are more than CTS_GATE_EARLY ps off the mean of the
 # ungated registers is moved to the output of the clock buffer, within CTS_GATE_REACH um, whose
 # arrival plus the wire to the gate best gives that mean less the gate's own delay. The three best
-# buffers by that estimate are tried, and the one that measures best is kept. Buffers of a gated
+# buffers by that estimate are tried, and the one that measures best is kept, counting twice any delay
+# that the move adds to the latest of the other sinks. Without that term the counter banks' gates
+# took the west half's level-one net and delayed its ungated registers by 35 ps. Buffers of a gated
 # branch are never taken, and a buffer left without loads is removed.
 proc ungated_mean {} {
   set total 0.0
@@ -202,6 +204,21 @@ foreach pin [all_registers -clock_pins] {
   set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
   if {$gate ne ""} { dict lappend gate_pins $gate $pin }
 }
+proc others_latest {pins} {
+  set own [dict create]
+  foreach pin $pins { dict set own $pin 1 }
+  set latest 0.0
+  foreach pin $::core_sinks {
+    if {[dict exists $own $pin]} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+set core_sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match ICG* [[[$pin instance] cell] name]]} continue
+  if {[get_name [get_property $pin clocks]] eq "clk_core"} { lappend core_sinks $pin }
+}
 proc feed_gate {gate pins target_mean} {
   set mean [pins_mean $pins]
   if {abs($mean - $target_mean) <= $::env(CTS_GATE_EARLY)} { return 0 }
@@ -232,12 +249,13 @@ proc feed_gate {gate pins target_mean} {
   set original [$clock_iterm getNet]
   set best_net $original
   set best_error [expr {abs($mean - $target_mean)}]
+  set others_before [others_latest $pins]
   foreach entry $ranked {
     set net [lindex $entry 1]
     $clock_iterm disconnect
     $clock_iterm connect $net
     estimate_parasitics -placement
-    set error [expr {abs([pins_mean $pins] - $target_mean)}]
+    set error [expr {abs([pins_mean $pins] - $target_mean) + 2.0 * max(0.0, [others_latest $pins] - $others_before)}]
     if {$error < $best_error} {
       set best_error $error
       set best_net $net
