@@ -585,8 +585,9 @@ The clocks enter at the middle of the north edge. Flops and clock buffers are LV
 because a tree of the platform's default RVT buffers reaches about 380 ps of insertion at the far corner against a
 limit of 350 ps. ``clk_half`` is padded to match ``clk_core`` within 30 ps.
 
-The tree builder balances every gated branch, and the whole register tree, to the delay that it estimates for the
-deepest gated branch, which put ``clk_core``'s insertion near 410 ps on this strip. Its delay buffers are therefore
+The tree builder puts buffers along every branch longer than 40 um, and balances every gated branch, and the whole
+register tree, to the delay that it estimates for the deepest gated branch, which put ``clk_core``'s insertion near
+410 ps on this strip. Its delay buffers are therefore
 removed once the tree is built. Each clock gate of ``clk_core`` whose registers then arrive more than 20 ps off the mean
 of the ungated registers is fed from the clock buffer output, within 100 um, whose arrival balances them, and a gate
 still more than 20 ps early gets pad buffers on its clock input.

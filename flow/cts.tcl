@@ -27,13 +27,15 @@ foreach inst [macro_instances] {
 }
 
 # Build the tree
+# Branches longer than CTS_BUFFER_DISTANCE get buffers along them. Without that the Chien search gate's
+# tree had a 73 um branch to its eastern leaves that read 102 ps with global-route parasitics.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 
 # Remove the tree builder's delay buffers
 # The tree builder gives the clock gates a tree of their own and delays each branch, and the whole
 # register tree, to the delay that it estimates for the deepest gated branch. On release 1.4's strip
-# that took clk_core's insertion to 410 ps. Every delay buffer is removed, and the gates are balanced
+# that took clk_core's insertion to 408 ps. Every delay buffer is removed, and the gates are balanced
 # below from the measured arrivals.
 set chain {}
 foreach inst [$block getInsts] {

@@ -110,7 +110,8 @@ REPAIR_VARS       := SLVT_MAX_PERCENT
 # repair works to SETUP_MARGIN (ps) above zero, because routing takes some slack back from the Chien
 # search and payload packer paths, which leave little at P = 16. Hold repair works to HOLD_MARGIN (ps),
 # because the routed hold at FF of release 1.2 came out 5 ps under the tree stage's, which left the ECO
-# stage buffers to add and a detailed route to run. A clock gate whose registers arrive more than
+# stage buffers to add and a detailed route to run. The tree builder buffers every branch longer than
+# CTS_BUFFER_DISTANCE (um). A clock gate whose registers arrive more than
 # CTS_GATE_EARLY ps off the ungated registers' mean is fed from a clock buffer within CTS_GATE_REACH um,
 # ranked by its arrival plus CTS_WIRE_PS_PER_UM for each um to the gate.
 CELL_LIBS_TT      := $(subst _SS_,_TT_,$(CELL_LIBS))
@@ -120,13 +121,14 @@ CTS_BUFFERS       := BUFx12_ASAP7_75t_L
 CTS_PAD_BUFFER    := BUFx4_ASAP7_75t_L
 CTS_SPLIT_SLEW    := 60
 CTS_MEMORY_GATE   := ICGx5_ASAP7_75t_L
+CTS_BUFFER_DISTANCE := 40
 CTS_GATE_EARLY    := 20
 CTS_GATE_REACH    := 100
 CTS_WIRE_PS_PER_UM := 0.3
 SETUP_MARGIN      := 35
 HOLD_MARGIN       := 15
 SHIFT_HOLD_MARGIN := 15
-CTS_VARS          := CELL_LIBS_TT CELL_LIBS_FF CTS_ROOT_BUFFER CTS_BUFFERS CTS_PAD_BUFFER CTS_SPLIT_SLEW CTS_MEMORY_GATE CTS_GATE_EARLY CTS_GATE_REACH CTS_WIRE_PS_PER_UM \
+CTS_VARS          := CELL_LIBS_TT CELL_LIBS_FF CTS_ROOT_BUFFER CTS_BUFFERS CTS_PAD_BUFFER CTS_SPLIT_SLEW CTS_MEMORY_GATE CTS_BUFFER_DISTANCE CTS_GATE_EARLY CTS_GATE_REACH CTS_WIRE_PS_PER_UM \
                      SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN
 
 # Routing
