@@ -471,5 +471,5 @@ specification's skew and insertion on ``clk_core``. The run record "Release 1.4 
    * - 60
      - The tree builder delays every gated branch, and the register tree, to its estimate of the deepest gated branch (408 ps of insertion on ``clk_core``). With only the chain at the register root removed, the gated branches arrived 40 to 90 ps after the ungated registers, up to 412 ps at the capture RAMs.
      - serious
-     - Every delay buffer is removed, and each gate of ``clk_core`` more than 20 ps off the ungated registers' mean is fed from the clock buffer output that balances it. Lockup latches are placed at their launching flop, whose clock net they are on.
+     - Every delay buffer is removed, and each gate of ``clk_core`` more than 20 ps off the ungated registers' mean is fed from the clock buffer output that balances it. The tree builder buffers every branch longer than 40 um, since the Chien search gate's tree had a 73 um branch that read 102 ps with global-route parasitics. Lockup latches are placed at their launching flop, whose clock net they are on.
      - scripts/clock_tree.tcl at SS, TT and FF on every routed run

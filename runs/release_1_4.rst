@@ -437,13 +437,143 @@ The own checks of the record run::
 The scan shift simulation, which the scan_en tree's names had kept from compiling in the fourth run, passed through
 all 8 chains of 828 flops, so its pending row is removed. The clock tree miss stays pending with this run's figures.
 
+Clock tree mend
+---------------
+
+The record run's own clock tree check read, at SS::
+
+    clock_tree: clk_core  5830 sinks  insertion  371.0 ps (mean  300.7, least  250.7)  skew 120.3 ps  slew  77.7 ps  FAIL
+
+A script that lists every ``clk_core`` sink with its arrival, place and driving net, run on that layout with its SS
+parasitics, showed two groups late and none of them ungated. The syndrome banks and Chien search registers east of the
+tap spans arrived at 328 ps on average and up to 352 ps, from leaf buffers 50 to 65 um west of them
+(``clkbuf_4_12_0_u_syndrome_unit.g_bank\[3\].gated_clock`` at x 259 um driving bank registers at x 309 to 326 um). The
+capture and store RAM clock pins arrived at 367 to 371 ps. Their path showed why::
+
+    u_capture_ring.u_capture_high.u_macro/clk    fakeram_256x64      371.0  (47.7, 22.8)
+    clkbuf_1_0__f_u_capture_ring.ram_clock/A     BUFx12_ASAP7_75t_L  329.1  (70.5, 64.0)
+    u_capture_ring.u_clock_gate.u_cell/CLK       ICGx2_ASAP7_75t_L   274.2  (70.3, 64.5)
+    clkbuf_leaf_0_clk_core/A                     BUFx12_ASAP7_75t_L  205.0  (206.6, 64.5)
+    delaybuf_6_clk_core/A                        BUFx12_ASAP7_75t_L  175.8  (186.7, 56.4)
+    delaybuf_5_clk_core/A                        BUFx12_ASAP7_75t_L  142.9  (186.7, 48.1)
+    delaybuf_7_clk_core/A                        BUFx12_ASAP7_75t_L   96.5  (206.6, 35.6)
+
+The tree builder gives the clock gates a tree of their own and delays each gated branch, and the register tree, to the
+delay that it estimates for the deepest gated branch. The tree stage removes only the chain at the register tree's
+root (release 1.2, run record "Clock tree with clock gates"), so every gated branch that kept its delay buffers came
+out late.
+
+Fences first. The syndrome unit was fenced to the 25 um of the taps region east of the tap spans (x 303.65 to
+328.64 um, 1,566 um2 for its 696.6 um2 of cells, so 0.445 against a target density of 0.501). A build from the record
+run's synthesis placed every syndrome unit cell there and the Chien search at x 80 to 240 um, with the same worst
+slack after detailed placement (+43.78 ps). Its tree, with the tree stage unchanged, was worse::
+
+    clock_tree: clk_core  5830 sinks  insertion  412.5 ps (mean  321.0, least  270.6)  skew 141.8 ps  slew 136.0 ps  FAIL
+
+Every gated unit's registers now arrived 330 to 412 ps, and the ungated ones 270 to 300 ps. The syndrome fence
+took the long leaves away, but the delay buffers ahead of the gates remained. Variants of the tree stage were then run
+on that placement and judged by the clock tree check with placement parasitics, on the tree before repair (the
+first two rows are on the stage's output after repair). The record run's tree stage read 382.4 ps and 108.3 ps
+this way against 371.0 ps and 120.3 ps on its routed layout, so at this stage the skew reads about 12 ps low and
+the insertion about 11 ps high.
+
+=============================================================== ============== ========= =========
+Tree stage on the syndrome-fenced placement                     Insertion (ps) Skew (ps) Mean (ps)
+=============================================================== ============== ========= =========
+record run's placement and tree stage, for reference            382.4          108.3     314.4
+chain at the register root removed (stage of ``f033180``)       412.5          141.8     321.0
+tree builder's delay buffers all kept                           408.4          90.9      351.0
+every delay buffer removed                                      402.4          131.8     309.5
+all removed, the latest gate moved up one level, 6 rounds       338.9          68.3      298.1
+all removed, the latest gate moved up one level, 12 rounds      341.2          79.7      291.1
+all removed, gates fed from the balancing buffer within 60 um   337.3          76.2      294.3
+the same within 100 um, two passes, lockups at their flop       341.7          63.6      305.2
+the same, counting the delay added to the other sinks           333.5          55.4      301.5
+the same, branches over 40 um buffered by the tree builder      339.0          62.0      304.8
+=============================================================== ============== ========= =========
+
+``-balance_levels`` gave the same tree as the stage of ``f033180`` (clk_core mean 321.1 ps after the tree in
+both). With every delay buffer removed, the gated branches fell to 280 to 330 ps except the Chien search's (361 to 402
+ps), whose gate now shared a leaf with gates that the delay buffers had kept apart. Moving a late gate's clock pin to
+the net above its driver loaded the high nets, so each move made another gate late, and twelve rounds ended worse
+than six. The stage now measures what each gate needs: its registers' mean less the arrival at its clock pin is
+its own delay, and the gate is fed from the clock buffer output, within 100 um, whose arrival plus the wire to the
+gate best gives the ungated registers' mean less that delay. The three best by that estimate are tried in turn and
+the one that measures best is kept. The first form judged a trial by the gate's own registers only. The counter
+banks' gates then took the level-one net of the register tree's west half, and the ungated registers at the west end
+arrived 35 ps later (``u_tap_counters.read_data[0]`` at 341.7 ps). Counting twice any rise in the latest arrival
+of the other sinks stopped that. In the same table, one lockup latch was the latest sink (337.3 ps): it sits on the
+clock net of the flop before it in the chain but was placed at the flop after it, 67 um from its leaf across the
+syndrome fence's edge. It is now placed at the flop whose clock it takes.
+
+The Chien search gate, whose tree has four levels under the gate, is now fed from the root net of the register tree,
+and the tap buffers' read gates, whose trees are one macro pin, from third-level and leaf nets. Setup at the global route
+stage read:
+
+=================================================== ================ ================= =========
+Global route stage, SS setup and FF hold            Setup WNS (ps)   Hold WNS (ps)     Overflow
+=================================================== ================ ================= =========
+fourth run (``f033180`` flow)                       +38.9            +9.5              0
+``5a2082d``: fence, fed gates, lockups              +10.0            +15.0             0
+``ff3eeea``: counting the other sinks, 6 threads    +35.3            +15.0             0
+``26d056d``: branches over 40 um buffered           +29.4            +12.7             0
+=================================================== ================ ================= =========
+
+Wire at global route grew from 449,686 um in the fourth run to 470,080 um with the syndrome fence (470,757 um with
+``ff3eeea``). The syndrome banks now sit 70 to 210 um east of the key equation that reads them, and the worst slack at
+the end of global placement read -491.1 ps (+33.5 ps in the fourth run) before the repair of detailed placement
+brought it to +43.8 ps. Which nets carry the extra wire was not traced.
+
+Judged with global-route parasitics
+-----------------------------------
+
+The tree stage judges the tree with placement parasitics, which take every clock wire as a straight run on M5. The
+same sink listing with global-route parasitics (``estimate_parasitics -global_routing``, clocks on M4 to M7) read the
+record run's global route layout at 392.9 ps of insertion and 109.5 ps of skew, against 371.0 ps and 120.3 ps on
+its routed layout. So at global route the insertion reads about 22 ps high and the skew about 11 ps low. The build of
+``ff3eeea`` read 386.3 ps and 96.9 ps this way, so most of its gain at the tree stage was lost. Its latest sinks were
+Chien search registers behind a 73 um branch of the gate's own tree::
+
+    u_chien_search.words\[232\]$_DFF_P_/CLK              SDFHx1_ASAP7_75t_L    386.3  (208.2, 60.8)
+    clkbuf_leaf_52_u_chien_search.engine_clock/A         BUFx12_ASAP7_75t_L    324.0  (231.3, 61.0)
+    clkbuf_3_5_0_u_chien_search.engine_clock/A           BUFx12_ASAP7_75t_L    222.4  (178.1, 41.0)
+
+``26d056d`` has the tree builder put buffers along every branch longer than 40 um. Built from the same placement at
+8 threads, it read:
+
+=========================================== =============== =============== =========== ==========
+``clk_core`` at SS                          Insertion (ps)  Skew (ps)       Mean (ps)   Parasitics
+=========================================== =============== =============== =========== ==========
+record run, fourth run's flow               392.9           109.5           328.8       global route
+record run, routed and extracted            371.0           120.3           300.7       SPEF
+``ff3eeea``                                 386.3           96.9            315.2       global route
+``26d056d``                                 349.1           64.3            318.5       global route
+``26d056d``                                 339.0           62.0            304.8       placement
+=========================================== =============== =============== =========== ==========
+
+If the routed layout of ``26d056d`` differs from its global route as the record run's did, it will read about 327
+ps of insertion and 75 ps of skew, inside the limits with 5 ps to spare on the skew. That is an estimate, and no
+layout of ``26d056d`` has been routed. On the same stage's output, with placement parasitics, ``clk_half`` read
+351.1 ps of insertion (mean 314.7 ps, 9.9 ps after ``clk_core``'s), 1.1 ps over the limit; the record run's
+``clk_half`` read 27 ps less once routed than at the tree stage. The rx clocks read 7.0 to 48.3 ps of skew and at
+most 221.0 ps of insertion.
+
+Two routes were started and stopped. The build of ``5a2082d`` was stopped in its second detailed route iteration
+when ``ff3eeea`` read better at global route. The same command also stopped the route of ``ff3eeea``, which was
+started again and stopped in its second iteration once its global-route reading showed the long branch. Neither
+reached a routed layout.
+
 Not done
 --------
 
 - Release 1.4 is not signed off, and has no hand-off or release run. Release 1.3 stays the latest signed-off
   release.
-- The clock tree of the record run misses the specification's skew (120.3 ps for 80 ps) and insertion (371.0 ps for
-  350 ps) on clk_core. The floorplan fix above was not written or run.
+- The clock tree mend (``5a2082d``, ``ff3eeea``, ``26d056d``) is judged at global route only. No layout of it has
+  been routed, or been through the ECO stage, the sign-off or the own checks. The record run's clock tree miss stays
+  in the pending list until a clean run passes.
+- The tree stage's ``clk_half`` read 1.1 ps over the insertion limit with placement parasitics on ``26d056d``.
+- The stage that feeds the clock gates judges its trials with placement parasitics, which read long clock wires
+  fast. It takes about 20 minutes of the tree stage at 8 threads.
 - The record run's layout was not given the extra DRC draws, the hand-off, the stand-alone SDC check or the power
   split.
 - The shift pass's RSZ-0074 on ``net863`` of the second run was not traced. The net it named is gone with the chain.

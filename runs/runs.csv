@@ -83,3 +83,9 @@ CI_e7c3b5c,place,,,,,,,,,".ci/run with an empty HOME passed in 27 minutes: bench
 release_1_4_fifth,eco,41.7,0.0,4.7,,0,,,,"second clone rebuilt from global placement at 99fee4a (scan_en tree names apart, ECO clock mends); same global route figures; functional ECO pass sized two clock leaves to BUFx16f and padded both trigger_out registers; signoff --only clocks,parasitics on its output: 31 of 31 and 3 of 3 (port skew 17.6 ps, TT clock-pin slew 53.2 ps); shift pass not awaited"
 release_1_4_record,eco,41.7,0.0,5.1,,0,7420.6,53898,3.91,"fresh clone of f033180 (supply feed points on their straps), make signoff SIGNOFF_RECORD=--record at 8 threads: SIGNOFF PASS, 28 passed, record written; IR 0.89% per rail; power 30.97 mW; wire 361454 um; shift hold +5.1 ps at FF; own clock tree check FAIL (clk_core skew 120.3 ps, insertion 371.0 ps); SLVT 24.0%; scan shift 8 of 8. Second fresh clone with the record copied in: SIGNOFF PASS, 29 passed, record 16 of 16"
 CI_f9bf9fa,place,,,,,,,,,".ci/run in a fresh clone with an empty HOME passed in 47 minutes beside another build: bench 20 of 20, coverage, mutants, feed points against their generator, floorplan check, early checks (35034 timed endpoints, 19562 under exceptions)"
+release_1_4_clock_5a2082d,cts,,,,,,,,,"syndrome unit fenced east of the tap spans, every tree delay buffer removed, gates fed from the balancing buffer, lockups at their launching flop; own clock tree check on the tree (placement parasitics, SS): clk_core insertion 341.7 ps, skew 63.6 ps (412.5 ps and 141.8 ps with the f033180 tree stage on the same placement)"
+release_1_4_clock_5a2082d,global_route,10.0,0.0,15.0,0,,,,,"Chien search paths bind (window registers); detailed routing stopped in its second iteration in favour of ff3eeea"
+release_1_4_clock_ff3eeea,cts,,,,,,,,,"same placement, feed choice counts twice the delay added to the other sinks, 6 threads; clk_core insertion 333.5 ps, skew 55.4 ps (placement parasitics, SS)"
+release_1_4_clock_ff3eeea,global_route,35.3,0.0,15.0,0,,,,,"global route wire 470757 um (449686 um in the fourth run)"
+release_1_4_clock_ff3eeea,global_route_clock,,,,,,,,,"sink listing with global-route parasitics, SS: clk_core insertion 386.3 ps, skew 96.9 ps (the record run's global route 392.9 ps and 109.5 ps this way, routed 371.0 ps and 120.3 ps); a 73 um branch of the Chien search gate's tree read 101.6 ps; detailed routing stopped in its second iteration"
+release_1_4_clock_26d056d,global_route,29.4,0.0,12.7,0,,,,,"tree branches over 40 um buffered; 8 threads from the 5a2082d placement; clk_core with global-route parasitics 349.1 ps, skew 64.3 ps; with placement parasitics 339.0 ps, 62.0 ps; clk_half 351.1 ps with placement parasitics; global route wire 468591 um; not routed"

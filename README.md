@@ -41,15 +41,26 @@ A second fresh clone of `f033180` ran `make signoff`, with that record copied in
 four-state reset simulation passed, and the router markers check found 670 markers, none on a net with a
 non-default rule or a supply.
 
-The own clock tree check failed: clk_core skew read 120.3 ps (80 ps allowed) and insertion 371.0 ps (350 ps) at SS.
-Decoder cells are placed east of the tap fences of `bbfa90a`, beyond the taps, and their clock gates and leaves
-stretch across the taps. The floorplan must be mended and run again from the floorplan. This miss stands in
-[signoff/pending](signoff/pending).
+The own clock tree check failed on that layout: clk_core skew read 120.3 ps (80 ps allowed) and insertion 371.0 ps
+(350 ps) at SS. Three causes were found, and the flow now mends them (`5a2082d`, `ff3eeea`, `26d056d`):
+
+- Decoder cells filled the 25 um of the taps region east of the tap fences. The syndrome unit is now fenced there.
+- The tree builder delays every gated branch to its estimate of the deepest one. The clock tree stage now removes its
+  delay buffers and feeds each clock gate of `clk_core` from the clock buffer whose arrival balances the gate's
+  registers with the ungated ones.
+- The Chien search gate's own tree had a 73 um branch. The tree builder now buffers every branch over 40 um.
+
+On the same placement, with global-route parasitics, `clk_core` then read 349.1 ps of insertion and 64.3 ps of skew
+at SS, against 392.9 ps and 109.5 ps for the record run's global route, whose routed layout read 371.0 ps and
+120.3 ps. The global route stage read +29.4 ps of setup at SS and +12.7 ps of hold at FF. The mend is judged at
+global route only: no layout of it has been routed or been through the ECO stage, the sign-off or the own checks, so
+the clock tree miss stays in [signoff/pending](signoff/pending).
 
 The flow mends of the earlier runs stay in: `8c408db` builds a tree on `scan_en` instead of the chain of 37 buffers
 that global placement's repair made, and `bbfa90a` fences the receivers and the tap reader for global placement and
 lets the core reach 3.024 um further east in the same die, because the larger netlist filled release 1.0's core to
-just over CI's 54.5% bound. Die, macros and pins keep their places.
+just over CI's 54.5% bound. Die, macros and pins keep their places. Lockup latches are placed at the flop whose
+clock they take (`5a2082d`).
 
 ### Release 1.3
 
