@@ -155,8 +155,8 @@ and the configuration handshake.
 
 Both clocks enter at the middle of the north edge, and the block balances them itself. The clock trees are built of
 BUFx12_ASAP7_75t_L (LVT) buffers. Each macro clock pin is driven by its own clock gate, and every clock gate is a sink
-of its clock's tree when the tree is built, the tap buffers' write gates on their rx clocks included. The tree
-builder's delay buffers are then removed, and each gate of ``clk_core`` whose registers arrive more than 20 ps off the
+of its clock's tree when the tree is built, the tap buffers' write gates on their rx clocks included. Every branch
+longer than 40 um gets buffers along it. The tree builder's delay buffers are then removed, and each gate of ``clk_core`` whose registers arrive more than 20 ps off the
 mean of the ungated registers is fed from the clock buffer output that balances them. A leaf net whose sink slew
 exceeds 60 ps at SS is split between two buffers. The tree of
 ``clk_half`` is far smaller, so BUFx4_ASAP7_75t_L pad buffers are inserted at its root, beside the ``clk_half`` pin,
