@@ -558,6 +558,11 @@ layout of ``26d056d`` has been routed. On the same stage's output, with placemen
 ``clk_half`` read 27 ps less once routed than at the tree stage. The rx clocks read 7.0 to 48.3 ps of skew and at
 most 221.0 ps of insertion.
 
+On the placement of ``5a2082d``, whose floorplan and placement scripts are those of the head, ``make ci-place`` passed
+the checks after global placement in both modes, the floorplan and scan check and the utilization check (54.1%), and ``make
+early-place`` read ``SIGNOFF PARTIAL pcs_monitor (not signed off): 5 passed`` with 35,034 timed endpoints and
+19,562 under exceptions, as in the record run.
+
 Two routes were started and stopped. The build of ``5a2082d`` was stopped in its second detailed route iteration
 when ``ff3eeea`` read better at global route. The same command also stopped the route of ``ff3eeea``, which was
 started again and stopped in its second iteration once its global-route reading showed the long branch. Neither
