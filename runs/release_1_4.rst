@@ -444,10 +444,11 @@ The record run's own clock tree check read, at SS::
 
     clock_tree: clk_core  5830 sinks  insertion  371.0 ps (mean  300.7, least  250.7)  skew 120.3 ps  slew  77.7 ps  FAIL
 
-A script that lists every ``clk_core`` sink with its arrival, place and driving net, run on that layout with its SS
-parasitics, showed two groups late and none of them ungated. The syndrome banks and Chien search registers east of the
-tap spans arrived at 328 ps on average and up to 352 ps, from leaf buffers 50 to 65 um west of them
-(``clkbuf_4_12_0_u_syndrome_unit.g_bank\[3\].gated_clock`` at x 259 um driving bank registers at x 309 to 326 um). The
+A scratch script (not committed) that lists every ``clk_core`` sink with its arrival, place and driving net, run on
+that layout with its SS parasitics, showed two groups late and none of them ungated. The syndrome unit's and the
+Chien search's registers arrived at 328 ps on average and up to 352 ps. The latest lay east of the tap spans, fed
+from leaf buffers 50 to 65 um west of them (``clkbuf_4_12_0_u_syndrome_unit.g_bank\[3\].gated_clock`` at x 259 um
+driving bank registers at x 309 to 326 um). The
 capture and store RAM clock pins arrived at 367 to 371 ps. Their path showed why::
 
     u_capture_ring.u_capture_high.u_macro/clk    fakeram_256x64      371.0  (47.7, 22.8)
@@ -553,7 +554,7 @@ record run, routed and extracted            371.0           120.3           300.
 
 If the routed layout of ``26d056d`` differs from its global route as the record run's did, it will read about 327
 ps of insertion and 75 ps of skew, inside the limits with 5 ps to spare on the skew. That is an estimate, and no
-layout of ``26d056d`` has been routed. On the same stage's output, with placement parasitics, ``clk_half`` read
+layout of ``26d056d`` has been routed. On its global route stage's output, with placement parasitics, ``clk_half`` read
 351.1 ps of insertion (mean 314.7 ps, 9.9 ps after ``clk_core``'s), 1.1 ps over the limit; the record run's
 ``clk_half`` read 27 ps less once routed than at the tree stage. The rx clocks read 7.0 to 48.3 ps of skew and at
 most 221.0 ps of insertion.
@@ -563,7 +564,7 @@ the checks after global placement in both modes, the floorplan and scan check an
 early-place`` read ``SIGNOFF PARTIAL pcs_monitor (not signed off): 5 passed`` with 35,034 timed endpoints and
 19,562 under exceptions, as in the record run.
 
-Two routes were started and stopped. The build of ``5a2082d`` was stopped in its second detailed route iteration
+Two routes were started and stopped. The build of ``5a2082d`` was stopped in its third detailed route iteration
 when ``ff3eeea`` read better at global route. The same command also stopped the route of ``ff3eeea``, which was
 started again and stopped in its second iteration once its global-route reading showed the long branch. Neither
 reached a routed layout.
