@@ -527,13 +527,15 @@ taps       90.4 um   tap_reader, syndrome_unit, the four tap_receivers over thei
 Macros sit flush with the core edge, because rows under 14 um beside a macro get no taps, and keep 8 um channels in
 front of their pin edges. Every macro's pins face the logic that drives them. Signals use M1 to M7.
 
-During global placement each tap receiver is fenced to its buffer's 16.36 um span, from the south core edge up to the
-height that holds the receiver at the design's density (about 38 um), and the tap reader is fenced to the rows above
+During global placement each tap receiver, with its tap's reset synchronizer and buffer clock gates, is fenced to its
+buffer's 16.36 um span, from the south core edge up to the height that holds them at the design's density (about
+40 um), and the tap reader is fenced to the rows above
 the receivers across the four spans. The syndrome unit is fenced to the rest of the taps region, the 25 um east of the
 spans. Without the fences the placer pulls the tap reader east of the buffers, and the logic of the middle buffers
 follows it, away from the buffer's pins. Without the syndrome unit's fence, Chien search and syndrome cells fill the
 strip east of the spans, and the branches of their clock gates reach 150 um back to the rest of their units. The
-fences are released after global placement, so legalization and the later stages add and move cells freely.
+fences cover the whole taps region and the placer keeps every other cell out of them, so every cell of a tap is in
+its fence. The fences are released after global placement, so legalization and the later stages add and move cells freely.
 
 The power grid uses the M1 and M2 followpin rails, M8 straps east-west and M9 straps north-south, joined to the rails by
 single-cut via stacks, and two rings on M8 and M9 in the die margin. The block's supply pins are the M9 straps, which

@@ -213,13 +213,15 @@ foreach inst $buffers {
   set x [expr {$x + $pitch}]
 }
 
-# Fence each tap receiver for global placement to the rows beside and above its buffer, in its span
-# and as high as holds the receiver at the design's density, and the tap reader to the rows above the
-# receivers, across the four spans. Without the fences the placer pulls the tap reader east of the
-# buffers, and the logic of the middle buffers follows it, away from the buffer's pins. The syndrome unit
-# takes the rest of the taps region, east of the spans. Left open, that strip filled with Chien search
-# and syndrome cells whose clock gates also drive registers 150 um west, and clk_core's skew reached
-# 120 ps. Global placement releases the fences.
+# Fence each tap's receiver, reset synchronizer and buffer clock gates for global placement to the rows
+# beside and above its buffer, in its span and as high as holds them at the design's density, and the
+# tap reader to the rows above the receivers, across the four spans. Without the fences the placer pulls
+# the tap reader east of the buffers, and the logic of the middle buffers follows it, away from the
+# buffer's pins. The syndrome unit takes the rest of the taps region, east of the spans. Left open, that
+# strip filled with Chien search and syndrome cells whose clock gates also drive registers 150 um west,
+# and clk_core's skew reached 120 ps. The fences then cover the whole taps region, and the placer keeps
+# every other cell out of them, so a tap's own cells must be in its fence. Global placement releases
+# the fences.
 proc fence {name box members} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
@@ -245,7 +247,9 @@ proc unit_cells {prefix} {
 set reader_floor $core_ly
 foreach span $tap_span buffer $buffers tap {0 1 2 3} {
   lassign $span west east
-  set members [unit_cells "g_tap\[$tap\].u_receiver."]
+  set members [lsearch -all -inline -not [lmap inst [unit_cells "g_tap\[$tap\]."] {
+    expr {[[$inst getMaster] isBlock] ? "" : $inst}
+  }] ""]
   set area [tcl::mathop::+ {*}[lmap inst $members {expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}}]]
   set macro_area [expr {[[$buffer getMaster] getWidth] * [[$buffer getMaster] getHeight] / 1e6}]
   set top [expr {$core_ly + ($area / $density + $macro_area) / ($east - $west)}]
