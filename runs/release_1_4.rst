@@ -559,7 +559,16 @@ layout of ``26d056d`` has been routed. On its global route stage's output, with 
 ``clk_half`` read 27 ps less once routed than at the tree stage. The rx clocks read 7.0 to 48.3 ps of skew and at
 most 221.0 ps of insertion.
 
-On the placement of ``5a2082d``, whose floorplan and placement scripts are those of the head, ``make ci-place`` passed
+The same check at TT read the clock-pin slew over the 60 ps limit on three tap buffer read clocks (121.1, 90.4 and
+65.2 ps, placement parasitics) and on the write clocks of taps 2 and 3 (68.0 and 85.0 ps). With the syndrome fence
+the fences cover the whole taps region, and the placer keeps every other cell out of them, so the tap buffers' clock
+gates and the tap reset synchronizers, which no fence held, were placed west of it, at x 234 to 237 um (tap 3's
+reset synchronizer at x 203 um), up to 60 um from their macros. ``137fb91`` puts every cell of a tap but its
+macro in that tap's receiver fence. At global placement the eight gates then sit at x 246.1 to 295.0 um, beside
+their macros' pin edges, and ``make ci-place`` passed. That build was not run past global placement, so its tree
+and slews were not read.
+
+On the placement of ``5a2082d``, whose floorplan and placement scripts are those of the head but for that fix, ``make ci-place`` passed
 the checks after global placement in both modes, the floorplan and scan check and the utilization check (54.1%), and ``make
 early-place`` read ``SIGNOFF PARTIAL pcs_monitor (not signed off): 5 passed`` with 35,034 timed endpoints and
 19,562 under exceptions, as in the record run.
@@ -574,9 +583,11 @@ Not done
 
 - Release 1.4 is not signed off, and has no hand-off or release run. Release 1.3 stays the latest signed-off
   release.
-- The clock tree mend (``5a2082d``, ``ff3eeea``, ``26d056d``) is judged at global route only. No layout of it has
-  been routed, or been through the ECO stage, the sign-off or the own checks. The record run's clock tree miss stays
-  in the pending list until a clean run passes.
+- The clock tree mend (``5a2082d``, ``ff3eeea``, ``26d056d``) is judged at global route only, and the tap fence of
+  ``137fb91`` at global placement only. No layout of the head has been routed, or been through the ECO stage, the
+  sign-off or the own checks. The record run's clock tree miss stays in the pending list until a clean run passes.
+- At TT the tap buffers' clock pins read over the 60 ps slew limit on the global route of ``26d056d``; whether
+  ``137fb91`` mends that was not measured.
 - The tree stage's ``clk_half`` read 1.1 ps over the insertion limit with placement parasitics on ``26d056d``.
 - The stage that feeds the clock gates judges its trials with placement parasitics, which read long clock wires
   fast. It takes about 20 minutes of the tree stage at 8 threads.

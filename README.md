@@ -50,11 +50,15 @@ The own clock tree check failed on that layout: clk_core skew read 120.3 ps (80 
   registers with the ungated ones.
 - The Chien search gate's own tree had a 73 um branch. The tree builder now buffers every branch over 40 um.
 
+With those fences the taps region is fenced whole, so `137fb91` also fences each tap's buffer clock gates and reset
+synchronizer with its receiver, which the placer had put up to 60 um from their macros.
+
 On the same placement, with global-route parasitics, `clk_core` then read 349.1 ps of insertion and 64.3 ps of skew
 at SS, against 392.9 ps and 109.5 ps for the record run's global route, whose routed layout read 371.0 ps and
 120.3 ps. The global route stage read +29.4 ps of setup at SS and +12.7 ps of hold at FF. The mend is judged at
-global route only: no layout of it has been routed or been through the ECO stage, the sign-off or the own checks, so
-the clock tree miss stays in [signoff/pending](signoff/pending).
+global route only, and the tap fence of `137fb91` at global placement only. No layout of the head has been routed or
+been through the ECO stage, the sign-off or the own checks, so the clock tree miss stays in
+[signoff/pending](signoff/pending).
 
 The flow mends of the earlier runs stay in: `8c408db` builds a tree on `scan_en` instead of the chain of 37 buffers
 that global placement's repair made, and `bbfa90a` fences the receivers and the tap reader for global placement and
