@@ -466,7 +466,7 @@ specification's skew and insertion on ``clk_core``. The run record "Release 1.4 
    * - 59
      - With the receivers and the tap reader fenced to the four tap spans, the 25 um of the taps region east of the spans had no owner. Global placement filled it with 2,302 Chien search and 1,397 syndrome unit cells, whose clock gates also drive registers 150 um west, and their leaves stretched 50 to 65 um.
      - serious
-     - The syndrome unit is fenced to that strip for global placement, which the taps region's width was derived for.
+     - The syndrome unit is fenced to that strip for global placement, which the taps region's width was derived for. The fences then cover the whole region, so every cell of a tap but its macro joins that tap's receiver fence; left out, the tap buffers' clock gates were placed up to 60 um from their macros.
      - scripts/clock_tree.tcl at SS, TT and FF on every routed run
    * - 60
      - The tree builder delays every gated branch, and the register tree, to its estimate of the deepest gated branch (408 ps of insertion on ``clk_core``). With only the chain at the register root removed, the gated branches arrived 40 to 90 ps after the ungated registers, up to 412 ps at the capture RAMs.
