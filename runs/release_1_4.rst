@@ -565,8 +565,13 @@ the fences cover the whole taps region, and the placer keeps every other cell ou
 gates and the tap reset synchronizers, which no fence held, were placed west of it, at x 234 to 237 um (tap 3's
 reset synchronizer at x 203 um), up to 60 um from their macros. ``137fb91`` puts every cell of a tap but its
 macro in that tap's receiver fence. At global placement the eight gates then sit at x 246.1 to 295.0 um, beside
-their macros' pin edges, and ``make ci-place`` passed. That build was not run past global placement, so its tree
-and slews were not read.
+their macros' pin edges, and ``make ci-place`` passed. Its tree, read with placement parasitics before repair, met
+the TT slew limit on every clock (57.2 ps at most) and every rx limit, but ``clk_core`` read 86.6 ps of skew and
+349.7 ps of insertion at SS, against 62.0 ps and 339.0 ps for ``26d056d`` on the earlier placement::
+
+    clock_tree: clk_core  5830 sinks  insertion  349.7 ps (mean  293.0, least  263.1)  skew  86.6 ps  slew  57.2 ps  FAIL
+
+Why the new placement balances worse was not traced, and that build was not routed.
 
 On the placement of ``5a2082d``, whose floorplan and placement scripts are those of the head but for that fix, ``make ci-place`` passed
 the checks after global placement in both modes, the floorplan and scan check and the utilization check (54.1%), and ``make
@@ -586,8 +591,9 @@ Not done
 - The clock tree mend (``5a2082d``, ``ff3eeea``, ``26d056d``) is judged at global route only, and the tap fence of
   ``137fb91`` at global placement only. No layout of the head has been routed, or been through the ECO stage, the
   sign-off or the own checks. The record run's clock tree miss stays in the pending list until a clean run passes.
-- At TT the tap buffers' clock pins read over the 60 ps slew limit on the global route of ``26d056d``; whether
-  ``137fb91`` mends that was not measured.
+- At TT the tap buffers' clock pins read over the 60 ps slew limit on the global route of ``26d056d``. ``137fb91``
+  mends that at the tree stage, but its ``clk_core`` skew there read 86.6 ps with placement parasitics, so the head
+  does not yet meet the clock tree limits at the tree stage.
 - The tree stage's ``clk_half`` read 1.1 ps over the insertion limit with placement parasitics on ``26d056d``.
 - The stage that feeds the clock gates judges its trials with placement parasitics, which read long clock wires
   fast. It takes about 20 minutes of the tree stage at 8 threads.

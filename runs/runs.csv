@@ -90,3 +90,4 @@ release_1_4_clock_ff3eeea,global_route,35.3,0.0,15.0,0,,,,,"global route wire 47
 release_1_4_clock_ff3eeea,global_route_clock,,,,,,,,,"sink listing with global-route parasitics, SS: clk_core insertion 386.3 ps, skew 96.9 ps (the record run's global route 392.9 ps and 109.5 ps this way, routed 371.0 ps and 120.3 ps); a 73 um branch of the Chien search gate's tree read 101.6 ps; detailed routing stopped in its second iteration"
 release_1_4_clock_26d056d,global_route,29.4,0.0,12.7,0,,,,,"tree branches over 40 um buffered; 8 threads from the 5a2082d placement; clk_core with global-route parasitics 349.1 ps, skew 64.3 ps; with placement parasitics 339.0 ps, 62.0 ps; clk_half 351.1 ps with placement parasitics; global route wire 468591 um; not routed"
 release_1_4_tap_fence_137fb91,global_place,,,,,,,,,"every cell of a tap but its macro in the tap's receiver fence; tap buffer clock gates at x 246.1 to 295.0 um (234 to 237 um before); make ci-place passed, utilization 54.1%; not run further"
+release_1_4_tap_fence_137fb91,cts,,,,,,,,,"tree before repair, placement parasitics: clk_core SS insertion 349.7 ps, skew 86.6 ps (FAIL); TT clock-pin slews 57.2 ps at most; clk_half 325.8 ps; rx skews 4.5 to 8.0 ps; not routed"

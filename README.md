@@ -51,7 +51,9 @@ The own clock tree check failed on that layout: clk_core skew read 120.3 ps (80 
 - The Chien search gate's own tree had a 73 um branch. The tree builder now buffers every branch over 40 um.
 
 With those fences the taps region is fenced whole, so `137fb91` also fences each tap's buffer clock gates and reset
-synchronizer with its receiver, which the placer had put up to 60 um from their macros.
+synchronizer with its receiver, which the placer had put up to 60 um from their macros and whose clock pins then
+missed the 60 ps slew limit at TT. On that placement the tree stage meets the slew limits, but `clk_core` read 86.6 ps
+of skew with placement parasitics, so the head does not yet meet the clock tree limits.
 
 On the same placement, with global-route parasitics, `clk_core` then read 349.1 ps of insertion and 64.3 ps of skew
 at SS, against 392.9 ps and 109.5 ps for the record run's global route, whose routed layout read 371.0 ps and
